@@ -1,0 +1,528 @@
+Interface specification
+=======================
+
+sequim-gc moves the live units of victim superblocks to new flash locations and
+updates the forward map for each moved unit with a compare-and-swap. Software
+loads a victim's bitmap and reverse map over the load stream, supplies a range
+of destination addresses over AXI4-Lite, and reads progress from counters. This
+document defines everything that is visible at the ports and registers. It is
+the reference for the testbench and the reference model.
+
+A cycle is one period of ``clk``. A transfer on a valid/ready interface happens
+at a rising edge of its clock at which both valid and ready are 1. A source
+holds valid and its payload stable until the transfer. All ports except the
+AXI4-Lite ports are in the ``clk`` domain.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - datapath clock, 115 MHz
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - register clock, 57.5 MHz, ``clk`` divided by two from the same source, rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk_cfg`` domain, active low
+   * - ``load_tvalid``, ``load_tready``
+     - in, out
+     - 1, 1
+     - clk
+     - load stream handshake (AXI4-Stream)
+   * - ``load_tdata``
+     - in
+     - 64
+     - clk
+     - beat payload
+   * - ``load_tdest``
+     - in
+     - 2
+     - clk
+     - lane index 0 to 3
+   * - ``load_tuser``
+     - in
+     - 2
+     - clk
+     - beat kind
+   * - ``load_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a superblock
+   * - ``move_valid``, ``move_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - move command handshake to the flash back end
+   * - ``move_tag``
+     - out
+     - 9
+     - clk
+     - tag of the move
+   * - ``move_src``, ``move_dst``
+     - out
+     - 32, 32
+     - clk
+     - source and destination physical address
+   * - ``cpl_valid``, ``cpl_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - program completion handshake from the flash back end
+   * - ``cpl_tag``
+     - in
+     - 9
+     - clk
+     - tag of the completed move
+   * - ``swap_req_valid``, ``swap_req_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - swap request handshake to the map cache
+   * - ``swap_req_slot``
+     - out
+     - 3
+     - clk
+     - swap slot, returned in the response
+   * - ``swap_req_lba``, ``swap_req_src``, ``swap_req_dst``
+     - out
+     - 32 each
+     - clk
+     - LBA, expected map entry (old address), new map entry
+   * - ``swap_rsp_valid``, ``swap_rsp_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - swap response handshake
+   * - ``swap_rsp_slot``
+     - in
+     - 3
+     - clk
+     - slot of the answered request
+   * - ``swap_rsp_applied``
+     - in
+     - 1
+     - clk
+     - 1 when the map entry held the expected address and was replaced
+   * - ``axil_*``
+     - both
+     -
+     - clk_cfg
+     - AXI4-Lite slave, 12-bit address, 32-bit data (see `Registers`_)
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     - both
+     - scan chains: bits 1:0 belong to the top, bits 2k+3:2k+2 to lane k
+
+The AXI4-Lite port set is ``axil_awvalid``, ``axil_awready``,
+``axil_awaddr[11:0]``, ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``,
+``axil_wstrb[3:0]``, ``axil_bvalid``, ``axil_bready``, ``axil_bresp[1:0]``,
+``axil_arvalid``, ``axil_arready``, ``axil_araddr[11:0]``, ``axil_rvalid``,
+``axil_rready``, ``axil_rdata[31:0]`` and ``axil_rresp[1:0]``. There are no
+protection signals.
+
+Units and addresses
+-------------------
+
+A superblock holds 16,384 units numbered 0 to 16,383. The physical address of
+unit ``u`` of a superblock is ``base + u`` modulo 2^32, where ``base`` comes
+from the superblock's header. A unit is live when its bit in the bitmap is 1.
+Each live unit has a logical block address (LBA). Moving a unit means copying
+it from its source address to a destination address and then pointing the
+forward map entry of its LBA at the destination, unless the host has written
+that LBA in the meantime.
+
+Load stream
+-----------
+
+The load stream carries superblocks for the four lanes. ``load_tdest`` selects
+the lane, and beats for different lanes may be interleaved in any way. For one
+lane, a superblock is sent as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``load_tuser``
+     - Count
+     - ``load_tdata``
+   * - header
+     - 0
+     - 1
+     - bits 31:0 are the superblock's base address, bits 63:32 are ignored
+   * - bitmap word
+     - 1
+     - 256
+     - word ``w`` in order 0 to 255; bit ``i`` is 1 when unit ``64w + i`` is live
+   * - LBA pair
+     - 2
+     - one for each pair that holds a live unit
+     - bits 31:0 are the LBA of unit ``2p``, bits 63:32 that of unit ``2p + 1``
+
+Pair ``p`` holds units ``2p`` and ``2p + 1``. Pairs in which both units are
+dead are left out, and the LBA pairs that are sent come in increasing ``p``.
+The half of a pair beat that belongs to a dead unit is ignored. ``load_tlast``
+is 1 on the last beat of the superblock: the last LBA pair, or the 256th
+bitmap word when no unit is live. ``load_tuser`` value 3 is not used.
+
+Leaving out dead pairs lets a source send a superblock in 257 beats plus one
+beat per pair with a live unit. With a quarter of the units live and spread
+evenly, that is 257 + 3,584 beats for 4,096 units.
+
+Each lane holds up to four superblocks between the acceptance of their header
+and the end of their last swap. A header for a lane that has four is not
+accepted until the oldest one is complete (`Superblock completion`_).
+``load_tready`` is low in that case, which blocks the stream for every lane.
+A source that interleaves lanes therefore should not send a fifth header to one
+lane ahead of the beats that other lanes need.
+
+Beat order errors
+~~~~~~~~~~~~~~~~~
+
+The block checks the order of beats for each lane. Every error below adds one
+to ``ERR_BEAT``, and none of them stops the block or affects another
+superblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a bitmap or pair beat while the lane expects a header, a pair beat
+       during the bitmap words, a bitmap beat during the pairs, or any beat
+       with ``load_tuser`` 3
+     - the beat is accepted and dropped, and its ``load_tlast`` is ignored
+   * - ``load_tlast`` before the superblock's last beat (an early end),
+       including on the header
+     - the superblock ends there. Live units whose LBA pair was not received
+       are not moved. The superblock is otherwise treated as complete.
+   * - a header while a superblock is still open (a missing end)
+     - the open superblock ends as on an early end, and the header starts a
+       new superblock
+   * - no ``load_tlast`` on the superblock's last beat
+     - the superblock ends at that beat as if ``load_tlast`` had been set
+
+The last beat of a superblock is known from its bitmap, so an error in one
+superblock never shifts the units or base of the next.
+
+Move commands and completions
+-----------------------------
+
+For each live unit whose LBA pair was received, the block issues one move
+command. ``move_src`` is the unit's physical address in the victim,
+``move_dst`` the next destination address, and ``move_tag`` a tag in 0 to 511
+that no other move in flight holds. A move is in flight from its transfer on
+the move port until its completion is accepted. The order of moves across
+lanes follows a round robin and is otherwise free. Within one lane, moves come
+in unit order.
+
+The flash back end returns the tag on the completion port when the unit has
+been programmed at its destination, within 1,000 cycles of the move's transfer
+and in any order. ``cpl_ready`` can be low when the completion queue is full.
+
+A completion is accepted and ignored, and adds one to ``ERR_CPL``, when its
+tag is not in flight. That covers a tag that was never issued, a repeated
+completion, and a completion in the same cycle as the move transfer of its
+own tag (the back end cannot have seen that move yet).
+
+Compare-and-swap
+----------------
+
+Each accepted completion turns into one swap request. The block holds eight
+swap slots. A request takes the lowest-numbered free slot and carries the
+unit's LBA, its source address as the expected map entry and its destination
+as the new entry. The map cache answers each request once, with its slot and
+``swap_rsp_applied``, within 12 cycles of the request's transfer. It can take
+one request every two cycles. A response frees its slot at the edge where it is
+taken.
+
+Completions are processed in order of acceptance. A completion whose LBA
+matches the LBA of any busy slot waits until that slot's response has been
+taken, and every later completion waits behind it. The LBA check and the
+choice of slot use the slot states of the same cycle, so a response taken in a
+cycle frees its slot for a completion that is checked in that cycle, for the
+same LBA or another one. As a result, at most one swap for an LBA is in flight
+at the map cache, and swaps for one LBA reach it in the order of their
+completions.
+
+A response with ``swap_rsp_applied`` 1 adds one to ``UNITS_RETIRED``, one with
+0 (the host wrote that LBA while the unit was moving) adds one to
+``UNITS_DROPPED``. A response whose slot is free, or whose request has not been
+transferred yet, is accepted and ignored, and adds one to ``ERR_RSP``.
+``swap_rsp_ready`` is 1 whenever the ``clk`` domain is out of reset.
+
+Without contention, a completion accepted at edge ``n`` has ``swap_req_valid``
+high from edge ``n + 6`` at the latest. Contention means a busy slot with the
+same LBA, no free slot, or an earlier request still waiting for
+``swap_req_ready``.
+
+A tag is freed when its staging entry is read for the swap, which happens
+before the swap request. A tag can therefore be in use by a new move while the
+swap of its previous move is still in flight.
+
+Destination range
+-----------------
+
+Software writes ``DST_BASE`` and ``DST_COUNT`` and then commits them. The
+``clk`` side copies both at the commit, and each move takes ``DST_NEXT`` as its
+destination, after which ``DST_NEXT`` advances by one and ``DST_LEFT`` falls by
+one. When ``DST_LEFT`` is 0, moves wait. The allocation that takes the last
+destination adds one to ``ERR_RANGE``. A new commit resumes the moves.
+
+A commit during traffic replaces the rest of the current range. If a move
+takes a destination in the same cycle as the commit is applied, it takes the
+old ``DST_NEXT``, and the next move takes the new ``DST_BASE``. The remainder of
+the old range is not used.
+
+A commit is accepted only when ``DST_BASE`` or ``DST_COUNT`` has been written
+since the last accepted commit, so that the same range cannot be issued twice
+by a repeated commit. The block cannot see whether a new range holds live data:
+after a reset of the ``clk`` domain, software must supply addresses that were
+not handed out before the reset, for example by reading ``DST_NEXT`` before the
+reset or by keeping its own record.
+
+Superblock completion
+---------------------
+
+A superblock is complete when its last beat has been received, every move
+for it has been issued, and every one of those moves has had its swap
+response taken. Only then may software erase the victim. Each lane's
+superblocks complete in the order of their headers, and ``SB_DONE_k`` counts
+the completed superblocks of lane ``k``. A superblock with no live unit, or
+with none received, completes once its last beat has passed through the lane.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. The ``Side`` column gives
+the clock domain that holds the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Side
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - cfg
+     - 0x5347_4301
+     - block identifier
+   * - 0x004
+     - ``DST_BASE``
+     - RW
+     - cfg
+     - 0
+     - first destination address of the next range
+   * - 0x008
+     - ``DST_COUNT``
+     - RW
+     - cfg
+     - 0
+     - number of destinations in the next range
+   * - 0x00C
+     - ``COMMIT``
+     - WO
+     - cfg
+     - 0
+     - writing 1 to bit 0 commits ``DST_BASE`` and ``DST_COUNT``; reads 0
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - cfg
+     - see below
+     - bit 0 ``COMMIT_PENDING``, bit 1 ``RANGE_WRITTEN``, bit 2
+       ``RANGE_EMPTY``, bit 3 ``CLK_IN_RESET``
+   * - 0x014
+     - ``DST_NEXT``
+     - RO
+     - clk
+     - 0
+     - next destination address
+   * - 0x018
+     - ``DST_LEFT``
+     - RO
+     - clk
+     - 0
+     - destinations left in the committed range
+   * - 0x020
+     - ``MOVES_ISSUED``
+     - RO
+     - clk
+     - 0
+     - move commands transferred
+   * - 0x024
+     - ``UNITS_RETIRED``
+     - RO
+     - clk
+     - 0
+     - swap responses with ``swap_rsp_applied`` 1
+   * - 0x028
+     - ``UNITS_DROPPED``
+     - RO
+     - clk
+     - 0
+     - swap responses with ``swap_rsp_applied`` 0
+   * - 0x02C
+     - ``ERR_BEAT``
+     - RO
+     - clk
+     - 0
+     - load beat order errors
+   * - 0x030
+     - ``ERR_CPL``
+     - RO
+     - clk
+     - 0
+     - completions for a tag not in flight
+   * - 0x034
+     - ``ERR_RSP``
+     - RO
+     - clk
+     - 0
+     - responses for a slot not in flight
+   * - 0x038
+     - ``ERR_RANGE``
+     - RO
+     - clk
+     - 0
+     - destination ranges used up
+   * - 0x040 + 4k
+     - ``SB_DONE_k``
+     - RO
+     - clk
+     - 0
+     - completed superblocks of lane ``k``, k = 0 to 3
+
+``STATUS`` bits:
+
+- ``COMMIT_PENDING`` is 1 from an accepted commit until the ``clk`` side has
+  applied it.
+- ``RANGE_WRITTEN`` is 1 when ``DST_BASE`` or ``DST_COUNT`` has been written
+  since the last accepted commit or ``clk_cfg`` reset.
+- ``RANGE_EMPTY`` is 1 when ``DST_LEFT`` is 0.
+- ``CLK_IN_RESET`` is 1 while the ``clk`` domain is in reset.
+
+Counters are 32 bits, wrap, and count every event in the cycle in which it
+happens. A value read over AXI4-Lite is the one held at the ``clk`` edge that
+precedes the read's ``clk_cfg`` edge by one ``clk`` period.
+
+Access rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - read of any register in the map
+     - OKAY with its value, except as below
+   * - write to ``DST_BASE`` or ``DST_COUNT``
+     - OKAY; the bytes that ``axil_wstrb`` selects are written
+   * - write to ``ID``, ``STATUS`` or a ``clk`` side register
+     - OKAY, no effect
+   * - read of a ``clk`` side register, or a write of 1 to ``COMMIT``, while
+       ``CLK_IN_RESET`` is 1
+     - SLVERR, no effect, read data 0
+   * - write of 1 to ``COMMIT`` while ``COMMIT_PENDING`` is 1 or
+       ``RANGE_WRITTEN`` is 0
+     - SLVERR, no effect
+   * - write of 0 to ``COMMIT`` bit 0
+     - OKAY, no effect
+   * - read or write at an offset outside the map
+     - SLVERR, no effect, read data 0
+
+The slave takes one write (address and data together) and one read at a time.
+A write and a read that are taken at the same ``clk_cfg`` edge are independent,
+and the read returns the value from before the write. ``axil_awready`` and
+``axil_wready`` are high together when no write response is waiting, and
+``axil_arready`` is high when no read response is waiting. No AXI4-Lite
+channel accepts a transfer while ``clk_cfg`` is in reset.
+
+Resets
+------
+
+Both resets may be asserted and released at any time, independently. Each is
+synchronized inside the block, so its assertion and release take effect at
+the second edge of its own clock after the port changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` asserted alone
+     - every move and swap in flight is abandoned. Tags, swap slots, lanes,
+       superblocks, counters, ``DST_NEXT`` and ``DST_LEFT`` are cleared, so
+       the range is empty and moves wait for a new commit. Configuration
+       registers keep their values. ``load_tready``, ``cpl_ready`` and
+       ``swap_rsp_ready`` are 0, and no move or swap request is valid.
+   * - ``rst_n`` released
+     - ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` rise only once
+       the lanes have also left reset, at most 8 cycles after the release
+       reaches the block. A transfer offered in the first cycle after that
+       is taken normally.
+   * - ``rst_cfg_n`` asserted alone
+     - ``DST_BASE``, ``DST_COUNT``, ``COMMIT_PENDING`` and ``RANGE_WRITTEN``
+       return to 0, and no AXI4-Lite channel accepts a transfer. Traffic goes
+       on with the committed range. A commit is either applied whole, with the
+       values written before it, or not at all; the ``clk`` side never takes a
+       mix of old and reset values.
+   * - ``rst_cfg_n`` released
+     - the AXI4-Lite channels accept transfers from the next ``clk_cfg``
+       edge on.
+
+The flash back end and the map cache share ``rst_n`` with the block and drop
+their own work in flight with it, because the block cannot tell a completion or
+response issued before a reset from one issued after it. A completion or
+response that arrives after the reset for a tag or slot that is not in flight
+is counted as an error and ignored.
+
+Scan
+----
+
+In shift mode both clock ports carry the tester clock, ``scan_en`` is 1 and
+both resets are held inactive. Each of the ten chains runs from ``scan_in[i]``
+to ``scan_out[i]``. Bits 1:0 are the top's chains and bits 2k+3:2k+2 those of
+lane ``k``. The reset synchronizers are not on any chain. In functional mode
+``scan_en`` is 0 and ``scan_out`` carries no defined value.
+
+Throughput
+----------
+
+With a quarter of units live and the map cache answering at 12 cycles, the
+block retires at least 0.45 units a cycle (450 per thousand cycles), whether
+the source interleaves the lanes or sends one superblock at a time, and
+whether the live units are spread evenly or gathered in one part of the
+superblock. The map cache's rate of one swap every two cycles bounds the
+figure at 0.5.
