@@ -271,20 +271,31 @@ same LBA or another one. As a result, at most one swap for an LBA is in flight
 at the map cache, and swaps for one LBA reach it in the order of their
 completions.
 
-A response with ``swap_rsp_applied`` 1 adds one to ``UNITS_RETIRED``, one with
-0 (the host wrote that LBA while the unit was moving) adds one to
-``UNITS_DROPPED``. A response whose slot is free, or whose request has not been
-transferred yet, is accepted and ignored, and adds one to ``ERR_RSP``.
+A response frees its slot whatever its ``swap_rsp_applied``. A response with
+``swap_rsp_applied`` 1 adds one to ``UNITS_RETIRED``, one with 0 (the host
+wrote that LBA while the unit was moving) adds one to ``UNITS_DROPPED``. A
+response whose slot is free, or whose request has not been transferred before
+that edge (including a response taken at the same edge as its request's
+transfer), is accepted and ignored, and adds one to ``ERR_RSP``.
 ``swap_rsp_ready`` is 1 whenever the ``clk`` domain is out of reset.
 
 Without contention, a completion accepted at edge ``n`` has ``swap_req_valid``
 high from edge ``n + 6`` at the latest. Contention means a busy slot with the
-same LBA, no free slot, or an earlier request still waiting for
-``swap_req_ready``.
+same LBA, no free slot, an earlier request still waiting for
+``swap_req_ready``, or an earlier completion that is still waiting for any of
+these. ``swap_req_valid`` may be low for one cycle after a transfer even when
+another completion is ready.
 
 A tag is freed when its staging entry is read for the swap, which happens
 before the swap request. A tag can therefore be in use by a new move while the
 swap of its previous move is still in flight.
+
+A destination that the block has written holds a live unit whose map entry may
+still be changing. Software must not load that unit as live in a victim
+superblock before the superblock whose move wrote it is complete
+(`Superblock completion`_). Otherwise two moves of one LBA can complete out of
+order, the later swap is dropped, and the earlier one points the map at a
+location that is about to be erased.
 
 Destination range
 -----------------

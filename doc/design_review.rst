@@ -1,0 +1,180 @@
+Design review
+=============
+
+The architecture was reviewed before any design work against the requirements
+alone. Each finding below was shown with a concrete failing case, worked by
+hand, and the plan was changed before the RTL was written. Rows S1 to S5 come
+from a second reading of the plan with the same rules, rows M1 onwards from
+model checking of the compare-and-swap protocol (see the model checking
+document). The last column names the testbench run, script or flow run that
+must show the fix. A run listed here that does not yet pass is listed as open
+in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a superblock boundary the scanner read the first words of the next
+       superblock before they were written and compacted stale bits, so about
+       48 live units were lost and as many dead ones moved.
+     - serious
+     - The scanner starts a superblock only once all 256 of its bitmap words
+       are written. Words of the next superblock are written behind the
+       scanner.
+     - bench run ``boundaries``
+   * - R2
+     - The ring's lead of 512 was counted from the scanner instead of the
+       oldest unfinished lookup. During a long stall the loader overwrote
+       entries still waiting for their lookup.
+     - serious
+     - The lead counts from the oldest unit whose lookup has not finished,
+       and ring positions run on across superblocks.
+     - bench run ``stalls``
+   * - R3
+     - Counters fed through one sticky bit per event class lost back-to-back
+       events, and avoiding that capped retirement near 0.3 a cycle.
+     - serious
+     - Counters live in the ``clk`` domain, count every event in its cycle
+       and are read from ``clk_cfg`` as synchronous paths. Sticky bits carry
+       flags only.
+     - bench runs ``registers``, ``completion``
+   * - R4
+     - Eight slots held for 16 cycles of map-cache answer plus the engine's
+       own two cycles give 8/18 = 0.444 a cycle, under the 0.45 target.
+     - serious
+     - A response frees its slot at the edge it is taken, and the map cache
+       answers within 12 cycles, so a slot turns over in about 14 cycles
+       (0.57 a cycle).
+     - bench run ``workload`` (``FIGURE retired_per_kcycle``)
+   * - R5
+     - A source sending one superblock at a time reached only 0.246 a cycle,
+       because each LBA beat cost two cycles of ring writes.
+     - serious
+     - The lane writes only live units' LBAs, found from the bitmap, so a
+       beat costs one cycle unless both of its units are live.
+     - bench run ``serial``
+   * - R6
+     - After a ``clk`` reset alone the tag pool was clear while the flash
+       still held old moves, so an old completion read a new staging entry.
+     - serious
+     - The flash back end and the map cache share ``rst_n`` and drop their
+       work with it. A completion or response for a tag or slot not in flight
+       is counted and ignored.
+     - bench runs ``reset_clk``, ``errors``
+   * - R7
+     - A commit written while the ``clk`` domain was in reset was answered
+       and then lost, and the range registers kept values the packer no
+       longer used.
+     - serious
+     - After a ``clk`` reset the range is empty until a new commit, the
+       commit is acknowledged in ``STATUS``, and any access to a ``clk`` side
+       register during that reset ends with SLVERR.
+     - bench runs ``reset_clk``, ``range``
+   * - R8
+     - Registering every lane port put flops on ``scan_en``, ``scan_in`` and
+       ``scan_out``, which broke the chains in shift mode.
+     - serious
+     - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the
+       port register rule, and ``scan_en`` reaches the lanes through buffers
+       only.
+     - scan shift simulation, floorplan and scan check
+   * - R9
+     - A top outline sized like the lanes left the top's own cells at 36%
+       utilization against the 56% target.
+     - serious
+     - The spine's width is set from the top's own synthesized area so that
+       its cells fill 56% of the free area, channels included.
+     - utilization check at both levels
+   * - R10
+     - The lanes leave reset two cycles after the top, so a load beat taken
+       in the first cycle after reset was lost.
+     - minor
+     - ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` rise only after
+       the lanes have left reset.
+     - bench run ``reset_clk``
+   * - R11
+     - An asynchronous reset assertion in one domain changed registers at an
+       untimed moment for the other, so a commit could capture a mix of old
+       and reset values.
+     - minor
+     - Both resets are synchronized on both edges. The ``clk`` side takes
+       the range at the first ``clk`` edge after the commit request rises,
+       before any ``clk_cfg`` reset can change the registers.
+     - bench run ``reset_cfg``
+   * - S1
+     - A short superblock load followed by complete ones either stopped the
+       shared load port or shifted every later superblock's base by one, so
+       every swap of the next superblock mismatched.
+     - serious
+     - The load router checks beat order per lane and knows each
+       superblock's last beat from its bitmap. An early end closes the
+       superblock, a header in mid-superblock closes it and starts the next,
+       and each error is counted. Bases are kept only for accepted headers.
+     - bench run ``errors``
+   * - S2
+     - A repeated completion waiting in the queue found its tag still busy,
+       and after reuse of that tag read a new unit's staging entry, so a map
+       entry could point at unprogrammed flash.
+     - serious
+     - A second bit per tag is set when the move is transferred and cleared
+       when its completion is accepted. Completions are checked against it.
+       The tag is still freed at the staging read.
+     - bench run ``errors``
+   * - S3
+     - With the live quarter gathered in the first quarter of each
+       superblock, every dead LBA beat still cost a cycle, and throughput
+       fell to 0.33 a cycle.
+     - serious
+     - The source leaves out LBA pairs whose two units are dead, and the
+       lane and router find the next expected pair from the bitmap.
+     - bench run ``clustered``
+   * - S4
+     - After a ``clk`` reset, a plain repeat of the last commit reissued
+       destinations that already hold moved, mapped units.
+     - serious
+     - A commit is accepted only when the range has been written since the
+       last accepted commit. The specification requires software to supply
+       unused addresses after a ``clk`` reset, since the block cannot see
+       which ones are in use.
+     - bench run ``range``
+   * - S5
+     - The end marker retired a superblock's base while hundreds of its moves
+       were still in flight, so software had no safe point to erase the
+       victim.
+     - serious
+     - Each tag and swap slot carries its lane and superblock entry, each
+       entry counts its unanswered moves, and ``SB_DONE_k`` counts a
+       superblock only when its last beat has passed and the count is zero.
+       Each lane keeps four entries so that a finished superblock can wait
+       for its last swaps while the next two are loaded.
+     - bench run ``completion``
+   * - M1
+     - One LBA moved from A to D and then from D to E, with the second
+       completion returned first. The D to E swap was dropped because the map
+       still held A, then A to D was applied, and the map pointed at D, which
+       is erased with its superblock.
+     - serious
+     - The specification requires software to load a destination written by
+       the block as live only after the superblock whose move wrote it is
+       complete. The block cannot detect the order on its own.
+     - message-level model; bench run ``hazards``
+   * - M2
+     - Completions A, H and B arrive in three cycles, H with A's LBA. H waits
+       for A's response and B waits behind H, so B has no request within 6
+       cycles although no slot holds its LBA.
+     - minor
+     - Contention in the 6-cycle bound also covers an earlier completion that
+       is still waiting, which the in-order engine requires.
+     - cycle-level model; bench run ``hazards``
+   * - M3
+     - A response taken at the same edge as its own request's transfer would
+       free a slot whose swap the map cache has not yet seen.
+     - minor
+     - Such a response is ignored and counted in ``ERR_RSP``.
+     - cycle-level model; bench run ``hazards``
