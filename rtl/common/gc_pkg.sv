@@ -3,7 +3,6 @@ package gc_pkg;
   // scan width of the lane's scanner and compaction network, 32 to 64
   localparam int SCAN_WIDTH = 64;
 
-  localparam int UNITS_PER_SUPERBLOCK = 16384;
   localparam int BITMAP_WORDS = 256;
   localparam int RING_ENTRIES = 512;
   localparam int TAG_COUNT = 512;
