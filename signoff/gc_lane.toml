@@ -1,0 +1,42 @@
+include = "signoff/gc_lane.limits.toml"
+design = "designs/gc_lane.json"
+patience = 3
+
+[files]
+synth = "build/gc_lane/synth.v"
+def = "build/gc_lane/final.def"
+gds = "build/gc_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gc_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow after synthesis"
+
+# lane port budgets: one set for all four placements, derived in the plan
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.1]
+driver = "sg13g2_buf_2"
+load_ff = 10.0

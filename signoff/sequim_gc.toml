@@ -1,0 +1,54 @@
+include = "signoff/sequim_gc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sequim_gc/synth.v"
+def = "build/sequim_gc/final.def"
+gds = "build/sequim_gc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sequim_gc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sequim_gc.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "gc_lane"
+lef = "build/gc_lane/gc_lane.lef"
+gds = "build/gc_lane/final.gds"
+lib = { slow = "build/gc_lane/gc_lane_slow.lib", typical = "build/gc_lane/gc_lane_typ.lib", fast = "build/gc_lane/gc_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in the layout flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "both resets enter through a two-flop synchronizer on their own clock"
+
+# scan data ports carry no data in func and keep the load stream's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+# functional ports are held at the tester's scan budget in shift
+[[timing.port]]
+name = ["load_*", "move_*", "cpl_*", "swap_*", "axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
