@@ -1,0 +1,22 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/lane.mk
+include flow/top.mk
+
+.PHONY: help model trial signoff-lane signoff-top
+
+help:
+	@echo "make synth-lane | place-lane | abstract-lane | picture-lane    lane through placement"
+	@echo "make synth-top | place-top | picture-top                       top through placement"
+	@echo "make eq-lane | eq-top                                          equivalence of the synthesized netlists"
+	@echo "make model                                                     model checking of the swap protocol"
+	@echo "make trial                                                     both levels through placement"
+
+# model checking, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# both levels through placement
+trial: place-lane abstract-lane picture-lane place-top picture-top

@@ -1,0 +1,47 @@
+proc lane_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# design
+set lane_top gc_lane
+set lane_build [lane_setting LANE_BUILD build/gc_lane]
+set lane_netlist [lane_setting LANE_NETLIST $lane_build/synth.v]
+set lane_sdc [lane_setting LANE_SDC constraints/gc_lane.func.sdc]
+set lane_macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set lane_threads 4
+
+# floorplan
+# signals may use Metal1 to Metal5, but routing starts on Metal2 because
+# Metal1 holds the rails and the cell pins
+set signal_layers Metal2-Metal5
+set die_width 770.40
+set die_height 1156.68
+set core_margin_x 4.80
+set core_margin_y 3.78
+set macro_halo 10.0
+set bitmap_lo_bottom 381.78
+set pin_layer Metal3
+set pin_length 1.0
+# growth after the scan swap, from repair and port buffers (6%) and from the
+# clock tree and hold repair still to come (4%)
+set later_growth 1.10
+
+# grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 45.36
+set metal5_offset 11.34
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 18.9
+
+# placement
+set place_density 0.60
+
+# scan
+set scan_enable scan_en
+set scan_inputs {scan_in[0] scan_in[1]}
+set scan_outputs {scan_out[0] scan_out[1]}

@@ -1,0 +1,15 @@
+source flow/common/kit.tcl
+source flow/lane/config.tcl
+
+read_kit_lefs $lane_macros
+read_def $lane_build/placed.def
+
+# signal nets stay visible, since the port markers belong to them
+gui::show [subst {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  save_image -width 400 $lane_build/placed.png
+}] false

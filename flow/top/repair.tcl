@@ -1,0 +1,16 @@
+source flow/top/open.tcl
+open_top 5_scan_stitch
+
+estimate_parasitics -placement
+report_design_area
+
+# A buffer at each port, then slew, load and fanout. scan_en is held by case
+# analysis in this mode, which repair would otherwise leave with all of its
+# loads.
+buffer_ports
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap
+report_design_area
+
+global_connect
+write_db $top_build/6_repair.odb
