@@ -20,3 +20,11 @@ model:
 
 # both levels through placement
 trial: place-lane abstract-lane picture-lane place-top picture-top
+
+# pictures for the documents, made from the flows' own pictures
+.PHONY: pictures
+pictures: $(LANE_BUILD)/placed.png $(TOP_BUILD)/placed.png
+	mkdir -p doc/images
+	cp $(LANE_BUILD)/placed.png doc/images/gc_lane_placed.png
+	cp $(TOP_BUILD)/placed.png doc/images/sequim_gc_placed.png
+	convert $(TOP_BUILD)/placed.png -resize 400x -colors 64 doc/images/sequim_gc_small.png

@@ -1,0 +1,294 @@
+sequim-gc implementation plan
+=============================
+
+sequim-gc is the garbage-collection relocation sequencer of an SSD controller,
+built in IHP SG13G2 at 115 MHz (8.70 ns). Four identical lanes each scan one
+victim superblock and turn its live units into descriptors. A shared top
+merges the four descriptor streams, assigns destination addresses, issues move
+commands to the flash back end and, on each program completion, updates the
+forward map with a compare-and-swap at the map cache. The lane is hardened
+once and placed four times. What is seen at the ports and registers is
+specified in the interface specification. This document describes how the
+block is built: its levels, microarchitecture, floorplan, clocks, power and
+budgets.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+     - Cells at first synthesis
+   * - lane
+     - ``gc_lane``
+     - ``u_lane0`` (north-west, R0), ``u_lane1`` (north-east, MY),
+       ``u_lane2`` (south-west, R0), ``u_lane3`` (south-east, MY)
+     - ``u_bitmap_lo``, ``u_bitmap_hi`` (RM_IHPSG13_2P_256x32_c2_bm_bist),
+       ``u_revmap`` (RM_IHPSG13_2P_512x32_c2_bm_bist)
+     - 14,148 (231,104 um2)
+   * - top
+     - ``sequim_gc``
+     - one
+     - ``u_stage_lba``, ``u_stage_src``, ``u_stage_dst``
+       (RM_IHPSG13_2P_512x32_c2_bm_bist)
+     - 21,848 (387,618 um2), lanes apart
+
+The lane index equals ``load_tdest``. The block holds 15 SRAMs and, at first
+synthesis, 78,440 standard cells. The lane's size is set by ``SCAN_WIDTH``,
+the width of its compaction network, which is a package constant because the
+top instantiates the lane without parameter overrides. At 64 the lane has
+14,148 cells, 12% under the estimate of 16,000; at 32 it has 8,282. The value
+is 64. The top is 1.7 times its estimate of 13,000 because of the per-lane
+superblock tracker, the 512-tag pool and the spine relays, which carry a skid
+register each; its spine is sized from this figure (see `Floorplan`_).
+
+Every SRAM sits behind a wrapper (``gc_sram_2p_256x32``, ``gc_sram_2p_512x32``)
+that ties the BIST inputs low and ``A_DLY`` and ``B_DLY`` high, with all bit
+masks high. Clock gates are ``sg13g2_slgcp_1`` behind ``gc_clock_gate``, with
+the test enable on ``scan_en``. Reset synchronizers are ``gc_reset_sync``.
+
+Lane
+----
+
+The fill path takes one transfer a cycle from the top (``fill_kind``: 0 bitmap
+word, 1 LBA pair, 2 close). A bitmap word is written into both bitmap SRAMs at
+once. During the pairs the lane reads the superblock's bitmap back on port A,
+finds the pair that each beat belongs to and which of its halves are live,
+and writes only live LBAs into the reverse-map ring, in unit order. A pair with
+two live units takes two ring writes, which a two-entry input queue absorbs.
+The superblock closes by itself once the pairs of all its live units have
+arrived, or early on a close transfer. Each closed superblock leaves a record
+of how many ring entries it wrote.
+
+The ring has 512 entries whose positions count on across superblocks. The fill
+writes an entry only while it is less than 512 entries ahead of the oldest unit
+whose lookup has not finished, and the lookup reads an entry only once it is
+written (review rows R2 and R5).
+
+The scanner starts a superblock only once all 256 of its words are written
+(review row R1). It reads one 64-bit word a cycle on port B. A prefix sum ranks
+the live bits, and the compaction network places their offsets in order into
+one of two offset banks: for each output slot it selects the bit whose rank
+equals the slot. The network grows with the square of ``SCAN_WIDTH``. The
+banks drain one offset a cycle, so a word with k live units costs max(1, k)
+cycles. The next superblock's bitmap words are written behind the scanner.
+
+The lookup takes the offsets in order, reads the next ring entry and emits
+``{LBA, offset}`` on the descriptor port. For a superblock closed early, only
+as many descriptors as it wrote ring entries are emitted and the remaining
+offsets are discarded. Each superblock ends with one end marker.
+
+Every lane port except ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` is
+registered inside the lane, and every output comes from a flop, so no path is
+combinational from pin to pin (review row R8 exempts the scan ports).
+
+Top
+---
+
+The load router at the north end checks beat order per lane, counting each
+bitmap word's pairs with a live unit so that it knows the superblock's last
+beat, and forwards words and pairs to the lane's fill relay. It creates the
+close transfers of early ends and counts beat errors (review row S1). Fill
+relays are one registered stage with a skid entry per lane in the spine, and
+two for the south lanes, whose fill bus crosses 1.1 to 1.7 mm.
+
+Descriptors pass a relay per lane and a round-robin merge into the packer. The
+superblock tracker keeps four entries per lane (base, unanswered moves, ended),
+so a finished superblock can wait for its last swaps while the next two are
+loaded, and counts ``SB_DONE_k`` when the oldest entry has ended and has no
+unanswered move (review row S5). The packer forms the source address from the
+entry's base and the offset, takes the destination and a free tag, and writes
+the LBA, the lane, entry and offset, and the destination into the three
+staging SRAMs at the tag's address. The source address is rebuilt from the
+entry's base at the swap, which the tracker keeps until the last swap of the
+superblock is answered. This replaces a per-tag side array of 2,048 flops.
+
+The tag pool keeps a 512-bit busy vector and a pipelined search that holds a
+few free tags ready. A completion is accepted only for a tag in flight (busy,
+transferred on the move port, and not yet completed), so repeated completions
+are counted and ignored (review row S2). Completed tags queue for the staging
+read; the read data is registered at the SRAM pins and transferred to the
+engine. The compare-and-swap engine checks the head entry against its eight
+slots and issues in the same cycle. A response frees its slot at the edge it is
+taken. A completion taken at edge n has ``swap_req_valid`` high at edge n+5
+without contention, one cycle inside the specification's bound.
+
+The register file runs on ``clk_cfg``. A commit raises a request flop on the
+``clk_cfg`` side; the ``clk`` side acts on its rising edge, copies the range
+and acknowledges. Counters live in the ``clk`` domain and are read as
+synchronous paths.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 8.70 ns
+     - 40.0 ns
+     - lanes and all datapath logic
+   * - ``clk_cfg``
+     - ``clk_cfg``
+     - 17.40 ns
+     - 40.0 ns
+     - AXI4-Lite slave and register file
+
+``clk_cfg`` is ``clk`` divided by two at the source with rising edges aligned,
+so paths between the two are timed as ordinary synchronous paths and no
+synchronizer is used. ``rst_n`` and ``rst_cfg_n`` each pass a two-flop
+synchronizer (``u_reset_sync_clk``, ``u_reset_sync_cfg``) whose output is the
+asynchronous reset of its domain's registers. The lanes take the synchronized
+``clk`` reset through one spine flop and register it once more. The top's
+ready signals stay low until the lanes are out of reset (review row R10).
+
+In ``shift`` both clock ports carry the 25 MHz tester clock, ``scan_en`` is 1
+and both resets are held inactive. Each lane has two chains and the top has
+two: ``scan_in[1:0]`` and ``scan_out[1:0]`` belong to the top and bits
+2k+3:2k+2 to lane k. The reset synchronizers and the lane reset flops are not
+on any chain. A lockup latch (``sg13g2_dllrq_1``) is placed where the top's
+chain passes from the ``clk_cfg`` tree to the ``clk`` tree.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area, buffers and clock tree included, over
+the core area left after removing SRAM and lane footprints. It is 56% at both
+levels.
+
+The lane is 770.40 um wide and 1,156.68 um tall (1.50:1). Its core of
+874,250 um2 holds 343,183 um2 of SRAM, which leaves 531,067 um2. The
+synthesized cells (231,104 um2) grow by about 16% with scan flops, 6% with
+placement repair and about 4% with the clock tree and hold repair, to about
+296,000 um2, or 55.7%. The SRAMs are placed along the west edge: ``u_bitmap_hi``
+at the north end in R0 with its pins facing south, ``u_bitmap_lo`` flipped
+(MX) so its pins face north, and ``u_revmap`` flipped at the south end. The
+493 um band between the bitmap SRAMs holds the fill write, scanner, prefix sum
+and compaction. A 58 um corridor east of ``u_bitmap_lo`` joins it with the
+162 um band above ``u_revmap``, which holds the offset queue and lookup. All
+124 signal pins are on Metal3 in the middle third of the east edge, with
+``clk`` in the middle of the group. The SRAMs are 703 um and 685 um wide,
+which sets the lane's width.
+
+The top is 2,106.24 um wide and 2,351.16 um tall. The lanes sit flush with the
+die edges in a 2x2 array with their pin edges facing a vertical spine, the
+east pair mirrored about Y, and the horizontal channels between north and
+south lanes are 37.80 um. The spine's width is solved from the top's own
+synthesized area so that its placed cells reach 56% of the free area, channels
+included (review row R9), which gives 565.44 um for 21,848 cells. The staging
+SRAMs, wider than the spine in R0, are rotated (R270) into a column along the
+spine's east side with their pins facing west, with ``u_stage_lba`` in the
+middle. Metal1 to Metal4 are blocked for signals over the column, so wires to
+the east lanes cross it on Metal5 and TopMetal1. Loads, AXI4-Lite, clocks,
+resets and scan enter at the spine's north end, the move and completion ports
+leave at its south end, and the map cache ports sit on the west edge at the
+mouth of the channel between ``u_lane0`` and ``u_lane2``.
+
+Routing layers
+--------------
+
+The lanes route signals on Metal2 to Metal5 (Metal1 holds the rails and cell
+pins) and keep TopMetal1 for their grid. The top routes signals up to TopMetal1
+and uses TopMetal2 for power only.
+
+Clock plan
+----------
+
+The clock ports enter at the spine's north end. A trunk of placed buffers runs
+down the spine with taps at the four lane clock pins, the spine's registers
+and the three staging SRAMs. The lane's tree is built once at hardening and
+is identical in all four instances, so the top delays each lane's tap until
+the lane's registers arrive with the top's registers. The ``clk_cfg`` tree
+covers the register file only and is balanced to the ``clk`` arrival at the
+top's registers.
+
+An SRAM's read data arrives 5.39 ns (256x32) and 6.70 ns (512x32) after its
+clock at the slow corner, and its inputs need up to 1.0 ns of hold there. Every
+SRAM clock pin is clocked about 0.3 ns ahead of its level's register mean,
+which adds that much to the read path and takes it off the input hold. The
+512x32 read path then has 8.70 - 0.26 - 1.05 x 6.70 + 0.3 = 1.70 ns before the
+capture flop's setup. The clock targets are 5.1 ns of flat insertion at most and
+0.6 ns of skew per clock across both levels, SRAM pins included. With the SRAM
+pins 0.3 ns early, the registers of both levels must stay within 0.3 ns of
+each other. Hold buffers stay under 10% of cell area.
+
+Power plan
+----------
+
+Each lane has Metal1 followpins, Metal5 straps over its SRAMs that cross their
+vertical Metal4 supply pins, and vertical TopMetal1 straps that carry its
+supply pins. The top adds horizontal TopMetal2 straps over the whole die,
+joined to the lanes' TopMetal1 pins and to TopMetal1 straps in the spine. The
+rotated staging SRAMs have horizontal Metal4 supply pins, which are reached
+from TopMetal1 through via stacks. ``VDDARRAY!`` joins ``VDD``.
+
+The static drop of 3% of 1.2 V (36 mV) is shared out because the drops of the
+two levels add: 1.2% (14.4 mV) inside a lane and 1.8% (21.6 mV) in the top.
+
+Timing budgets
+--------------
+
+The top's interface budgets are the outside's share of each path, counted from
+the mean clock arrival at the registers: loads 4.3 ns, move commands 4.3 ns,
+completions 3.9 ns, map cache 3.5 ns, AXI4-Lite 7.0 ns of 17.4 ns, and scan
+ports 16.0 ns in ``shift``. Every port has a ``sg13g2_buf_2`` driver and a
+10 fF load. Uncertainty is 0.26 ns for setup and 0.05 ns for hold, with 5%
+derates early and late on cells and nets.
+
+The lane's port budgets are one set for all four placements, taken from the
+worst placement, in which 0.7 mm of spine wire separates the lane pin from the
+spine flop. At the slow corner with a 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay
+   * - spine flop clock to output
+     - 0.31 ns
+   * - buffer driving 0.7 mm
+     - 0.22 ns
+   * - 0.7 mm of wire
+     - 0.08 ns
+   * - receiving buffer
+     - 0.20 ns
+   * - scan flop setup
+     - 0.36 ns
+   * - skew between the two clock trees
+     - 0.30 ns
+
+A lane input therefore gets 0.31 + 0.22 + 0.08 + 0.30 = 0.91 ns outside,
+rounded to 1.0 ns, and a lane output 0.09 + 0.08 + 0.20 + 0.36 + 0.30 =
+1.03 ns, rounded to 1.1 ns. In ``shift`` the lane's scan ports get the
+tester's 16.0 ns plus 2.0 ns of top wiring.
+
+Throughput
+----------
+
+The target is 0.45 retired units a cycle at a quarter live. The map cache's
+rate of one swap every two cycles bounds it at 0.5. Eight slots each held for
+the map cache's 12 cycles plus about 2 of the engine's give 8/14 = 0.57 a
+cycle. At a quarter live spread evenly, a superblock takes 257 + 3,584 beats
+for 4,096 units, so the load stream is not the limit. With 512 tags the block
+keeps 0.5 a cycle while the flash answers within about 1,000 cycles on
+average.
+
+Verification
+------------
+
+The interface specification and a reference model (``model/gc_model_pkg.sv``)
+came before the testbench, which was written from the specification apart
+from the RTL. Its twelve runs are listed in the testbench's own document. The
+compare-and-swap protocol was model-checked in Murphi (``make model``), as
+described in the model checking document, and each counterexample is a
+directed case of the ``hazards`` run.
