@@ -74,3 +74,27 @@ eq-lane: build/gc_lane/synth.v
 # two clocks, so the pulse guard is off and crossings are left to sign-off
 eq-top: build/sequim_gc/synth.v
 	$(call equivalence,sequim_gc,$(TOP_RTL),gc_lane,clk clk_cfg,rst_n rst_cfg_n,off)
+
+# equivalence of the placed, scan-stitched lane netlist with the RTL, in
+# functional mode: scan_en held at 0 and the scan outputs taken off both sides
+eq-lane-placed: build/gc_lane/placed.v
+	rm -rf build/eq/gc_lane_placed
+	mkdir -p build/eq/gc_lane_placed/in
+	$(SYNTH) ref --top gc_lane $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  -o build/eq/gc_lane_placed/in/ref.v --findings build/eq/gc_lane_placed/in/ref_findings.txt $(LANE_RTL) \
+	  > build/eq/gc_lane_placed/ref.log 2>&1 || { tail -20 build/eq/gc_lane_placed/ref.log; false; }
+	python3 tools/remove_output.py $< build/eq/gc_lane_placed/in/placed.v gc_lane scan_out
+	cp -r build/gc_lane/synth_stages build/eq/gc_lane_placed/in/stages
+	sed -e 's|@TOP@|gc_lane|' \
+	    -e 's|in/synth.v|in/placed.v|' \
+	    -e "s|@LIBS@|$(call yaml_list,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" \
+	    -e 's|@CLOCKS@|clk|' \
+	    -e 's|@RESETS@|rst_n: 0|' \
+	    -e 's|@CONTROL_RULE@|on|' \
+	    -e 's|@THREADS@|$(THREADS)|' \
+	    -e 's|@BUDGET@|$(EQ_BUDGET)|' \
+	    tools/equiv.yaml.in > build/eq/gc_lane_placed/job.yaml
+	echo 'constants: {scan_en: 0}' >> build/eq/gc_lane_placed/job.yaml
+	cd "$$(readlink -f build/eq/gc_lane_placed)" && start=$$(date +%s) && \
+	  { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; \
+	    echo "equivalence exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status; }
