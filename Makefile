@@ -28,3 +28,8 @@ pictures: $(LANE_BUILD)/placed.png $(TOP_BUILD)/placed.png
 	cp $(LANE_BUILD)/placed.png doc/images/gc_lane_placed.png
 	cp $(TOP_BUILD)/placed.png doc/images/sequim_gc_placed.png
 	convert $(TOP_BUILD)/placed.png -resize 400x -colors 64 doc/images/sequim_gc_small.png
+
+# placed lane netlist, for the equivalence check in CI
+$(LANE_BUILD)/placed.v: flow/lane/placed_netlist.tcl $(LANE_BUILD)/7_detail_place.odb
+	$(PNR) -no_init $< > $(LANE_BUILD)/logs/placed_netlist.log 2>&1 \
+	  || { tail -n 20 $(LANE_BUILD)/logs/placed_netlist.log; exit 1; }
