@@ -1,0 +1,3 @@
+model/gc_model_pkg.sv
+tb/gc_tb_pkg.sv
+tb/sequim_gc_tb.sv
