@@ -122,9 +122,11 @@ in the sign-off pending list.
        and after reuse of that tag read a new unit's staging entry, so a map
        entry could point at unprogrammed flash.
      - serious
-     - A second bit per tag is set when the move is transferred and cleared
-       when its completion is accepted. Completions are checked against it.
-       The tag is still freed at the staging read.
+     - A completion is accepted only for a tag in flight: busy, not waiting
+       in the free-tag queue, not among the packed moves still waiting for
+       their transfer, and not already completed. This serves as the second
+       bit per tag without its 512 flops. The tag is still freed at the
+       staging read.
      - bench run ``errors``
    * - S3
      - With the live quarter gathered in the first quarter of each
