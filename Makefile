@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/lane.mk
 include flow/top.mk
+include scripts/checks.mk
 
 .PHONY: help model trial signoff-lane signoff-top
 
@@ -33,3 +34,26 @@ pictures: $(LANE_BUILD)/placed.png $(TOP_BUILD)/placed.png
 $(LANE_BUILD)/placed.v: flow/lane/placed_netlist.tcl $(LANE_BUILD)/7_detail_place.odb
 	$(PNR) -no_init $< > $(LANE_BUILD)/logs/placed_netlist.log 2>&1 \
 	  || { tail -n 20 $(LANE_BUILD)/logs/placed_netlist.log; exit 1; }
+
+# the test command of CI; every step runs, and the count of failed steps decides
+CI_STEPS := \
+  "lane function:signoff run signoff/gc_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_gc_lane" \
+  "top function:signoff run signoff/sequim_gc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_sequim_gc" \
+  "lane through global placement:$(MAKE) --no-print-directory gpl-lane" \
+  "lane and top placed:$(MAKE) --no-print-directory place-lane abstract-lane place-top" \
+  "placed lane equivalence:$(MAKE) --no-print-directory eq-lane-placed" \
+  "lane early checks:signoff run signoff/gc_lane.toml --early build/gc_lane/placed.def --out build/signoff/ci_gc_lane_early" \
+  "top early checks:signoff run signoff/sequim_gc.toml --early build/sequim_gc/placed.def --out build/signoff/ci_sequim_gc_early" \
+  "floorplan and scan targets:$(MAKE) --no-print-directory check-floorplan CHECK_DATA=placed"
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  name=$${step%%:*}; command=$${step#*:}; \
+	  echo "== $$name: $$command"; \
+	  if eval "$$command"; then passed=$$((passed + 1)); echo "== $$name: passed"; \
+	  else failed=$$((failed + 1)); echo "== $$name: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,169 @@
+CHECK_OUT := build/checks
+CHECK_DATA ?= final
+CHECK_TIMEOUT ?= 900
+export CHECK_TIMEOUT
+
+# placed data stands in for the final views until the levels are routed
+ifeq ($(CHECK_DATA),placed)
+CHECK_LANE_ODB ?= build/gc_lane/7_detail_place.odb
+CHECK_TOP_ODB ?= build/sequim_gc/7_detail_place.odb
+CHECK_LANE_DEF ?= build/gc_lane/placed.def
+CHECK_TOP_DEF ?= build/sequim_gc/placed.def
+CHECK_LANE_NETLIST ?= $(CHECK_OUT)/placed/gc_lane.v
+CHECK_TOP_NETLIST ?= $(CHECK_OUT)/placed/sequim_gc.v
+CHECK_LANE_SPEF ?= $(CHECK_OUT)/placed/gc_lane.spef
+CHECK_TOP_SPEF ?= $(CHECK_OUT)/placed/sequim_gc.spef
+endif
+CHECK_LANE_ODB ?= build/gc_lane/final.odb
+CHECK_TOP_ODB ?= build/sequim_gc/final.odb
+CHECK_LANE_DEF ?= build/gc_lane/final.def
+CHECK_TOP_DEF ?= build/sequim_gc/final.def
+CHECK_LANE_NETLIST ?= build/gc_lane/final.v
+CHECK_TOP_NETLIST ?= build/sequim_gc/final.v
+CHECK_LANE_SPEF ?= build/signoff/gc_lane/parasitics/{corner}.spef
+CHECK_TOP_SPEF ?= build/signoff/sequim_gc/parasitics/{corner}.spef
+CHECK_RTL_DIR ?= rtl
+
+# limits
+CHECK_UTILIZATION ?= 56
+CHECK_TOLERANCE ?= 2
+CHECK_LANE_GROWTH ?= 1.04
+CHECK_TOP_GROWTH ?= 1.08
+CHECK_INSERTION_LIMIT ?= 5.1
+CHECK_SKEW_LIMIT ?= 0.6
+CHECK_HOLD_LIMIT ?= 10
+CHECK_HOLD_PATTERN ?= hold*
+
+flat_inputs = CHECK_DATA=$(CHECK_DATA) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_SPEF='$(CHECK_LANE_SPEF)' CHECK_TOP_SPEF='$(CHECK_TOP_SPEF)'
+
+.PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-flat-timing \
+  check-clock-report check-hold-area check-scan-shift check-scan-shift-lane check-scan-shift-top \
+  check-x-reset check-placed-views check-selftest
+
+checks: check-floorplan check-flat-timing check-clock-report check-hold-area check-scan-shift check-x-reset
+
+# floorplan and scan targets, one level at a time
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane check-floorplan-top: check-floorplan-%:
+	@mkdir -p $(CHECK_OUT)/floorplan
+	@CHECK_LEVEL=$* CHECK_DATA=$(CHECK_DATA) CHECK_REPORT=$(CHECK_OUT)/floorplan/$*.rpt \
+	  CHECK_ODB=$(if $(filter lane,$*),$(CHECK_LANE_ODB),$(CHECK_TOP_ODB)) \
+	  CHECK_DEF=$(if $(filter lane,$*),$(CHECK_LANE_DEF),$(CHECK_TOP_DEF)) \
+	  CHECK_GROWTH=$(if $(filter lane,$*),$(CHECK_LANE_GROWTH),$(CHECK_TOP_GROWTH)) \
+	  CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_TOLERANCE=$(CHECK_TOLERANCE) \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -no_init scripts/floorplan_check.tcl > $(CHECK_OUT)/floorplan/$*.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FAIL|      |Error)|floorplan check' $(CHECK_OUT)/floorplan/$*.log; \
+	  [ $$status -eq 0 ] || { echo "check-floorplan-$*: failed (exit $$status, log $(CHECK_OUT)/floorplan/$*.log)"; exit 1; }
+
+# flat timing of both levels in every mode and corner
+check-flat-timing:
+	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) $(flat_inputs) scripts/flat_timing.sh
+
+# flat clock report, the hand-off copy in build/checks/clock_report/clock_report.txt
+check-clock-report:
+	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) $(flat_inputs) \
+	  CHECK_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) scripts/clock_report.sh
+
+# hold repair against cell area at both levels
+check-hold-area:
+	@mkdir -p $(CHECK_OUT)/hold_area
+	@status=0; \
+	for level in gc_lane sequim_gc; do \
+	  odb=$$([ $$level = gc_lane ] && echo $(CHECK_LANE_ODB) || echo $(CHECK_TOP_ODB)); \
+	  CHECK_LEVEL=$$level CHECK_ODB=$$odb CHECK_DATA=$(CHECK_DATA) CHECK_HOLD_LIMIT=$(CHECK_HOLD_LIMIT) \
+	    CHECK_HOLD_PATTERN='$(CHECK_HOLD_PATTERN)' timeout $(CHECK_TIMEOUT) $(PNR) -no_init scripts/hold_area.tcl \
+	    > $(CHECK_OUT)/hold_area/$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|Error)' $(CHECK_OUT)/hold_area/$$level.log || echo "$$level: no result (log $(CHECK_OUT)/hold_area/$$level.log)"; \
+	done; \
+	[ $$status -eq 0 ] || { echo "check-hold-area: failed"; exit 1; }
+
+# scan shift through every chain of the stitched netlists
+check-scan-shift: check-scan-shift-lane check-scan-shift-top
+
+check-scan-shift-lane check-scan-shift-top: check-scan-shift-%:
+	@CHECK_OUT=$(CHECK_OUT) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  scripts/scan_shift.sh $*
+
+# four-state simulation of the RTL through both resets
+check-x-reset:
+	@mkdir -p $(CHECK_OUT)/x_reset
+	@{ echo '+define+FUNCTIONAL'; \
+	  for model in sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	    sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	    sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v; do \
+	    echo $(KIT_REF)/$$model; done; \
+	  echo $(CHECK_RTL_DIR)/common/gc_pkg.sv; \
+	  ls $(CHECK_RTL_DIR)/common/*.sv | grep -v '/gc_pkg\.sv$$'; \
+	  ls $(CHECK_RTL_DIR)/lane/*.sv $(CHECK_RTL_DIR)/top/*.sv; \
+	  echo scripts/x_reset_tb.sv; } > $(CHECK_OUT)/x_reset/files.f
+	@timeout 60 $(SIM) -f $(CHECK_OUT)/x_reset/files.f > $(CHECK_OUT)/x_reset/run.log 2>&1; \
+	  status=$$?; \
+	  grep '^X_RESET\|X_RESET FAIL' $(CHECK_OUT)/x_reset/run.log | head -20; \
+	  if [ $$status -ne 0 ] || ! grep -q '^X_RESET PASS' $(CHECK_OUT)/x_reset/run.log; then \
+	    echo "check-x-reset: failed (exit $$status, log $(CHECK_OUT)/x_reset/run.log)"; exit 1; fi
+
+# netlists and estimated parasitics of the placed levels, for CHECK_DATA=placed
+check-placed-views:
+	@mkdir -p $(CHECK_OUT)/placed
+	@for level in gc_lane sequim_gc; do \
+	  CHECK_LEVEL=$$level CHECK_ODB=build/$$level/7_detail_place.odb CHECK_VIEWS=$(CHECK_OUT)/placed \
+	    $(PNR) -no_init scripts/placed_views.tcl > $(CHECK_OUT)/placed/$$level.log 2>&1 \
+	    || { tail -n 20 $(CHECK_OUT)/placed/$$level.log; exit 1; }; \
+	done
+	@echo "placed views in $(CHECK_OUT)/placed"
+
+# each check runs on a bad input made from the placed levels, and the
+# self-test passes only if each one fails for the reason planted
+case_out := $(CHECK_OUT)/cases
+
+define expect_failure
+	@echo "== $(1)"
+	@if $(MAKE) --no-print-directory $(2) CHECK_OUT=$(case_out) > $(case_out)/$(1).log 2>&1; then \
+	  echo "FAIL  $(1): the check passed on its bad input"; exit 1; fi
+	@for pattern in $(3); do \
+	  grep -qE "$$pattern" $(case_out)/$(1).log \
+	    || { echo "FAIL  $(1): the check failed, but not with '$$pattern' (log $(case_out)/$(1).log)"; exit 1; }; \
+	done
+	@echo "      failed as planted"
+endef
+
+placed_views := CHECK_LANE_NETLIST=$(CHECK_OUT)/placed/gc_lane.v CHECK_TOP_NETLIST=$(CHECK_OUT)/placed/sequim_gc.v \
+  CHECK_LANE_SPEF=$(CHECK_OUT)/placed/gc_lane.spef CHECK_TOP_SPEF=$(CHECK_OUT)/placed/sequim_gc.spef
+
+case_floorplan := check-floorplan-lane CHECK_DATA=placed \
+  CHECK_LANE_ODB=$(case_out)/lane_faults.odb CHECK_LANE_DEF=$(case_out)/lane_faults.def
+case_floorplan_final := check-floorplan-lane CHECK_DATA=final \
+  CHECK_LANE_ODB=build/gc_lane/7_detail_place.odb CHECK_LANE_DEF=build/gc_lane/placed.def
+case_flat_timing := check-flat-timing CHECK_DATA=placed $(placed_views) CHECK_LANE_SPEF=$(case_out)/gc_lane_heavy.spef
+case_flat_timing_final := check-flat-timing CHECK_DATA=final $(placed_views)
+case_clock_report := check-clock-report CHECK_DATA=placed $(placed_views) CHECK_LANE_SPEF=$(case_out)/gc_lane_heavy.spef
+case_clock_report_final := check-clock-report CHECK_DATA=final $(placed_views)
+case_hold_area := check-hold-area CHECK_DATA=placed CHECK_LANE_ODB=$(case_out)/lane_hold_cells.odb
+case_scan_shift := check-scan-shift-lane CHECK_LANE_NETLIST=$(case_out)/lane_crossed_chains.v
+case_x_reset := check-x-reset CHECK_RTL_DIR=$(case_out)/rtl
+
+check-selftest: check-placed-views
+	@rm -rf $(case_out) && mkdir -p $(case_out)
+	@CASE_ODB=build/gc_lane/7_detail_place.odb CASE_DEF=build/gc_lane/placed.def CASE_OUT=$(case_out) \
+	  $(PNR) -no_init tests/cases/floorplan/lane_faults.tcl > $(case_out)/make_floorplan.log 2>&1
+	@CASE_ODB=build/gc_lane/7_detail_place.odb CASE_OUT=$(case_out) \
+	  $(PNR) -no_init tests/cases/hold_area/lane_hold_cells.tcl > $(case_out)/make_hold.log 2>&1
+	@CASE_ODB=build/gc_lane/7_detail_place.odb CASE_OUT=$(case_out) \
+	  $(PNR) -no_init tests/cases/scan_shift/lane_crossed_chains.tcl > $(case_out)/make_scan.log 2>&1
+	@tests/cases/parasitics/heavy_lane_spef.sh $(CHECK_OUT)/placed/gc_lane.spef $(case_out)/gc_lane_heavy.spef
+	@cp -r rtl $(case_out)/rtl
+	@patch -s -d $(case_out)/rtl -p1 < tests/cases/x_reset/rvalid_without_reset.patch
+	$(call expect_failure,floorplan,$(case_floorplan),'u_bitmap_hi.*orientation MX.*expected R0' 'desc_valid .north' 'nets on TopMetal1. such as desc_valid')
+	$(call expect_failure,floorplan_final,$(case_floorplan_final),'placed data cannot pass as final')
+	$(call expect_failure,flat_timing,$(case_flat_timing),'FAIL  func +slow +setup +-[1-9][0-9]*\.')
+	$(call expect_failure,flat_timing_final,$(case_flat_timing_final),'no clock tree is built')
+	$(call expect_failure,clock_report,$(case_clock_report),'FAIL  slow: clk: insertion')
+	$(call expect_failure,clock_report_final,$(case_clock_report_final),'no clock tree is built')
+	$(call expect_failure,hold_area,$(case_hold_area),'FAIL  gc_lane: [0-9]+ hold cells')
+	$(call expect_failure,scan_shift,$(case_scan_shift),'chain 0 crossed' 'chain 1 crossed')
+	$(call expect_failure,x_reset,$(case_x_reset),'X_RESET unknown axil_rvalid')
+	@echo "check-selftest: every check failed on its bad input"

@@ -1,0 +1,98 @@
+source scripts/flat_design.tcl
+
+set corner $::env(CHECK_CORNER)
+set data $::env(CHECK_DATA)
+set report_path $::env(CHECK_REPORT)
+set arrivals_path $::env(CHECK_ARRIVALS)
+set insertion_limit $::env(CHECK_INSERTION_LIMIT)
+set skew_limit $::env(CHECK_SKEW_LIMIT)
+
+load_flat_design $corner
+set_clock_mode $data
+read_sdc constraints/sequim_gc.func.sdc
+set_propagated_clock [all_clocks]
+
+# arrival of the rising edge, midway between early and late
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# group of a clock pin: its lane, or the top, and SRAMs by instance
+proc sink_group {name} {
+  set lane top
+  regexp {^(u_lane[0-3])/(.*)$} $name -> lane name
+  if {[regexp {^(.*\.u_macro)/[AB]_CLK$} $name -> sram]} {
+    return [list $lane $sram]
+  }
+  return [list $lane registers]
+}
+
+set lines {}
+set faults {}
+set table [open $arrivals_path w]
+puts $table "clock\tpin\tarrival_ns"
+foreach clock {clk clk_cfg} {
+  set groups [dict create]
+  set unreached {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+    set name [get_full_name $pin]
+    set time [arrival $pin]
+    if {$time eq ""} {
+      lappend unreached $name
+      continue
+    }
+    puts $table "$clock\t$name\t[format %.4f $time]"
+    dict lappend groups [sink_group $name] $time
+  }
+  if {[dict size $groups] == 0} {
+    lappend faults "$clock reaches no register"
+    continue
+  }
+  if {[llength $unreached] > 0} {
+    lappend faults "$clock has no arrival at [llength $unreached] clock pins, such as [lindex $unreached 0]"
+  }
+
+  lappend lines "" "$clock at [dict get $corner_names $corner]" \
+    [format "  %-34s %6s %8s %8s %8s" group pins earliest mean latest]
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set pin [get_pins -quiet $lane/clk]
+    if {$clock eq "clk" && [llength $pin] == 1} {
+      lappend lines [format "  %-34s %6d %8s %8.3f %8s" "$lane/clk (block pin)" 1 "" [arrival $pin] ""]
+    }
+  }
+  set all {}
+  foreach key [lsort [dict keys $groups]] {
+    set times [dict get $groups $key]
+    set all [concat $all $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend lines [format "  %-34s %6d %8.3f %8.3f %8.3f" [join $key { }] [llength $times] \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+  }
+  set earliest [tcl::mathfunc::min {*}$all]
+  set latest [tcl::mathfunc::max {*}$all]
+  set skew [expr {$latest - $earliest}]
+  set text [format "%s: insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f) over %d pins" \
+    $clock $latest $insertion_limit $skew $skew_limit [llength $all]]
+  lappend lines "  $text"
+  if {$latest > $insertion_limit || $skew > $skew_limit} {
+    lappend faults $text
+  }
+}
+close $table
+
+set out [open $report_path w]
+puts $out [join $lines \n]
+foreach text $faults {
+  puts $out "FAIL  $corner: $text"
+}
+close $out
+puts [join $lines \n]
+if {[llength $faults] > 0} {
+  error "clock targets missed at $corner: [join $faults {; }]"
+}
+puts "clock targets met at $corner"

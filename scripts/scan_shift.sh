@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+level=${1:?level: lane or top}
+out=${CHECK_OUT:-build/checks}/scan_shift/$level
+lane_netlist=${CHECK_LANE_NETLIST:?}
+top_netlist=${CHECK_TOP_NETLIST:-}
+kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
+mkdir -p "$out"
+rm -rf "$out/obj"
+
+fail() {
+  echo "scan shift check of the $level failed: $*"
+  exit 1
+}
+
+sources=("$lane_netlist")
+defines=()
+if [ "$level" = top ]; then
+  sources+=("$top_netlist")
+  defines=(-DSCAN_TOP)
+elif [ "$level" != lane ]; then
+  fail "no level '$level'"
+fi
+for file in "${sources[@]}"; do
+  [ -r "$file" ] || fail "cannot read netlist '$file'"
+done
+
+# cell models from the typical Liberty, SRAMs as empty boxes
+TMPDIR=/tmp yosys -q -l "$out/models.log" -p "
+  read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  write_verilog -noattr $out/cells.v
+  design -reset
+  read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+  read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+  write_verilog -blackboxes -noattr $out/srams.v" > /dev/null 2>&1 \
+  || fail "no cell models (see $out/models.log)"
+
+# expected lengths: each level splits its own scan flops evenly over its two chains
+count_scan_flops() {
+  grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s' "$1"
+}
+lane_flops=$(count_scan_flops "$lane_netlist")
+expected=("$lane_flops")
+if [ "$level" = top ]; then
+  expected=("$(count_scan_flops "$top_netlist")" "$lane_flops" "$lane_flops" "$lane_flops" "$lane_flops")
+fi
+longest=0
+for flops in "${expected[@]}"; do
+  [ "$flops" -gt 1 ] || fail "a netlist holds $flops scan flops"
+  longest=$(( flops > longest ? flops : longest ))
+done
+longest=$(( longest + 64 ))
+
+start=$(date +%s)
+timeout "${CHECK_TIMEOUT:-900}" verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique "${defines[@]}" --top-module scan_shift_tb \
+  "$out/cells.v" scripts/scan_clock_gate.v "$out/srams.v" "${sources[@]}" scripts/scan_shift_tb.sv \
+  --Mdir "$out/obj" -o shift > "$out/build.log" 2>&1 \
+  || { tail -20 "$out/build.log"; fail "the bench did not build (see $out/build.log)"; }
+built=$(date +%s)
+timeout "${CHECK_TIMEOUT:-900}" "$out/obj/shift" +longest=$longest +verilator+rand+reset+2 +verilator+seed+1 \
+  > "$out/run.log" 2>&1 || fail "the bench did not run to its end (see $out/run.log)"
+grep -q '^SCAN DONE' "$out/run.log" || fail "the bench stopped early (see $out/run.log)"
+echo "built in $(( built - start )) s, shifted in $(( $(date +%s) - built )) s"
+
+status=0
+pair=0
+for flops in "${expected[@]}"; do
+  first=$(( 2 * pair ))
+  second=$(( first + 1 ))
+  lengths=()
+  for chain in $first $second; do
+    line=$(grep -E "^SCAN chain $chain " "$out/run.log")
+    length=$(echo "$line" | sed -n 's/^SCAN chain [0-9]* length \([0-9]*\)$/\1/p')
+    if [ -z "$length" ]; then
+      echo "FAIL  ${line#SCAN }"
+      status=1
+      length=0
+    fi
+    lengths+=("$length")
+  done
+  low=$(( flops / 2 ))
+  high=$(( flops - low ))
+  for index in 0 1; do
+    chain=$(( first + index ))
+    length=${lengths[$index]}
+    [ "$length" -eq 0 ] && continue
+    if [ $(( lengths[0] + lengths[1] )) -ne "$flops" ] || { [ "$length" -ne $low ] && [ "$length" -ne $high ]; }; then
+      echo "FAIL  chain $chain shifts through $length flops, where its pair of chains holds $flops ($low and $high)"
+      status=1
+    else
+      echo "      chain $chain shifts through $length flops"
+    fi
+  done
+  pair=$(( pair + 1 ))
+done
+[ $status -eq 0 ] || fail "a chain is broken, crossed or of the wrong length"
+echo "scan shift check of the $level passed: every chain shifts its pattern through in order"

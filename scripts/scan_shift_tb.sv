@@ -1,0 +1,101 @@
+module scan_shift_tb;
+
+`ifdef SCAN_TOP
+  localparam int Chains = 10;
+`else
+  localparam int Chains = 2;
+`endif
+  localparam int MaxCycles = 16384;
+  localparam int Settle = 8;
+
+  logic clk = 1'b0;
+  logic [Chains-1:0] scan_in = '0;
+  wire  [Chains-1:0] scan_out;
+
+  bit [MaxCycles-1:0] sent [Chains];
+  bit [MaxCycles-1:0] seen [Chains];
+
+  // shift mode: both clock ports on the tester clock, resets inactive
+`ifdef SCAN_TOP
+  sequim_gc dut (
+    .clk(clk),
+    .clk_cfg(clk),
+    .rst_n(1'b1),
+    .rst_cfg_n(1'b1),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+`else
+  gc_lane dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+`endif
+
+  always #20 clk = ~clk;
+
+  initial begin
+    int cycles;
+    int longest;
+    int lag;
+    int source;
+    bit in_step;
+
+    if (!$value$plusargs("longest=%d", longest)) begin
+      $display("SCAN ERROR no +longest given");
+      $finish;
+    end
+    cycles = longest + 512;
+    if (cycles > MaxCycles) begin
+      $display("SCAN ERROR +longest=%0d is beyond the bench's %0d cycles", longest, MaxCycles);
+      $finish;
+    end
+
+    // data changes at the falling edge and is seen just before it
+    for (int t = 0; t < cycles; t++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < Chains; chain++) begin
+        seen[chain][t] = scan_out[chain];
+        sent[chain][t] = 1'($urandom_range(0, 1));
+        scan_in[chain] = sent[chain][t];
+      end
+    end
+
+    // a chain of length L gives back at cycle t what went in at t - L
+    for (int chain = 0; chain < Chains; chain++) begin
+      source = -1;
+      lag = 0;
+      for (int from = 0; from < Chains && lag == 0; from++) begin
+        automatic int input_chain = (chain + from) % Chains;
+        for (int length = 1; length <= longest && lag == 0; length++) begin
+          in_step = 1'b1;
+          for (int t = length + Settle; t < cycles && in_step; t++) begin
+            if (seen[chain][t] != sent[input_chain][t - length]) begin
+              in_step = 1'b0;
+            end
+          end
+          if (in_step) begin
+            lag = length;
+            source = input_chain;
+          end
+        end
+      end
+      if (source == chain) begin
+        $display("SCAN chain %0d length %0d", chain, lag);
+      end else if (source >= 0) begin
+        $display("SCAN chain %0d crossed: scan_out[%0d] repeats scan_in[%0d] after %0d cycles",
+                 chain, chain, source, lag);
+      end else begin
+        $display("SCAN chain %0d broken: scan_out[%0d] repeats no scan input within %0d cycles",
+                 chain, chain, longest);
+      end
+    end
+    $display("SCAN DONE");
+    $finish;
+  end
+
+endmodule
