@@ -157,3 +157,18 @@ proc macro_pin_side {inst} {
     east [expr {[$box xMax] - $x}] west [expr {$x - [$box xMin]}]]
   return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
 }
+
+# setup and hold, worst and total, at each corner of the session
+proc report_corner_slack {title} {
+  set figures {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {side check} {max setup min hold} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+      dict set figures $corner $check [list $worst $total]
+      puts [format "%s: %-5s %-5s worst %7.3f ns, total %9.3f ns" $title $corner $check $worst $total]
+    }
+  }
+  return $figures
+}

@@ -40,6 +40,20 @@ proc read_kit_libraries {corner macros} {
   }
 }
 
+# several corners in one session, for repair
+proc read_kit_corners {corners macros} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::stdcell_dir/lib/$::stdcell_corner($corner).lib
+    foreach macro $macros {
+      read_liberty -corner $corner $::sram_dir/lib/${macro}_$::sram_corner($corner).lib
+    }
+  }
+}
+
+# extraction rules of the flow platform, which sign-off uses too
+set kit_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
 # the kit's fitted values, which give Metal1 next to no capacitance
 proc set_kit_parasitics {} {
   set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10

@@ -18,6 +18,13 @@ proc reset_path_flops {} {
     if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
       lappend nets [$reset getNet]
     }
+    # a hardened lane's reset pin too, or shifting its driver resets the lane's chains
+    if {[[$inst getMaster] isBlock]} {
+      set reset [$inst findITerm rst_n]
+      if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+        lappend nets [$reset getNet]
+      }
+    }
   }
   set nets [lsort -unique $nets]
   set seen [dict create]
@@ -125,6 +132,40 @@ proc output_net {inst pin} {
   return $net
 }
 
+# A net that feeds nothing loses its drivers, and so on back through the
+# buffers and tie cells that fed them. Left in place under the port's name,
+# such a net reads as a second driver of the port once written out.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach driver $drivers {
+    if {[llength [input_mterms [$driver getMaster]]] > 1} {
+      return
+    }
+  }
+  foreach driver $drivers {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_net $input
+  }
+}
+
 # scan output off its tie cell
 proc free_output_port {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -133,27 +174,7 @@ proc free_output_port {name} {
     return $bterm
   }
   $bterm disconnect
-  if {[llength [$net getBTerms]] == 0} {
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach driver $drivers {
-        if {[llength [input_mterms [$driver getMaster]]] == 0} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      if {[llength [$net getITerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
+  remove_dead_net $net
   return $bterm
 }
 

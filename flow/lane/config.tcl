@@ -41,6 +41,48 @@ set topmetal1_offset 18.9
 # placement
 set place_density 0.60
 
+# clock tree
+# The memories' read data arrive 5.3 and 6.6 ns after their clock, and their
+# inputs need up to 1.0 ns of hold at the slow corner, so their clock pins
+# are hung apart from the register tree and lead the register mean.
+set clock_port clk
+set clock_cluster_size 8
+set clock_skew_limit 0.15
+set memory_clock_lead 0.30
+set memory_clock_tolerance 0.05
+set memory_root_buffer sg13g2_buf_8
+set memory_end_buffers {sg13g2_buf_2 sg13g2_buf_4}
+
+# timing repair
+set repair_corners {slow fast}
+set hold_margin 0.10
+set hold_area_limit 0.10
+
+# global route
+# No capacity is held back on any layer. The corridor beside the lower
+# bitmap and the strip west of the memories are the only vertical paths
+# between the bands, and with the usual adjustments they overflow although
+# their tracks suffice for the detailed router.
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set route_slack_limit -0.10
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_seed 7
+set route_options [list -or_seed $route_seed -verbose 1 \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]]
+
+# repairs on the routed lane, against extracted wires
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # scan
 set scan_enable scan_en
 set scan_inputs {scan_in[0] scan_in[1]}

@@ -1,8 +1,10 @@
 source flow/common/kit.tcl
 source flow/lane/config.tcl
 
+set picture [lane_setting LANE_PICTURE placed]
+set source [expr {$picture eq "routed" ? "final" : "placed"}]
 read_kit_lefs $lane_macros
-read_def $lane_build/placed.def
+read_def $lane_build/$source.def
 
 # signal nets stay visible, since the port markers belong to them
 gui::show [subst {
@@ -11,5 +13,5 @@ gui::show [subst {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
-  save_image -width 400 $lane_build/placed.png
+  save_image -width 400 $lane_build/$picture.png
 }] false

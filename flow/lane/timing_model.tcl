@@ -1,10 +1,12 @@
+set ::clock_tree_built 1
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/lane/config.tcl
+ord::set_thread_count $lane_threads
 
 set corner $::env(LANE_CORNER)
 read_kit_libraries $corner $lane_macros
-read_db $lane_build/7_detail_place.odb
+read_db $lane_build/final.odb
 
 # a driving cell on the clock port would be counted into every arc, and the
 # case analysis on scan_en would drop the shift arcs, so both are left out
@@ -25,6 +27,6 @@ puts $target [join $kept \n]
 close $target
 
 read_constraints $model_sdc
-set_kit_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $lane_build/final.spef
 write_timing_model -library_name gc_lane_$corner -cell_name gc_lane $lane_build/gc_lane_$corner.lib

@@ -1,0 +1,142 @@
+Lane runs
+=========
+
+One line for each run that decided something. Slack is in ns and taken at
+the worst corner. Runs c1 to c4 and g1 to g3 stopped at or were judged at
+the stage named, with the parasitics of that stage. Runs s1 to s5 are whole
+sign-off runs on the final layout. Cell area counts standard cells without
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - c1
+     - SRAM pins on one buffer from a tree net
+     - clock tree, stopped (lead 0.214 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - c2
+     - taps anywhere, two buffers
+     - clock tree, stopped (spread 0.162 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - c3
+     - branches from the clock port
+     - clock tree, stopped (lead 0.502 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - c4
+     - branch buffer beside a tree driver
+     - clock tree, passed
+     -
+     -
+     -
+     -
+     -
+     - 291,423
+     - ``clock_tree.rst``
+   * - g1
+     - adjustments 0.65 / 0.5 / 0.15
+     - global route
+     - +0.982
+     - 0
+     - +0.010
+     - 1,050
+     -
+     - 293,251
+     - ``global_route.rst``
+   * - g2
+     - corridor at 20% density
+     - global route, failed
+     -
+     -
+     -
+     - 2,904
+     -
+     -
+     - ``global_route.rst``
+   * - g3
+     - no adjustment
+     - detailed route
+     - +0.774
+     - 0
+     - +0.004
+     - 0
+     - 0
+     -
+     - ``global_route.rst``
+   * - s1
+     - first whole flow
+     - sign-off, FAIL
+     - +1.100
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 293,935
+     - ``signoff.rst``
+   * - s2
+     - dead scan-out nets removed
+     - sign-off, FAIL (record)
+     - +1.079
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 294,040
+     - ``signoff.rst``
+   * - s3
+     - SRAM branches kept apart
+     - sign-off, OPEN
+     - +0.756
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 294,102
+     - ``signoff.rst``
+   * - s4
+     - repair round in the detailed route stage
+     - sign-off, OPEN
+     - +0.719
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 294,096
+     - ``signoff.rst``, ``eco.rst``
+   * - s5
+     - GDS written without time stamps
+     - sign-off, FAIL (bench)
+     - +0.719
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 294,096
+     - ``signoff.rst``
