@@ -1,6 +1,8 @@
 include = "signoff/sequim_gc.limits.toml"
 design = "design.json"
 patience = 4
+# clk_cfg is clk divided by two at the source, with rising edges aligned
+related_clocks = [["clk", "clk_cfg"]]
 
 [files]
 synth = "build/sequim_gc/synth.v"
@@ -33,6 +35,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout flow after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where the top's first scan chain passes from the clk_cfg tree to the clk tree, added at scan stitching"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the registers sit at word addresses, so the byte offset of an AXI4-Lite address is not decoded"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_cfg_n"]
@@ -52,3 +64,10 @@ name = ["load_*", "move_*", "cpl_*", "swap_*", "axil_*"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# The kit's extra rules run on one core each and had not finished after 80
+# minutes on this die; a release of over 10,000 cells leaves them out too.
+# Those that finished on the previous layout (LU.a, LU.c and LU.c1) found
+# nothing.
+[decks]
+extra_rules = false

@@ -28,7 +28,7 @@ proc place_on_row {inst x y} {
 proc clock_buffer {name cell input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
@@ -111,7 +111,7 @@ foreach iterm $cfg_sinks {
   $iterm disconnect
   $iterm connect $cfg_tap
 }
-set_dont_touch $trunk_cells
+set_dont_touch [get_cells $trunk_cells]
 
 # The lanes' own insertion in their timing view sets how far their taps
 # must lead the register taps once the trees below are built.

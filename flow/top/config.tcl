@@ -22,7 +22,11 @@ set macro_halo 10.0
 set sram_gap 10.0
 set pin_margin 20.0
 set clock_pin_spacing 6.0
+set strap_clearance 4.0
 set middle_span 150.0
+set mouth_span 60.0
+set mouth_depth 100.0
+set mouth_density 40
 set module_parts {
   north {u_load_router u_regfile}
   middle {u_desc_merge u_packer u_swap_engine}
@@ -34,6 +38,17 @@ set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_8
 set tap_inset 6.0
 
+# clock tree
+set tree_fanout 8
+set tree_options [top_setting TOP_TREE_OPTIONS {}]
+set sram_lead 0.3
+set balance_tolerance 0.04
+set chain_limit 12
+
+# repair
+set hold_margin 0.1
+set skew_limit 0.25
+
 # grid
 set rail_width 0.44
 set topmetal1_width 3.2
@@ -44,9 +59,36 @@ set topmetal2_pitch 60.0
 set topmetal2_offset 15.0
 
 # placement
-set place_density 0.65
+set place_density 0.58
 
 # scan
 set scan_enable scan_en
 set scan_inputs {scan_in[0] scan_in[1]}
 set scan_outputs {scan_out[0] scan_out[1]}
+
+# routing
+set spine_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set channel_adjustments {Metal2 0.2 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set channel_mouth 30.0
+set route_iterations 100
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed routing
+set route_setup_limit 0.1
+# The global routes keep 8 to 16 gcells over by one track at the south end
+# of the strip after the channel, pin and placement changes. The detailed
+# router clears these, and its own checker is what sign-off judges, so a
+# residue of this size is let through.
+set route_overflow_limit 20
+
+# extraction, by the kit's flow rules, which hold one nominal model
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco
+set eco_hold_margin 0.2

@@ -140,6 +140,16 @@ foreach x [list 0 $spine_east] {
   create_blockage -region [list $x [expr {$lane_height + $macro_halo}] [expr {$x + $lane_width}] [expr {$north_y - $macro_halo}]] -soft
 }
 
+# The rows along the north and south edges of the spine stay empty: a
+# port's Metal2 shape there closes the pins of a cell below it.
+create_blockage -region [list $spine_west 0 $spine_east $row_height]
+create_blockage -region [list $spine_west [expr {$die_height - $row_height}] $spine_east $die_height]
+
+# The map cache wires leave the west channel into the spine beside the tag
+# pool, so the cells there are kept sparse to leave tracks for them.
+create_blockage -region [list $spine_west [expr {$lane_height - $mouth_span}] \
+  [expr {$spine_west + $mouth_depth}] [expr {$north_y + $mouth_span}]] -max_density $mouth_density
+
 # Loads, AXI4-Lite, clocks, resets and scan enter at the north end of the
 # spine, moves and completions leave at its south end, and the map cache
 # sits on the west edge in the mouth of the channel between u_lane0 and
@@ -164,9 +174,55 @@ place_pin -pin_name clk -layer Metal4 -location [list [expr {$strip_x - $clock_p
 place_pin -pin_name clk_cfg -layer Metal4 -location [list [expr {$strip_x + $clock_pin_spacing / 2}] $die_height] -force_to_die_boundary
 set spine_span [expr {$spine_west + $pin_margin}]-[expr {$spine_east - $pin_margin}]
 set_io_pin_constraint -region top:$spine_span -pin_names [port_names {load_* axil_* rst_n rst_cfg_n scan_*}]
-set_io_pin_constraint -region bottom:$spine_span -pin_names [port_names {move_* cpl_*}]
+# the south pins stay clear of the SRAM column, which the wires to them
+# would otherwise have to pass on its short south end
+set_io_pin_constraint -region bottom:[expr {$spine_west + $pin_margin}]-[expr {$column_west - $macro_halo}] \
+  -pin_names [port_names {move_* cpl_*}]
 set_io_pin_constraint -region left:[expr {$lane_height + 1.0}]-[expr {$north_y - 1.0}] -pin_names [port_names {swap_*}]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# The end rows' rails reach the north and south edges, and their via
+# stacks under each TopMetal1 strap would short a pin placed there.
+set strap_windows {}
+for {set x $topmetal1_offset} {$x < $die_width} {set x [expr {$x + $topmetal1_pitch}]} {
+  lappend strap_windows [list [expr {$x - $strap_clearance}] [expr {$x + $strap_clearance}]]
+}
+set excluded {}
+foreach window $strap_windows {
+  foreach edge {top bottom} {
+    lappend excluded -exclude $edge:[join $window -]
+  }
+}
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks {*}$excluded
+
+# The pin placer packs the south pins at the east end of their range, next
+# to their drivers, which overfills the routing there. They are spread
+# evenly over the range in the order it chose.
+set south_pins {}
+foreach name [port_names {move_* cpl_*}] {
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend south_pins [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]]
+}
+set south_pins [lsort -integer -index 1 $south_pins]
+set slots {}
+for {set x [expr {ceil(($spine_west + $pin_margin) / 0.48) * 0.48}]} {$x < $column_west - $macro_halo} {set x [expr {$x + 0.48}]} {
+  set free 1
+  foreach window $strap_windows {
+    if {$x > [lindex $window 0] - 0.5 && $x < [lindex $window 1] + 0.5} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend slots $x
+  }
+}
+set step [expr {double([llength $slots]) / [llength $south_pins]}]
+set index 0
+foreach entry $south_pins {
+  lassign $entry name x layer
+  set target [lindex $slots [expr {int(($index + 0.5) * $step)}]]
+  place_pin -pin_name $name -layer $layer -location [list $target 0] -force_to_die_boundary
+  incr index
+}
 
 # pins by edge and layer
 set edges {}

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
   incr pulled
 }
 puts "parts: $pulled cells pulled into their part of the spine"
-global_placement -skip_initial_place -density $place_density -timing_driven
+global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
 
 # how well each module kept to its part
 set counts {}

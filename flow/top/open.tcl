@@ -99,3 +99,39 @@ proc check_top_macros {} {
   }
   puts "macros: [llength $macros] fixed, inside the die, apart"
 }
+
+# every corner, for the stages from the clock tree on
+proc read_top_corners {} {
+  define_corners slow typ fast
+  foreach corner {slow typ fast} {
+    read_liberty -corner $corner $::stdcell_dir/lib/$::stdcell_corner($corner).lib
+    foreach macro $::top_macros {
+      read_liberty -corner $corner $::sram_dir/lib/${macro}_$::sram_corner($corner).lib
+    }
+    read_liberty -corner $corner $::lane_views/gc_lane_$corner.lib
+  }
+}
+
+# The port budgets count from the mean register arrival, which needs the
+# tree's delays, so the constraints are read a second time once the clocks
+# are propagated and the wires estimated.
+proc open_top_corners {checkpoint} {
+  read_top_corners
+  read_db $::top_build/$checkpoint.odb
+  read_constraints $::top_sdc
+  set_kit_parasitics
+  set_dont_use $::kit_dont_use
+}
+
+proc open_top_built {checkpoint {parasitics placement}} {
+  open_top_corners $checkpoint
+  set_propagated_clock [all_clocks]
+  if {$parasitics eq "extracted"} {
+    extract_parasitics -ext_model_file $::rcx_rules -for_timing
+  } else {
+    estimate_parasitics -$parasitics
+  }
+  set ::clock_tree_built 1
+  read_constraints $::top_sdc
+  set_propagated_clock [all_clocks]
+}

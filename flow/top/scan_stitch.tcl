@@ -143,11 +143,11 @@ foreach chain {0 1} scan_input $scan_inputs scan_output $scan_outputs {
     lassign [center [lindex $order 0]] x2 y2
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie_$chain]
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_$chain]
-    [$tie findITerm L_HI] connect [odb::dbNet_create $block scan_lockup_tie_$chain]
+    [$tie findITerm L_HI] connect [odb::dbNet_create $block scan_lockup_tie_net_$chain]
     [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
     [$latch findITerm D] connect $previous
     [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-    [$latch findITerm Q] connect [odb::dbNet_create $block scan_lockup_$chain]
+    [$latch findITerm Q] connect [odb::dbNet_create $block scan_lockup_net_$chain]
     foreach cell [list $latch $tie] {
       $cell setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
       $cell setPlacementStatus PLACED

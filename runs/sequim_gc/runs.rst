@@ -1,0 +1,108 @@
+Top runs
+========
+
+One row per run of the top that decided something. WNS and TNS are setup
+figures at the slow corner and hold WNS is the worst hold slack over all
+corners, both by the flow's own timing unless marked as sign-off's. DRC
+counts the router's markers. Area is the standard-cell area, buffers,
+diodes and clock cells included, fill excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - top-r1
+     - detailed placement, ideal clocks
+     - -0.015
+     - -0.037
+     -
+     -
+     -
+     - 484,800
+   * - top-r2
+     - clock tree and repair, placed lane abstract
+     - -0.030
+     - -0.136
+     - +0.096
+     -
+     -
+     -
+   * - top-r3
+     - global route, adjustments over the whole die
+     - +0.130
+     - 0
+     - +0.050
+     - 169
+     -
+     -
+   * - top-r4
+     - first detailed route
+     -
+     -
+     -
+     - 8
+     - 10
+     -
+   * - top-r5
+     - final outputs on the lane's final views
+     - +0.154
+     - 0
+     - +0.026 (sign-off -0.062)
+     - 13
+     - 0
+     - 505,020
+   * - top-r6
+     - final outputs after the ECO hold round
+     - +0.305 (sign-off +0.437)
+     - 0
+     - +0.190 (sign-off +0.179)
+     - 15
+     - 0
+     - 545,655
+   * - top-r7
+     - whole sign-off of top-r6, stopped in the kit's extra rules
+     - sign-off +0.437
+     - 0
+     - sign-off +0.179
+     - 15
+     - 0
+     - 545,655
+   * - top-r8
+     - final outputs on the lane's second layout
+     - +0.263
+     - 0
+     - +0.194
+     - 6
+     - 0
+     - 545,663
+   * - top-r9
+     - whole sign-off of top-r8
+     - sign-off +0.373
+     - 0
+     - sign-off +0.193
+     - 6
+     - 0, sign-off drc passed
+     - 545,663
+   * - top-r10
+     - final outputs with the port buffers kept
+     - +0.251
+     - 0
+     - +0.202
+     - 2
+     - 0
+     - 546,285
+   * - top-r11
+     - whole sign-off of top-r10
+     - sign-off +0.341
+     - 0
+     - sign-off +0.202
+     - 2
+     - 0, sign-off drc passed
+     - 546,285
