@@ -298,6 +298,8 @@ package gc_model_pkg;
     bit           range_written = 0;
     longint       last_commit_edge = -1000000;
     bit           commit_unsure = 0;
+    bit           commit_held = 0;
+    longint       held_until = -1000000;
 
     bit           clk_reset = 1;
     longint       clk_reset_change_edge = 0;
@@ -357,8 +359,20 @@ package gc_model_pkg;
     endfunction
 
     // resets
+
+    // a commit taken shortly before the clk side enters reset may have been
+    // applied and cleared, or may wait through the reset and apply after it
     function void clk_reset_assert();
+      gc_range recent [$];
+      foreach (commits[k]) begin
+        if (now <= commits[k].taken + APPLY_BOUND) begin
+          commits[k].uncertain = 1;
+          recent.push_back(commits[k]);
+        end
+      end
+      if (commit_maybe_pending() || commit_unsure) commit_held = 1;
       clear_clk_side();
+      commits = recent;
       clk_reset = 1;
       clk_reset_change_edge = now;
       clk_release_waiting = 0;
@@ -370,6 +384,8 @@ package gc_model_pkg;
 
     // the clk side counts as out of reset once its ports accept again
     function void clk_reset_release();
+      if (commit_held) held_until = now + APPLY_BOUND;
+      commit_held = 0;
       clk_reset = 0;
       clk_release_waiting = 0;
       clk_reset_change_edge = now - RESET_WINDOW - 1;
@@ -383,7 +399,7 @@ package gc_model_pkg;
     // reach the clk side
     function void cfg_reset_effect();
       foreach (commits[k]) begin
-        if (now <= commits[k].taken + APPLY_BOUND) commits[k].uncertain = 1;
+        if (commit_held || now <= commits[k].taken + APPLY_BOUND) commits[k].uncertain = 1;
       end
       cfg_reset();
     endfunction
@@ -400,6 +416,7 @@ package gc_model_pkg;
       reg_dst_count = 0;
       range_written = 0;
       commit_unsure = 0;
+      commit_held = 0;
       last_commit_edge = -1000000;
     endfunction
 
@@ -626,7 +643,12 @@ package gc_model_pkg;
 
     // register side
     function bit commit_maybe_pending();
-      return now <= last_commit_edge + APPLY_BOUND;
+      return now <= last_commit_edge + APPLY_BOUND || commit_held || now <= held_until;
+    endfunction
+
+    function bit range_unsure();
+      foreach (commits[k]) if (commits[k].uncertain) return 1;
+      return 0;
     endfunction
 
     function logic [31:0] status_known_mask();
@@ -636,7 +658,7 @@ package gc_model_pkg;
         mask[1] = 1;
         if (!commit_maybe_pending()) mask[0] = 1;
       end
-      if (quiet() && !commit_maybe_pending()) mask[2] = 1;
+      if (quiet() && !commit_maybe_pending() && !range_unsure()) mask[2] = 1;
       if (clk_reset_settled()) mask[3] = 1;
       return mask;
     endfunction
@@ -827,6 +849,7 @@ package gc_model_pkg;
         commit_accepted(reg_dst_base, reg_dst_count, 0);
         range_written = 0;
         last_commit_edge = now;
+        if (clk_reset) commit_held = 1;
       end
       return 0;
     endfunction
@@ -841,6 +864,7 @@ package gc_model_pkg;
       end
       range_written = 0;
       last_commit_edge = accept_edge;
+      if (clk_reset) commit_held = 1;
     endfunction
 
     function bit idle();

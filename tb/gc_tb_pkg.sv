@@ -150,6 +150,10 @@ package gc_tb_pkg;
     bit            okay_allowed = 0;
     bit            slverr_allowed = 0;
     bit            deferred = 0;
+    int            aw_wait = 0;
+    int            w_wait = 0;
+    bit            aw_done = 0;
+    bit            w_done = 0;
 
     function new(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
       this.write = write;

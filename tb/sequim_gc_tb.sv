@@ -532,6 +532,36 @@ module sequim_gc_tb;
     return txn;
   endfunction
 
+  // address and data shown this many clk_cfg edges after the write comes up
+  function automatic gc_axi_txn post_split_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                                                 int aw_wait, int w_wait);
+    gc_axi_txn txn;
+    txn = post_write(addr, data, strb);
+    txn.aw_wait = aw_wait;
+    txn.w_wait = w_wait;
+    return txn;
+  endfunction
+
+  // shown at once, for accesses placed on a given edge
+  function automatic void show_read(gc_axi_txn txn);
+    read_shown = txn;
+    read_shown_valid = 1'b1;
+    txn.shown = 1'b1;
+    axil_arvalid = 1'b1;
+    axil_araddr = txn.addr;
+  endfunction
+
+  function automatic void show_write(gc_axi_txn txn);
+    write_shown = txn;
+    write_shown_valid = 1'b1;
+    txn.shown = 1'b1;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    axil_awaddr = txn.addr;
+    axil_wdata = txn.data;
+    axil_wstrb = txn.strb;
+  endfunction
+
   function automatic void abandon(gc_axi_txn txn);
     if (txn.write && txn.accepted && txn.deferred) model.commit_abandoned(txn.accept_edge);
     txn.abandoned = 1'b1;
@@ -587,9 +617,12 @@ module sequim_gc_tb;
         read_open_valid = 1'b0;
       end
     end
-    if (axil_awvalid && (seen_awready || seen_wready)) begin
-      if (seen_awready != seen_wready) bench_fail("write address and data taken at different edges");
+    if (write_shown_valid && ((axil_awvalid && seen_awready) || (axil_wvalid && seen_wready))) begin
       if (write_open_valid) bench_fail("write taken while a write response is waiting");
+      if (axil_awvalid && seen_awready) write_shown.aw_done = 1'b1;
+      if (axil_wvalid && seen_wready) write_shown.w_done = 1'b1;
+    end
+    if (write_shown_valid && write_shown.aw_done && write_shown.w_done) begin
       write_shown.accepted = 1'b1;
       write_shown.accept_edge = edge_count;
       model.write_codes(write_shown.addr, write_shown.data, write_shown.strb,
@@ -618,6 +651,10 @@ module sequim_gc_tb;
 
   function automatic void drive_axi();
     bit open;
+    if (write_shown_valid) begin
+      if (write_shown.aw_wait > 0) write_shown.aw_wait--;
+      if (write_shown.w_wait > 0) write_shown.w_wait--;
+    end
     open = !cfg_in_reset || axi_probe;
     if (open && !read_shown_valid && (!read_open_valid || reads_overlap)) begin
       if (read_queue.size() > 0) begin
@@ -664,6 +701,7 @@ module sequim_gc_tb;
   int     max_busy_slots = 0;
   longint first_beat_edge = -1;
   longint first_cpl_edge = -1;
+  int     headers_taken [LANES] = '{0, 0, 0, 0};
 
   // figure window
   int     responses_done = 0;
@@ -787,6 +825,7 @@ module sequim_gc_tb;
     end
     if (load_tvalid && seen_load_tready) begin
       model.load_beat(load_tdest, load_tuser, load_tdata, load_tlast);
+      if (load_tuser == KIND_HEADER) headers_taken[load_tdest]++;
       if (first_beat_edge < 0) first_beat_edge = edge_count;
       beat_valid = 1'b0;
       last_progress_edge = edge_count;
@@ -798,6 +837,8 @@ module sequim_gc_tb;
 
   function automatic void check_cfg_protocol();
     bit blocked;
+    bit aw_held;
+    bit w_held;
     blocked = cfg_effect_edge >= 0 && edge_count >= cfg_effect_edge + 2
               && (cfg_release_effect_edge < 0 || edge_count <= cfg_release_effect_edge);
     if (blocked) begin
@@ -807,9 +848,13 @@ module sequim_gc_tb;
     end
     if (cfg_open_edge >= 0 && edge_count >= cfg_open_edge && !cfg_pending_effect) begin
       if (!read_open_valid && !seen_arready) bench_fail("axil_arready low with no read response waiting");
-      if (!write_open_valid && !(seen_awready && seen_wready))
-        bench_fail("axil_awready or axil_wready low with no write response waiting");
-      if (seen_awready != seen_wready) bench_fail("axil_awready and axil_wready differ");
+      // a write address or data taken alone closes its own channel only
+      aw_held = write_shown_valid && write_shown.aw_done;
+      w_held = write_shown_valid && write_shown.w_done;
+      if (!write_open_valid && (seen_awready == aw_held || seen_wready == w_held))
+        bench_fail($sformatf("axil_awready %b and axil_wready %b with no write response waiting, address %s and data %s",
+                             seen_awready, seen_wready, aw_held ? "held" : "not taken", w_held ? "held" : "not taken"));
+      if (!aw_held && !w_held && seen_awready != seen_wready) bench_fail("axil_awready and axil_wready differ");
       if (r_waiting) begin
         if (!seen_rvalid) bench_fail("axil_rvalid dropped before axil_rready");
         else if ({seen_rresp, seen_rdata} != r_payload) bench_fail("read response changed while waiting");
@@ -842,9 +887,11 @@ module sequim_gc_tb;
     swap_rsp_applied = next_swap_rsp_applied;
     axil_arvalid = read_shown_valid;
     if (read_shown_valid) axil_araddr = read_shown.addr;
-    axil_awvalid = write_shown_valid;
-    axil_wvalid = write_shown_valid;
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
     if (write_shown_valid) begin
+      axil_awvalid = !write_shown.aw_done && write_shown.aw_wait == 0;
+      axil_wvalid = !write_shown.w_done && write_shown.w_wait == 0;
       axil_awaddr = write_shown.addr;
       axil_wdata = write_shown.data;
       axil_wstrb = write_shown.strb;
@@ -948,6 +995,7 @@ module sequim_gc_tb;
     model.clk_reset_assert();
     planned_units = 0;
     foreach (planned_superblocks[l]) planned_superblocks[l] = 0;
+    foreach (headers_taken[l]) headers_taken[l] = 0;
     flash_reset();
     map_reset();
     if (!keep_source) source_reset();
@@ -1377,6 +1425,17 @@ module sequim_gc_tb;
     return plan;
   endfunction
 
+  // word k of a lane's block of 64 has bits k to 63 live, so bit i takes every rank from 0 to i
+  function automatic gc_plan rank_plan(int lane);
+    gc_plan plan;
+    plan = new_plan(lane);
+    for (int k = 0; k < 64; k++) begin
+      for (int i = k; i < 64; i++) plan.set_live(64 * (64 * lane + k) + i);
+    end
+    name_plan(plan);
+    return plan;
+  endfunction
+
   task automatic run_boundaries();
     int order [LANES][4] = '{'{0, 1, 2, 3}, '{2, 3, 0, 1}, '{3, 0, 1, 2}, '{1, 1, 2, 0}};
     commit_range(32'h4000_0000, 32'h0100_0000);
@@ -1387,6 +1446,7 @@ module sequim_gc_tb;
         queue_plan(custom_plan(lane, order[lane][k], base));
       end
     end
+    for (int lane = 0; lane < LANES; lane++) queue_plan(rank_plan(lane));
     wait_drained();
     check_quiet();
   endtask
@@ -1417,6 +1477,54 @@ module sequim_gc_tb;
     while (cpls_taken < count && edge_count - start < 3000) @(negedge clk);
   endtask
 
+  function automatic void queue_header(int lane, bit last);
+    gc_plan plan;
+    plan = new_plan(lane);
+    serial_beats.push_back(plan.make_beat(KIND_HEADER, {32'hA5A5_0000, plan.base}, last));
+    planned_superblocks[lane]++;
+  endfunction
+
+  task automatic wait_beats_taken(int limit = 20000);
+    longint start;
+    start = edge_count;
+    while (beats_left() > 0) begin
+      @(negedge clk);
+      if (edge_count - start > limit) bench_fail($sformatf("%0d load beats not taken", beats_left()));
+    end
+  endtask
+
+  // superblocks that end on their header, or at the next header, never reach the lane
+  task automatic header_cases(int lane);
+
+    // headers that end at once, until the held superblock comes second in a group of four
+    while (headers_taken[lane] % 4 != 1) begin
+      queue_header(lane, 1'b1);
+      wait_beats_taken();
+    end
+
+    // two superblocks that end on their header, then a complete one, behind a held one
+    move_hold = 1'b1;
+    queue_plan(spread_plan(lane, 2));
+    queue_header(lane, 1'b1);
+    queue_header(lane, 1'b1);
+    queue_plan(spread_plan(lane, 2));
+    wait_beats_taken();
+    cycles(100);
+    move_hold = 1'b0;
+    wait_drained();
+
+    // headers with no bitmap word, each ended by the next, the last ending itself
+    move_hold = 1'b1;
+    queue_plan(spread_plan(lane, 2));
+    queue_header(lane, 1'b0);
+    queue_header(lane, 1'b0);
+    queue_header(lane, 1'b1);
+    wait_beats_taken();
+    cycles(100);
+    move_hold = 1'b0;
+    wait_drained();
+  endtask
+
   task automatic run_errors();
     gc_plan plan;
     gc_beat_t beat;
@@ -1424,6 +1532,18 @@ module sequim_gc_tb;
     int second_tag;
     int taken;
     commit_range(32'h4000_0000, 32'h0100_0000);
+
+    // wrong kinds and load_tuser 3 ahead of every lane's first header
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat = '{lane: 2'(lane), kind: KIND_BITMAP, last: 1'b1, data: 64'hFFFF};
+      lane_beats[lane].push_back(beat);
+      beat.kind = KIND_PAIR;
+      beat.last = 1'b0;
+      lane_beats[lane].push_back(beat);
+      beat.kind = KIND_UNUSED;
+      beat.last = 1'b1;
+      lane_beats[lane].push_back(beat);
+    end
 
     // lane 0: an early end among the pairs, then complete superblocks
     plan = spread_plan(0, 4096);
@@ -1439,14 +1559,7 @@ module sequim_gc_tb;
     queue_plan(plan);
     queue_plan(spread_plan(1, 1024));
 
-    // lane 2: wrong kinds, load_tuser 3, and no load_tlast on the last beat
-    beat = plan.make_beat(KIND_BITMAP, 64'hFFFF, 1'b1);
-    beat.lane = 2;
-    lane_beats[2].push_back(beat);
-    beat.kind = KIND_PAIR;
-    lane_beats[2].push_back(beat);
-    beat.kind = KIND_UNUSED;
-    lane_beats[2].push_back(beat);
+    // lane 2: wrong kinds inside a superblock, and no load_tlast on the last beat
     plan = spread_plan(2, 2048);
     beat = plan.make_beat(KIND_PAIR, 64'h1234, 1'b0);
     plan.beats.insert(11, beat);
@@ -1516,17 +1629,45 @@ module sequim_gc_tb;
     map_hold = 1'b0;
     cpl_hold = 1'b0;
     wait_drained();
+
+    // a completion for every tag, with none in flight
+    for (int tag = 0; tag < TAGS; tag++) cpl_inject.push_back(tag);
+    while (cpl_inject.size() > 0 || cpl_present) @(negedge clk);
+
+    source_serial = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) header_cases(lane);
+    source_serial = 1'b0;
     check_quiet();
   endtask
 
   // destination range
+
+  // the commit is taken at the edge where the clk reset takes hold, so the clk side applies it after the release
+  task automatic commit_into_clk_reset(logic [31:0] base, logic [31:0] count);
+    gc_axi_txn   commit;
+    logic [31:0] data;
+    expect_write(REG_DST_BASE, base, RESP_OKAY);
+    expect_write(REG_DST_COUNT, count, RESP_OKAY);
+    while (edge_count % 2 == 0) @(negedge clk);
+    commit = new(1'b1, REG_COMMIT, 32'h1, 4'hF);
+    show_write(commit);
+    clk_reset_now();
+    wait_txn(commit);
+    if (commit.resp != RESP_OKAY) bench_fail("commit at the edge where the clk reset takes hold refused");
+    cycles(RESET_WINDOW + 4);
+    expect_read(REG_STATUS, RESP_OKAY, data);
+    if (data[0] !== 1'b1) bench_fail($sformatf("STATUS 0x%08h in the clk reset, with a commit not yet applied", data));
+  endtask
 
   task automatic run_range();
     logic [31:0] data;
     logic [1:0]  resp;
     gc_axi_txn   first;
     gc_axi_txn   second;
+    gc_axi_txn   status;
     int          rejected;
+    longint      target;
+    logic [1:0]  wanted;
     commit_range(32'h4000_0000, 32'd1000);
     queue_plan(spread_plan(0, 4096));
     queue_plan(spread_plan(1, 4096));
@@ -1590,6 +1731,63 @@ module sequim_gc_tb;
     queue_plan(spread_plan(2, 2048));
     queue_plan(spread_plan(3, 2048));
     wait_drained();
+    check_quiet();
+
+    // a range of count 0 leaves the moves waiting, with no range error
+    commit_range(32'h4700_0000, 32'd0);
+    queue_plan(spread_plan(1, 256));
+    wait_beats_taken();
+    wait_quiet();
+    read_all_registers();
+    commit_range(32'h4710_0000, 32'h0001_0000);
+    wait_drained();
+    check_quiet();
+
+    // a second commit at the first clk_cfg edge after the release finds the first one pending
+    commit_into_clk_reset(32'h4800_0000, 32'd3000);
+    expect_write(REG_DST_BASE, 32'h0, RESP_OKAY, 4'b0000);
+
+    // released after an even edge, so that the clk side applies the held commit at a clk_cfg edge
+    while (edge_count % 2 == 0) @(negedge clk);
+    release_clk_reset();
+    target = next_cfg_edge(clk_release_edge + 2);
+    while (edge_count < target - 1) @(negedge clk);
+    status = new(1'b0, REG_STATUS, 32'h0, 4'h0);
+    second = new(1'b1, REG_COMMIT, 32'h1, 4'hF);
+    show_read(status);
+    show_write(second);
+    wait_txn(status);
+    wait_txn(second);
+    if (status.accept_edge != target || second.accept_edge != target)
+      bench_fail($sformatf("STATUS read and commit taken at edges %0d and %0d, expected %0d", status.accept_edge,
+                           second.accept_edge, target));
+    wanted = (status.rdata[3] || status.rdata[0] || !status.rdata[1]) ? RESP_SLVERR : RESP_OKAY;
+    if (status.resp == RESP_OKAY && second.resp != wanted)
+      bench_fail($sformatf("commit answered 0x%0h with STATUS 0x%08h at the same edge", second.resp, status.rdata));
+    $display("STATUS 0x%08h and commit answered 0x%0h at edge %0d, the first clk_cfg edge after the release after edge %0d",
+             status.rdata, second.resp, target, clk_release_edge);
+    if (!(status.rdata[3] == 1'b0 && status.rdata[1:0] == 2'b11 && second.resp == RESP_SLVERR))
+      bench_fail("commit refused as pending not reached");
+    while (clk_in_reset) @(negedge clk);
+    cycles(2 * APPLY_BOUND);
+    expect_read(REG_DST_NEXT, RESP_OKAY, data);
+    if (data != 32'h4800_0000) bench_fail($sformatf("DST_NEXT 0x%08h, the commit held over the clk reset not applied", data));
+    expect_read(REG_STATUS, RESP_OKAY, data);
+    if (data[0] !== 1'b0) bench_fail($sformatf("STATUS 0x%08h, COMMIT_PENDING set after the held commit was applied", data));
+    expect_write(REG_DST_BASE, 32'h4900_0000, RESP_OKAY);
+    expect_write(REG_COMMIT, 32'h1, RESP_OKAY);
+    queue_plan(spread_plan(0, 512));
+    wait_drained();
+    check_quiet();
+
+    // a range written while a commit waits out the clk reset belongs to the next commit
+    commit_into_clk_reset(32'h4A00_0000, 32'd3000);
+    expect_write(REG_DST_BASE, 32'h4B00_0000, RESP_OKAY);
+    release_clk_reset();
+    while (clk_in_reset) @(negedge clk);
+    cycles(2 * APPLY_BOUND);
+    expect_read(REG_DST_NEXT, RESP_OKAY, data);
+    if (data != 32'h4A00_0000) bench_fail($sformatf("DST_NEXT 0x%08h after the commit of 0x4a000000", data));
     check_quiet();
   endtask
 
@@ -2160,6 +2358,24 @@ module sequim_gc_tb;
     reads_overlap = 1'b0;
     writes_overlap = 1'b0;
 
+    // address and data on different edges, either one first
+    write = post_split_write(REG_DST_BASE, 32'h4A00_0000, 4'hF, 2, 0);
+    read = post_read(REG_DST_BASE);
+    wait_txn(write);
+    wait_txn(read);
+    write = post_split_write(REG_DST_COUNT, 32'h0000_0400, 4'b0011, 0, 3);
+    wait_txn(write);
+    write = post_split_write(REG_ID, 32'h0, 4'hF, 1, 0);
+    wait_txn(write);
+    write = post_split_write(12'h050, 32'h1, 4'hF, 0, 1);
+    wait_txn(write);
+    read_all_registers();
+    write = post_split_write(REG_COMMIT, 32'h1, 4'hF, 1, 0);
+    wait_txn(write);
+    read_all_registers();
+    write = post_split_write(REG_DST_COUNT, 32'h0000_2000, 4'hF, 0, 1);
+    wait_txn(write);
+
     // clk side registers and commits while the clk side is in reset
     expect_write(REG_COMMIT, 32'h1, RESP_OKAY);
     cycles(50);
@@ -2197,6 +2413,15 @@ module sequim_gc_tb;
     end
     cycles(20);
     poll_list.delete();
+    check_quiet();
+
+    // writes that select no byte, and a commit whose bit 0 is not selected
+    expect_write(REG_DST_BASE, 32'h5555_5555, RESP_OKAY, 4'b0000);
+    expect_write(REG_DST_COUNT, 32'h6666_6666, RESP_OKAY, 4'b0000);
+    read_all_registers();
+    expect_write(REG_COMMIT, 32'h1, RESP_OKAY, 4'b1110);
+    read_all_registers();
+    expect_write(REG_COMMIT, 32'h1, RESP_OKAY, 4'b0001);
     check_quiet();
   endtask
 
