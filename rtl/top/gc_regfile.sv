@@ -76,6 +76,8 @@ module gc_regfile (
   logic [3:0]  write_strb;
   logic        write_commit;
   logic        commit_refused;
+  logic [31:0] range_base;
+  logic [31:0] range_count;
   logic        write_known;
 
   logic [1:0]  unused_write_byte;
@@ -157,8 +159,12 @@ module gc_regfile (
   end
 
   // range registers and commit request
+  // The range is copied at the accepted commit, so that writes taken while
+  // the commit waits for the clk side (across a clk reset too) never reach it.
   always_ff @(posedge clk_cfg or negedge rst_n) begin
     if (!rst_n) begin
+      range_base <= 32'd0;
+      range_count <= 32'd0;
       dst_base <= 32'd0;
       dst_count <= 32'd0;
       range_written <= 1'b0;
@@ -171,7 +177,7 @@ module gc_regfile (
         range_written <= 1'b1;
         for (int b = 0; b < 4; b++) begin
           if (write_strb[b]) begin
-            dst_base[8*b+:8] <= write_data[8*b+:8];
+            range_base[8*b+:8] <= write_data[8*b+:8];
           end
         end
       end
@@ -179,13 +185,15 @@ module gc_regfile (
         range_written <= 1'b1;
         for (int b = 0; b < 4; b++) begin
           if (write_strb[b]) begin
-            dst_count[8*b+:8] <= write_data[8*b+:8];
+            range_count[8*b+:8] <= write_data[8*b+:8];
           end
         end
       end
       if (write_go && write_commit && !commit_refused) begin
         commit_request <= 1'b1;
         range_written <= 1'b0;
+        dst_base <= range_base;
+        dst_count <= range_count;
       end
     end
   end
@@ -206,11 +214,11 @@ module gc_regfile (
       end
       REG_DST_BASE: begin
         read_clk_side = 1'b0;
-        read_value = dst_base;
+        read_value = range_base;
       end
       REG_DST_COUNT: begin
         read_clk_side = 1'b0;
-        read_value = dst_count;
+        read_value = range_count;
       end
       REG_COMMIT: begin
         read_clk_side = 1'b0;
