@@ -98,3 +98,10 @@ eq-lane-placed: build/gc_lane/placed.v
 	cd "$$(readlink -f build/eq/gc_lane_placed)" && start=$$(date +%s) && \
 	  { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; \
 	    echo "equivalence exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status; }
+
+# options of the layout tool's own, passed to the top's flow
+# the tree builder trades skew for slack unless it is bounded
+TOP_TREE_OPTIONS := -max_skew 0.15
+# repair also buffers inputs held by case analysis (scan_en in func)
+TOP_REPAIR_DESIGN_OPTIONS := -case_ports
+export TOP_TREE_OPTIONS TOP_REPAIR_DESIGN_OPTIONS
