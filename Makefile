@@ -57,3 +57,36 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+handoff_corners := slow typ fast
+
+$(TOP_BUILD)/sequim_gc_%.lib: flow/top/abstract.tcl $(TOP_BUILD)/final.def $(LANE_BUILD)/gc_lane_%.lib
+	TOP_CORNER=$* $(PNR) -no_init $< > $(TOP_BUILD)/logs/abstract_$*.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/abstract_$*.log; exit 1; }
+
+$(TOP_BUILD)/sequim_gc.lef: $(TOP_BUILD)/sequim_gc_slow.lib
+
+.PHONY: handoff
+handoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/sequim_gc.lef $(foreach corner,$(handoff_corners),$(TOP_BUILD)/sequim_gc_$(corner).lib) \
+          $(LANE_BUILD)/final.gds abstract-lane
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/sequim_gc.gds
+	cp $(TOP_BUILD)/sequim_gc.lef $(TOP_BUILD)/sequim_gc_*.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/sequim_gc.v
+	cp $(LANE_BUILD)/final.gds $(HANDOFF)/gc_lane.gds
+	cp $(LANE_BUILD)/gc_lane.lef $(LANE_BUILD)/gc_lane_*.lib $(HANDOFF)/
+	cp $(LANE_BUILD)/final.v $(HANDOFF)/gc_lane.v
+	cp constraints/*.sdc $(HANDOFF)/
+	for corner in $(handoff_corners); do \
+	  for level in gc_lane sequim_gc; do \
+	    spef=$$(ls build/signoff/$$level/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
+	    [ -n "$$spef" ] || { echo "no $$corner parasitics of $$level: run its sign-off first"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$${level}_$$corner.spef; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory check-clock-report
+	cp build/checks/clock_report/clock_report.txt $(HANDOFF)/clock_report.txt
+	ls -l $(HANDOFF)

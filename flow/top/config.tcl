@@ -14,6 +14,9 @@ set lane_views [top_setting TOP_LANE_VIEWS build/gc_lane]
 set top_macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set top_threads 4
 
+# options of the router's own that the tool settings supply
+set repair_design_options [top_setting TOP_REPAIR_DESIGN_OPTIONS {}]
+
 # floorplan
 set target_utilization 0.56
 set expected_growth 1.15

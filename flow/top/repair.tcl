@@ -8,7 +8,7 @@ report_design_area
 # analysis in this mode, which repair would otherwise leave with all of its
 # loads.
 buffer_ports
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_timing -setup -skip_pin_swap
 report_design_area
 
