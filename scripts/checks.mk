@@ -28,7 +28,8 @@ CHECK_RTL_DIR ?= rtl
 CHECK_UTILIZATION ?= 56
 CHECK_TOLERANCE ?= 2
 CHECK_LANE_GROWTH ?= 1.04
-CHECK_TOP_GROWTH ?= 1.08
+# growth still to come after the top's placement: 1.20 in all, 1.067 of it by placement repair
+CHECK_TOP_GROWTH ?= 1.125
 CHECK_INSERTION_LIMIT ?= 5.1
 CHECK_SKEW_LIMIT ?= 0.6
 CHECK_HOLD_LIMIT ?= 10

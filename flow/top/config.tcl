@@ -19,7 +19,10 @@ set repair_design_options [top_setting TOP_REPAIR_DESIGN_OPTIONS {}]
 
 # floorplan
 set target_utilization 0.56
-set expected_growth 1.15
+# Repair, the clock tree and hold repair took the first routed top to 1.20
+# times its scan netlist's area (hold buffers alone 7.5%), so the spine is
+# sized for that to end at 56%.
+set expected_growth 1.20
 set channel_limit 40.0
 set macro_halo 10.0
 set sram_gap 10.0
