@@ -24,11 +24,13 @@ trial: place-lane abstract-lane picture-lane place-top picture-top
 
 # pictures for the documents, made from the flows' own pictures
 .PHONY: pictures
-pictures: $(LANE_BUILD)/placed.png $(TOP_BUILD)/placed.png
+pictures: $(LANE_BUILD)/placed.png $(LANE_BUILD)/routed.png $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png
 	mkdir -p doc/images
 	cp $(LANE_BUILD)/placed.png doc/images/gc_lane_placed.png
+	cp $(LANE_BUILD)/routed.png doc/images/gc_lane_routed.png
 	cp $(TOP_BUILD)/placed.png doc/images/sequim_gc_placed.png
-	convert $(TOP_BUILD)/placed.png -resize 400x -colors 64 doc/images/sequim_gc_small.png
+	cp $(TOP_BUILD)/final.png doc/images/sequim_gc_routed.png
+	convert $(TOP_BUILD)/final.png -resize 400x -colors 64 doc/images/sequim_gc_small.png
 
 # placed lane netlist, for the equivalence check in CI
 $(LANE_BUILD)/placed.v: flow/lane/placed_netlist.tcl $(LANE_BUILD)/7_detail_place.odb
@@ -90,3 +92,14 @@ handoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/sequim_gc.lef $(foreach corner,$(ha
 	$(MAKE) --no-print-directory check-clock-report
 	cp build/checks/clock_report/clock_report.txt $(HANDOFF)/clock_report.txt
 	ls -l $(HANDOFF)
+
+# sign-off of both levels from a clean checkout: the lane to GDS and its
+# sign-off, then the top, then the project's own checks on the routed design
+.PHONY: signoff signoff-lane
+signoff-lane: $(LANE_BUILD)/final.gds abstract-lane
+	signoff run signoff/gc_lane.toml -j 8
+
+signoff: signoff-lane
+	$(MAKE) --no-print-directory final-top gds-top
+	signoff run signoff/sequim_gc.toml -j 8
+	$(MAKE) --no-print-directory -k checks

@@ -106,3 +106,19 @@ diodes and clock cells included, fill excluded.
      - 2
      - 0, sign-off drc passed
      - 546,285
+   * - top-r12
+     - range copied at the accepted commit (RTL), rebuilt from synthesis
+     - +0.255
+     - 0
+     - +0.206
+     - 6
+     - 0
+     - 549,979
+   * - top-r13
+     - spine sized for 1.20 growth, die 2,126.88 x 2,351.16 um
+     - +0.253
+     - 0
+     - +0.201
+     - 10
+     - 0
+     - 552,975
