@@ -17,7 +17,8 @@ if port not in ports:
     sys.exit('no port %s on module %s' % (port, module))
 ports.remove(port)
 text = text[:head.start(1)] + ',\n    '.join(ports) + text[head.end(1):]
-text, declarations = re.subn(r'\n\s*output\s+(\[[^\]]*\]\s*)?%s\s*;' % re.escape(port), '', text)
+# the port's net stays as a wire, since cells may drive it directly
+text, declarations = re.subn(r'(\n\s*)output(\s+(\[[^\]]*\]\s*)?%s\s*;)' % re.escape(port), r'\1wire\2', text)
 text, assignments = re.subn(r'\n\s*assign\s+%s(\[\d+\])?\s*=[^;]*;' % re.escape(port), '', text)
 if declarations != 1:
     sys.exit('expected one declaration of %s, found %d' % (port, declarations))
