@@ -2,10 +2,13 @@ Project checks on the routed design
 ===================================
 
 The project's own checks (``make checks``, see the project checks document)
-were run on the routed lane of lane sign-off run s5 and the routed top of
-flow run top-r13, with the flow's own extracted parasitics of each level
-(``final.spef``, the kit's nominal rules). The sign-off command's per-corner
-parasitics were not used for these figures.
+were run twice on the routed lane of lane sign-off run s7 and the routed top
+of flow run top-r13: first with the flow's own extracted parasitics of each
+level (``final.spef``, the kit's nominal rules), then with the sign-off
+command's per-corner parasitics of runs s7 and top-s1 (nominal capacitance
+times 1.12 at slow and 0.88 at fast), which is the default of ``make checks``.
+The tables give the second run where it differs, with the first in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,7 @@ parasitics were not used for these figures.
      - pass
      - see below
    * - flat clock report
-     - pass
+     - **fail** at slow (pass with the flow's parasitics)
      - see below
 
 Flat timing across both levels, worst slack in ns:
@@ -46,28 +49,28 @@ Flat timing across both levels, worst slack in ns:
      - Hold
    * - func
      - slow
-     - +0.147
-     - +0.248
+     - +0.029 (+0.147)
+     - +0.287 (+0.248)
    * - func
      - typical
-     - +1.752
-     - +0.173
+     - +1.719 (+1.752)
+     - +0.179 (+0.173)
    * - func
      - fast
-     - +2.573
-     - +0.092
+     - +2.564 (+2.573)
+     - +0.087 (+0.092)
    * - shift
      - slow
-     - +18.019
-     - +0.249
+     - +18.069 (+18.019)
+     - +0.287 (+0.249)
    * - shift
      - typical
-     - +18.677
-     - +0.173
+     - +18.715 (+18.677)
+     - +0.179 (+0.173)
    * - shift
      - fast
-     - +19.041
-     - +0.092
+     - +19.069 (+19.041)
+     - +0.087 (+0.092)
 
 Flat clock report, from the clock port to every flop and SRAM clock pin of
 both levels:
@@ -81,30 +84,35 @@ both levels:
      - Skew (ns, limit 0.6)
    * - ``clk``
      - slow
-     - 2.029
-     - 0.539
+     - 2.150 (2.029)
+     - **0.606** (0.539)
    * - ``clk``
      - typical
-     - 1.314
-     - 0.350
+     - 1.380 (1.314)
+     - 0.389 (0.350)
    * - ``clk``
      - fast
-     - 0.904
-     - 0.237
+     - 0.955 (0.904)
+     - 0.274 (0.237)
    * - ``clk_cfg``
      - slow
-     - 1.944
-     - 0.020
+     - 1.959 (1.944)
+     - 0.019 (0.020)
 
-At the slow corner the top's registers arrive at 1.68 to 1.86 ns, the lanes'
-at 1.85 to 2.03 ns and the SRAM clock pins at 1.49 to 1.68 ns. The lanes'
-registers sit 0.13 to 0.19 ns after the top's mean, and the east lanes
-0.06 ns after the west ones, which uses most of the skew margin:
+With the sign-off parasitics at the slow corner the top's registers arrive
+at 1.76 to 1.91 ns, the lanes' at 1.96 to 2.15 ns and the SRAM clock pins at
+1.54 to 1.78 ns. The lanes' registers sit 0.16 to 0.24 ns after the top's
+mean, and the east lanes 0.06 ns after the west ones, so the skew of
+0.606 ns misses the 0.6 ns target by 6 ps. The top's branches were balanced
+on placement estimates, and its register tree came out faster once
+extracted, while the lane taps end in the lanes' frozen trees. The fix is to
+take about 0.15 ns out of the four lane taps in the top's clock ECO, which
+would centre the lanes on the top's mean; it was not run. The miss stands in
+the pending list as ``flat_clock_skew``.
 
 ::
 
-  u_lane0 registers                    2612    1.855    1.894    1.966
-  u_lane1 registers                    2612    1.918    1.957    2.029
-  top registers                        4494    1.678    1.763    1.856
-  top u_stage_dst.u_macro                 2    1.490    1.490    1.490
-  clk: insertion 2.029 ns (limit 5.10), skew 0.539 ns (limit 0.60) over 14972 pins
+  u_lane1 registers                    2612    2.031    2.070    2.150
+  top registers                        4494    1.758    1.835    1.911
+  top u_stage_dst.u_macro                 2    1.544    1.544    1.545
+  clk: insertion 2.150 ns (limit 5.10), skew 0.606 ns (limit 0.60) over 14972 pins

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/kit.tcl
+source flow/common/checks.tcl
 source flow/top/config.tcl
 ord::set_thread_count $top_threads
 

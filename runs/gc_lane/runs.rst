@@ -140,3 +140,23 @@ fill.
      - 0
      - 294,096
      - ``signoff.rst``
+   * - s6
+     - the same layout, bench with the range copied at the commit, ``--record``
+     - sign-off, FAIL (stale pending row)
+     - +0.719
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 294,096
+     - ``signoff_excerpt.txt``
+   * - s7
+     - the same layout, pending row removed
+     - sign-off, PASS
+     - +0.719
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 294,096
+     - ``signoff_excerpt.txt``

@@ -116,6 +116,17 @@ and the model were being changed in the working tree between s4 and s5. In
 s4 the same checks passed on the same layout (bench 15 of 15, line and
 branch coverage 100%, mutants 90% and 100%, gatesim 24 of 24).
 
+The failure in s5 was a real fault of the top's RTL, which the bench had
+just been extended to reach: a range written during a ``clk`` reset replaced
+a commit accepted before it. The register file now copies the range at the
+accepted commit. Run s6 repeated the whole sign-off on the same lane layout
+with ``--record`` and passed every check but ``record``, which failed only
+because its pending row had nothing left under it. With the row removed, run
+s7 gave the verdict::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS gc_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 Unchecked
 ---------
 

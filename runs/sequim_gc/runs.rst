@@ -122,3 +122,12 @@ diodes and clock cells included, fill excluded.
      - 10
      - 0
      - 552,975
+   * - top-s1
+     - whole sign-off of top-r13 with ``--record``, the lane's run s7 passed
+     - sign-off, PASS
+     - sign-off +0.361
+     - 0
+     - sign-off +0.202
+     - 10
+     - 0, sign-off drc passed
+     - 552,975
