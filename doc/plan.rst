@@ -180,12 +180,15 @@ and compaction. A 58 um corridor east of ``u_bitmap_lo`` joins it with the
 ``clk`` in the middle of the group. The SRAMs are 703 um and 685 um wide,
 which sets the lane's width.
 
-The top is 2,106.24 um wide and 2,351.16 um tall. The lanes sit flush with the
+The top is 2,126.88 um wide and 2,351.16 um tall. The lanes sit flush with the
 die edges in a 2x2 array with their pin edges facing a vertical spine, the
 east pair mirrored about Y, and the horizontal channels between north and
 south lanes are 37.80 um. The spine's width is solved from the top's own
 synthesized area so that its placed cells reach 56% of the free area, channels
-included (review row R9), which gives 565.44 um for 21,848 cells. The staging
+included (review row R9). Scan flops, repair, the clock tree and hold repair
+took the first routed top to 1.20 times its scan netlist's area (hold buffers
+alone 7.5%), so the spine is sized for that growth, which gives 586.08 um for
+21,997 cells and 56.2% at the end of the flow. The staging
 SRAMs, wider than the spine in R0, are rotated (R270) into a column along the
 spine's east side with their pins facing west, with ``u_stage_lba`` in the
 middle. Metal1 to Metal4 are blocked for signals over the column, so wires to
