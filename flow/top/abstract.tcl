@@ -34,8 +34,6 @@ close $target
 
 read_constraints $model_sdc
 set_propagated_clock [all_clocks]
+# the lanes are timed by their own views, which hold their parasitics
 read_spef $top_build/final.spef
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  read_spef -path $lane $lane_views/final.spef
-}
 write_timing_model -library_name sequim_gc_$corner -cell_name sequim_gc $top_build/sequim_gc_$corner.lib
