@@ -50,6 +50,32 @@ standard-cell area, buffers included.
      - see record
      - `trial top placement`_
 
+   * - lane s7
+     - lane
+     - sign-off, PASS
+     - +0.719
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 294,096
+     - lane runs table, run s7
+   * - top-s1
+     - top
+     - sign-off, PASS
+     - +0.361
+     - 0
+     - +0.202
+     - 10 (global route, cleared by the router)
+     - 0
+     - 552,975
+     - top runs table, run top-s1
+
+The back-end runs of each level, with their records, are in the lane runs
+table (``runs/gc_lane/runs.rst``) and the top runs table
+(``runs/sequim_gc/runs.rst``). The project's own checks on the routed design
+are recorded in ``runs/checks.rst``.
+
 Trial lane placement
 --------------------
 
