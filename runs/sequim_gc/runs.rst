@@ -123,8 +123,7 @@ diodes and clock cells included, fill excluded.
      - 0
      - 552,975
    * - top-s1
-     - whole sign-off of top-r13 with ``--record``, the lane's run s7 passed
-     - sign-off, PASS
+     - whole sign-off of top-r13 with ``--record``, after the lane's run s7: PASS
      - sign-off +0.361
      - 0
      - sign-off +0.202
