@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.26]
+
+# outline fixed at RTL freeze: 770.40 x 1,156.68 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 891200

@@ -80,3 +80,8 @@ min = 450
 [[goal]]
 figure = "bench_min_retired_per_kcycle"
 min = 450
+
+# outline fixed at RTL freeze: 2,126.88 x 2,351.16 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5000700
