@@ -71,7 +71,8 @@ $(LANE_BUILD)/13_fill.odb: flow/lane/fill.tcl $(LANE_BUILD)/12_detail_route.odb
 $(LANE_BUILD)/14_eco.odb: flow/lane/eco.tcl $(LANE_BUILD)/13_fill.odb
 	$(run_lane_stage)
 
-$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef &: flow/lane/final.tcl $(LANE_BUILD)/14_eco.odb
+$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef \
+  $(foreach corner,$(lane_corners),$(LANE_BUILD)/final_$(corner).spef) &: flow/lane/final.tcl $(LANE_BUILD)/14_eco.odb
 	$(run_lane_stage)
 
 $(LANE_BUILD)/final.gds: flow/lane/gds.py $(LANE_BUILD)/final.def

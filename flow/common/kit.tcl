@@ -54,6 +54,15 @@ proc read_kit_corners {corners macros} {
 # extraction rules of the flow platform, which sign-off uses too
 set kit_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# The rules hold one nominal model. Sign-off scales its capacitance by 1.12
+# at the slow corner and 0.88 at the fast one, and the flow reads the same
+# scaled files, so that a stage's slack is the one that sign-off reports.
+array set kit_capacitance_scale {
+  slow 1.12
+  typ  1.0
+  fast 0.88
+}
+
 # the kit's fitted values, which give Metal1 next to no capacitance
 proc set_kit_parasitics {} {
   set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10

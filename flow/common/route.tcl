@@ -46,11 +46,50 @@ proc read_stage_figures {path} {
   return $figures
 }
 
-# the timer takes extracted wires through a SPEF file
-proc extract_wires {spef} {
+# The timer takes extracted wires through SPEF files: one nominal file,
+# PREFIX.spef, and a scaled copy for each corner, PREFIX_CORNER.spef.
+proc extract_wires {prefix {corners {}}} {
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::kit_extraction_rules
-  write_spef $spef
-  read_spef $spef
+  write_spef $prefix.spef
+  foreach corner [array names ::kit_capacitance_scale] {
+    scale_spef $prefix.spef ${prefix}_$corner.spef $::kit_capacitance_scale($corner)
+  }
+  read_wires $prefix $corners
+}
+
+proc scale_spef {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {!$found && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {!$found} {
+    error "$source has no capacitance unit"
+  }
+}
+
+# Each corner of a session gets its own file. A session of one corner
+# names it, since its only scene has no corner name.
+proc read_wires {prefix {corners {}}} {
+  if {[llength $corners] == 1} {
+    read_spef ${prefix}_[lindex $corners 0].spef
+    return
+  }
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    if {![info exists ::kit_capacitance_scale($corner)]} {
+      error "session corner $corner has no extraction scale"
+    }
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
 }
 
 # One round of repair on routed wires, for whatever misses its margin at any
@@ -58,7 +97,7 @@ proc extract_wires {spef} {
 # limit. Placed cells are locked, so only new and resized cells move, and
 # only the nets on them are routed again. The fill, if any, is laid anew.
 # Returns 1 when something was repaired.
-proc repair_routed {title setup_margin hold_margin route_args fill_cells spef report} {
+proc repair_routed {title setup_margin hold_margin route_args fill_cells wires report} {
   set slack [report_corner_slack $title]
   set setup_miss 0
   set hold_miss 0
@@ -126,7 +165,7 @@ proc repair_routed {title setup_margin hold_margin route_args fill_cells spef re
   }
   connect_kit_supplies
   check_placement
-  extract_wires $spef
+  extract_wires $wires
   report_corner_slack "$title, repaired"
   return 1
 }

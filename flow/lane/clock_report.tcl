@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source flow/lane/open.tcl
 set corner $::env(LANE_CORNER)
 open_lane final $corner
-read_spef $lane_build/final.spef
+read_spef $lane_build/final_$corner.spef
 set_propagated_clock [all_clocks]
 
 set report $lane_build/reports/final_$corner.rpt

@@ -15,9 +15,9 @@ if {[dict get $figures setup] < $route_slack_limit} {
 detailed_route {*}$route_options -output_drc $report_dir/route_drc.rpt
 check_antennas
 
-extract_wires $report_dir/detail_route.spef
+extract_wires $report_dir/detail_route
 repair_routed "detailed route" $eco_setup_margin $eco_hold_margin $route_options {} \
-  $report_dir/detail_route.spef $report_dir/detail_route.rpt
+  $report_dir/detail_route $report_dir/detail_route.rpt
 check_antennas
 
 write_db $lane_build/12_detail_route.odb

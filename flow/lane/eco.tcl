@@ -35,10 +35,10 @@ if {$::env(LANE_ECO_SPEF) ne ""} {
     error "sign-off's parasitics in $::env(LANE_ECO_SPEF) are of another layout: $missing routed nets left out, $partial in part"
   }
 } else {
-  extract_wires $report_dir/eco.spef
+  extract_wires $report_dir/eco
 }
 
 repair_routed eco $eco_setup_margin $eco_hold_margin $route_options $fill_cells \
-  $report_dir/eco.spef $report_dir/eco.rpt
+  $report_dir/eco $report_dir/eco.rpt
 
 write_db $lane_build/14_eco.odb

@@ -28,4 +28,4 @@ if {$hold_area > $hold_area_limit * $cell_area} {
 write_db $lane_build/final.odb
 write_def $lane_build/final.def
 write_verilog -remove_cells $fill_cells $lane_build/final.v
-extract_wires $lane_build/final.spef
+extract_wires $lane_build/final slow

@@ -28,5 +28,5 @@ close $target
 
 read_constraints $model_sdc
 set_propagated_clock [all_clocks]
-read_spef $lane_build/final.spef
+read_spef $lane_build/final_$corner.spef
 write_timing_model -library_name gc_lane_$corner -cell_name gc_lane $lane_build/gc_lane_$corner.lib

@@ -35,5 +35,5 @@ close $target
 read_constraints $model_sdc
 set_propagated_clock [all_clocks]
 # the lanes are timed by their own views, which hold their parasitics
-read_spef $top_build/final.spef
+read_spef $top_build/final_$corner.spef
 write_timing_model -library_name sequim_gc_$corner -cell_name sequim_gc $top_build/sequim_gc_$corner.lib

@@ -1,6 +1,6 @@
 source flow/top/open.tcl
 source flow/top/clocks.tcl
-open_top_corners 14_eco
+open_top_corners 15_eco
 set block [ord::get_db_block]
 
 # The database and the DEF go out before extraction, which drops the
@@ -9,12 +9,8 @@ write_db $top_build/final.odb
 write_def $top_build/final.def
 write_verilog -remove_cells $fill_cells $top_build/final.v
 
-# One nominal extraction serves every corner, as the kit's flow rules hold
-# one model.
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $top_build/final.spef
-read_spef $top_build/final.spef
+extract_wires $top_build/final
 set ::clock_tree_built 1
 read_constraints $top_sdc
 set_propagated_clock [all_clocks]

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/route.tcl
 source flow/top/config.tcl
 
 ord::set_thread_count $top_threads
@@ -123,11 +124,12 @@ proc open_top_corners {checkpoint} {
   set_dont_use $::kit_dont_use
 }
 
-proc open_top_built {checkpoint {parasitics placement}} {
+# Extracted wires go to PREFIX.spef and PREFIX_CORNER.spef.
+proc open_top_built {checkpoint {parasitics placement} {prefix ""}} {
   open_top_corners $checkpoint
   set_propagated_clock [all_clocks]
   if {$parasitics eq "extracted"} {
-    extract_parasitics -ext_model_file $::rcx_rules -for_timing
+    extract_wires $prefix
   } else {
     estimate_parasitics -$parasitics
   }

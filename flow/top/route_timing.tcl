@@ -7,7 +7,7 @@ read_top_corners
 read_db $top_build/final.odb
 read_constraints $top_sdc
 set_kit_parasitics
-read_spef $top_build/final.spef
+read_wires $top_build/final
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $top_sdc
