@@ -15,13 +15,18 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# memories ahead of the registers
+# memories ahead of the registers, by their wrapper's instance
+proc memory_lead {name} {
+  regsub {[./]u_macro$} $name {} wrapper
+  dict get $::memory_clock_leads $wrapper
+}
+
 lassign [register_insertion] low mean high
 puts [format "registers: %.3f to %.3f ns, mean %.3f ns" $low $high $mean]
 set memory_buffers {}
 foreach name [lsort [dict keys $memory_pins]] {
   lappend memory_buffers {*}[hang_macro_clock_pins $clock_net [dict get $memory_pins $name] \
-    $memory_root_buffer $memory_end_buffers $memory_clock_lead]
+    $memory_root_buffer $memory_end_buffers [memory_lead $name]]
 }
 
 detailed_placement
@@ -45,7 +50,7 @@ foreach buffer $memory_buffers {
     set arrival [clock_arrival $pin]
     set lead [expr {$mean - $arrival}]
     lappend lines [format "%-28s %.3f ns, %.3f ns ahead of the register mean" [get_full_name $pin] $arrival $lead]
-    if {abs($lead - $memory_clock_lead) > $memory_clock_tolerance} {
+    if {abs($lead - [memory_lead [[$iterm getInst] getName]]) > $memory_clock_tolerance} {
       lappend faults "[get_full_name $pin] leads the registers by [format %.3f $lead] ns"
     }
   }

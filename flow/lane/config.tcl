@@ -42,13 +42,19 @@ set topmetal1_offset 18.9
 set place_density 0.60
 
 # clock tree
-# The memories' read data arrive 5.3 and 6.6 ns after their clock, and their
-# inputs need up to 1.0 ns of hold at the slow corner, so their clock pins
-# are hung apart from the register tree and lead the register mean.
+# The memories' clock pins are hung apart from the register tree and lead
+# the register mean. Each lead is what the memory's read path lacks of 0.6 ns
+# of setup slack at the slow corner with no lead, and at least 0.15 ns, which
+# keeps part of the relief for inputs that need up to 1.0 ns of hold there.
+# The plan's table of clock leads gives the slacks behind these values.
 set clock_port clk
 set clock_cluster_size 8
 set clock_skew_limit 0.15
-set memory_clock_lead 0.30
+set memory_clock_leads {
+  u_bitmap_lo 0.25
+  u_bitmap_hi 0.15
+  u_revmap    0.15
+}
 set memory_clock_tolerance 0.05
 set memory_root_buffer sg13g2_buf_8
 set memory_end_buffers {sg13g2_buf_2 sg13g2_buf_4}
