@@ -216,14 +216,65 @@ covers the register file only and is balanced to the ``clk`` arrival at the
 top's registers.
 
 An SRAM's read data arrives 5.39 ns (256x32) and 6.70 ns (512x32) after its
-clock at the slow corner, and its inputs need up to 1.0 ns of hold there. Every
-SRAM clock pin is clocked about 0.3 ns ahead of its level's register mean,
-which adds that much to the read path and takes it off the input hold. The
-512x32 read path then has 8.70 - 0.26 - 1.05 x 6.70 + 0.3 = 1.70 ns before the
-capture flop's setup. The clock targets are 5.1 ns of flat insertion at most and
-0.6 ns of skew per clock across both levels, SRAM pins included. With the SRAM
-pins 0.3 ns early, the registers of both levels must stay within 0.3 ns of
-each other. Hold buffers stay under 10% of cell area.
+clock at the slow corner, and its inputs need up to 1.0 ns of hold there. Each
+SRAM clock pin is therefore clocked ahead of its level's register mean. The
+lead adds to the read path and takes as much off the input hold, but the
+earliest SRAM pin also sets the flat skew, so each SRAM gets only the lead
+that its read path needs: what its worst read path lacks of 0.6 ns of setup
+slack at the slow corner with no lead, rounded up to 0.05 ns, and at least
+0.15 ns, which keeps part of the relief for the inputs' hold. The slacks
+below were read on the routed levels of lane run s7 and top run top-s1 with
+sign-off's parasitics, where every SRAM led by about 0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Worst read path
+     - Slack as routed
+     - Slack with no lead
+     - Lead
+   * - ``u_bitmap_lo`` (lane)
+     - scanner capture
+     - 0.703 ns
+     - 0.382 ns
+     - 0.25 ns
+   * - ``u_bitmap_hi`` (lane)
+     - pair finder capture
+     - 2.259 ns
+     - 1.931 ns
+     - 0.15 ns
+   * - ``u_revmap`` (lane)
+     - lookup capture
+     - 1.393 ns
+     - 1.106 ns
+     - 0.15 ns
+   * - ``u_stage_src``
+     - staging capture
+     - 0.713 ns
+     - 0.443 ns
+     - 0.20 ns
+   * - ``u_stage_lba``
+     - staging capture
+     - 0.915 ns
+     - 0.672 ns
+     - 0.15 ns
+   * - ``u_stage_dst``
+     - staging capture
+     - 0.736 ns
+     - 0.445 ns
+     - 0.20 ns
+
+The clock targets are 5.1 ns of flat insertion at most and 0.6 ns of skew per
+clock across both levels, SRAM pins included. The earliest pin is then a lane's
+``u_bitmap_lo``, about 0.25 ns ahead of the register mean, so the registers
+of both levels must end within about 0.3 ns after the mean to keep 0.05 ns or
+more of room. The top's branches are balanced twice: at the clock tree on
+placement estimates, and again on the routed top with the sign-off
+command's parasitics (the clock ECO stage), because the estimates put the
+top's own branches about 0.1 ns later than the extracted wires do. The goal
+is about 0.5 ns of flat skew at the slow corner. Hold buffers stay under 10%
+of cell area.
 
 Power plan
 ----------

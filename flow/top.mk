@@ -9,7 +9,8 @@ export TOP_BUILD TOP_NETLIST TOP_SDC TOP_LANE_VIEWS
 top_shared := flow/top/open.tcl flow/top/config.tcl $(wildcard flow/common/*.tcl) \
   $(TOP_SDC) $(TOP_LANE_VIEWS)/gc_lane.lef $(TOP_LANE_VIEWS)/gc_lane_slow.lib
 top_corners := $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/gc_lane_$(corner).lib)
-top_timed := flow/top/clocks.tcl $(top_corners)
+top_timed := flow/top/clocks.tcl $(top_corners) \
+  $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/reports/final_$(corner).rpt)
 
 # options of the router's own that the stages take from the tool settings
 TOP_TREE_OPTIONS ?=
@@ -69,11 +70,16 @@ $(TOP_BUILD)/12_detail_route.odb: flow/top/detail_route.tcl $(TOP_BUILD)/11_ante
 $(TOP_BUILD)/13_fill.odb: flow/top/fill.tcl $(TOP_BUILD)/12_detail_route.odb
 	$(run_top_stage)
 
-$(TOP_BUILD)/14_eco.odb: flow/top/eco.tcl flow/top/routing.tcl $(TOP_BUILD)/13_fill.odb
+$(TOP_BUILD)/14_clock_eco.odb: flow/top/clock_eco.tcl flow/top/routing.tcl $(TOP_BUILD)/13_fill.odb $(top_timed)
+	$(run_top_stage)
+	@grep -A 20 '^after the clock ECO' $(TOP_BUILD)/reports/clock_eco.rpt
+
+$(TOP_BUILD)/15_eco.odb: flow/top/eco.tcl flow/top/routing.tcl $(TOP_BUILD)/14_clock_eco.odb
 	$(run_top_stage)
 	@cat $(TOP_BUILD)/reports/eco.rpt
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: flow/top/final.tcl $(TOP_BUILD)/14_eco.odb
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+  $(foreach corner,slow typ fast,$(TOP_BUILD)/final_$(corner).spef) &: flow/top/final.tcl $(TOP_BUILD)/15_eco.odb
 	$(run_top_stage)
 	@cat $(TOP_BUILD)/reports/final.rpt
 

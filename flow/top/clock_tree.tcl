@@ -127,7 +127,8 @@ set probes [dict map {branch pins} $branches {lindex $pins 0}]
 
 # Branch arrivals at the slow corner. Register branches and the clk_cfg
 # branch must reach the latest register branch, each lane pin must lead it
-# by the lane's own insertion, and each SRAM pin must lead it by sram_lead.
+# by the lane's own register mean, and each SRAM pin must lead it by its
+# own lead.
 proc branch_arrivals {} {
   map_register_taps
   set found [measure_clocks slow]
@@ -139,7 +140,8 @@ proc branch_arrivals {} {
     dict set current clk_tap_lane$lane [lindex [dict get $found lane$lane] 0]
   }
   foreach sram {src lba dst} {
-    dict set current clk_tap_stage_$sram [expr {[lindex [dict get $found u_stage_$sram] 0] + $::sram_lead}]
+    dict set current clk_tap_stage_$sram \
+      [expr {[lindex [dict get $found u_stage_$sram] 0] + [dict get $::sram_leads u_stage_$sram]}]
   }
   return $current
 }
@@ -153,12 +155,11 @@ proc probe_time {pin clock} {
 # input of its tree, so the shift there is added to its first mean.
 proc branch_time {branch} {
   if {[regexp {^clk_tap_lane([0-3])$} $branch -> lane]} {
-    lassign [lane_insertion slow] lane_min lane_max
-    return [expr {[probe_time u_lane$lane/clk clk] + ($lane_min + $lane_max) / 2.0}]
+    return [expr {[probe_time u_lane$lane/clk clk] + [dict get [lane_insertion slow] mean]}]
   }
   if {[regexp {^clk_tap_stage_([a-z]+)$} $branch -> sram]} {
     set times [lmap pin {A_CLK B_CLK} {probe_time u_stage_$sram.u_macro/$pin clk}]
-    return [expr {[mean $times] + $::sram_lead}]
+    return [expr {[mean $times] + [dict get $::sram_leads u_stage_$sram]}]
   }
   set clock [expr {[string match clk_cfg_tap* $branch] ? "clk_cfg" : "clk"}]
   set probe [dict get $::probes $branch]
@@ -174,8 +175,8 @@ set added 0
 foreach round {1 2} {
   set current [branch_arrivals]
   set reference [tcl::mathfunc::max {*}[dict values $current]]
-  puts [format "clock balance, round %d: reference %.3f ns at the slow corner, lane insertion %s ns" \
-    $round $reference [lane_insertion slow]]
+  puts [format "clock balance, round %d: reference %.3f ns at the slow corner, lane register mean %.3f ns behind its pin" \
+    $round $reference [dict get [lane_insertion slow] mean]]
   set probe_start [dict create]
   foreach branch [dict keys $current] {
     if {$branch ni $macro_taps} {

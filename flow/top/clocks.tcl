@@ -7,20 +7,26 @@ proc clock_edge_arrival {pin scene {clock clk}} {
   return {}
 }
 
-# lane register latency behind its clock pin, from the lane's timing view
+# Latency behind a lane's clock pin at one corner, from the lane's own
+# clock report on its extracted wires: the registers' earliest, mean and
+# latest, and the earliest and latest SRAM clock pin.
 proc lane_insertion {corner} {
-  set view [open $::lane_views/gc_lane_$corner.lib]
-  set text [read $view]
-  close $view
-  set found {}
-  foreach kind {min max} {
-    set at [string first "timing_type : ${kind}_clock_tree_path" $text]
-    if {$at < 0 || ![regexp -start $at {values\s*\(\s*"\s*([-0-9.]+)} $text -> value]} {
-      error "the lane's $corner view has no ${kind}_clock_tree_path"
-    }
-    lappend found $value
+  set path $::lane_views/reports/final_$corner.rpt
+  set report [open $path]
+  set text [read $report]
+  close $report
+  if {![regexp {insertion ([-0-9.]+) / ([-0-9.]+) / ([-0-9.]+) ns} $text -> low mean high]} {
+    error "$path gives no register insertion"
   }
-  return $found
+  set memories {}
+  foreach {line arrival} [regexp -all -inline -line {^\S+/\S*CLK\s+([-0-9.]+) ns, } $text] {
+    lappend memories $arrival
+  }
+  if {[llength $memories] != 6} {
+    error "$path gives [llength $memories] SRAM clock pins, not 6"
+  }
+  dict create low $low mean $mean high $high \
+    first [tcl::mathfunc::min {*}$memories] last [tcl::mathfunc::max {*}$memories]
 }
 
 # register clock pins of the top, without macros and clock gates
@@ -88,11 +94,12 @@ proc measure_clocks {scene} {
     }
     dict set result $clock [list [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
-  lassign [lane_insertion $scene] lane_min lane_max
-  foreach lane {0 1 2 3} {
-    lassign [clock_edge_arrival u_lane$lane/clk $scene] early late
-    dict set result lane$lane [list [expr {($early + $late + $lane_min + $lane_max) / 2.0}] \
-      [expr {$early + $lane_min}] [expr {$late + $lane_max}]]
+  set lane [lane_insertion $scene]
+  set lane_first [expr {min([dict get $lane low], [dict get $lane first])}]
+  foreach index {0 1 2 3} {
+    lassign [clock_edge_arrival u_lane$index/clk $scene] early late
+    dict set result lane$index [list [expr {($early + $late) / 2.0 + [dict get $lane mean]}] \
+      [expr {$early + $lane_first}] [expr {$late + [dict get $lane high]}]]
   }
   foreach sram {u_stage_src u_stage_lba u_stage_dst} {
     set times {}

@@ -19,10 +19,10 @@ set repair_design_options [top_setting TOP_REPAIR_DESIGN_OPTIONS {}]
 
 # floorplan
 set target_utilization 0.56
-# Repair, the clock tree and hold repair took the first routed top to 1.20
-# times its scan netlist's area (hold buffers alone 7.5%), so the spine is
-# sized for that to end at 56%.
-set expected_growth 1.20
+# Repair, the clock tree and hold repair took the routed top to 1.12 times
+# its scan netlist's area (hold buffers 1.0%), so the spine is sized for
+# that to end at 56%.
+set expected_growth 1.12
 set channel_limit 40.0
 set macro_halo 10.0
 set sram_gap 10.0
@@ -47,9 +47,21 @@ set tap_inset 6.0
 # clock tree
 set tree_fanout 8
 set tree_options [top_setting TOP_TREE_OPTIONS {}]
-set sram_lead 0.3
+# Each staging SRAM leads the register mean by what its read path lacks of
+# 0.6 ns of setup slack at the slow corner with no lead, and by at least
+# 0.15 ns, which keeps part of the relief for its inputs' hold. The plan's
+# table of clock leads gives the slacks behind these values.
+set sram_leads {
+  u_stage_src 0.20
+  u_stage_lba 0.15
+  u_stage_dst 0.20
+}
 set balance_tolerance 0.04
 set chain_limit 12
+
+# clock balance on the routed top, with extracted wires
+set routed_balance_tolerance 0.025
+set routed_balance_rounds 2
 
 # repair
 set hold_margin 0.1
@@ -90,11 +102,10 @@ set route_setup_limit 0.1
 # residue of this size is let through.
 set route_overflow_limit 20
 
-# extraction, by the kit's flow rules, which hold one nominal model
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # eco
-set eco_hold_margin 0.2
+# The stages read the same parasitics as sign-off, so the margin only covers
+# the change of the ECO's own routes.
+set eco_hold_margin 0.05

@@ -1,7 +1,7 @@
 source flow/top/open.tcl
 source flow/top/clocks.tcl
 source flow/top/routing.tcl
-open_top_built 13_fill extracted
+open_top_built 14_clock_eco extracted $top_build/reports/eco_routed
 
 set block [ord::get_db_block]
 set summary [list [report_slack "routed"]]
@@ -9,8 +9,7 @@ set summary [list [report_slack "routed"]]
 # Ends that miss setup, or hold by less than eco_hold_margin, on the
 # extracted routes are repaired in one round: the fill comes out, the
 # changed nets are routed again and the fill goes back. With nothing to
-# repair the database passes through unchanged. Sign-off's own extraction
-# read hold up to 0.16 ns worse than this one, hence the margin.
+# repair the database passes through unchanged.
 set misses 0
 foreach scene {slow typ fast} {
   foreach {delay limit} [list max 0.0 min $eco_hold_margin] {
@@ -37,7 +36,7 @@ if {$misses == 0} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  extract_wires $top_build/reports/eco_repaired
   lappend summary "eco: $misses corner checks missed, cells $before before the round"
   lappend summary "eco: router violations [route_violations $top_build/reports/eco_route_drc.rpt]"
   lappend summary [report_slack "after the round"]
@@ -47,4 +46,4 @@ set report [open $top_build/reports/eco.rpt w]
 puts $report [join $summary \n]
 close $report
 
-write_db $top_build/14_eco.odb
+write_db $top_build/15_eco.odb
