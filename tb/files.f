@@ -1,3 +1,4 @@
 model/gc_model_pkg.sv
 tb/gc_tb_pkg.sv
 tb/sequim_gc_tb.sv
+tb/gc_lane_fill_check.sv

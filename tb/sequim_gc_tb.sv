@@ -214,8 +214,11 @@ module sequim_gc_tb;
   bit       beat_valid = 1'b0;
   gc_beat_t beat_now = '0;
 
+  // headers for a lane that holds four superblocks are held back, unless a run offers them on purpose
+  bit       offer_full_lane = 1'b0;
+
   function automatic bit header_blocked(gc_beat_t beat);
-    return beat.kind == KIND_HEADER && model.lanes[beat.lane].open_count() >= OPEN_LIMIT;
+    return !offer_full_lane && beat.kind == KIND_HEADER && model.lanes[beat.lane].open_count() >= OPEN_LIMIT;
   endfunction
 
   function automatic void drive_source();
@@ -2491,6 +2494,70 @@ module sequim_gc_tb;
     check_quiet();
   endtask
 
+  // four superblocks held on one lane
+
+  // a superblock that ends early on its first bitmap word, which is all dead
+  function automatic void queue_one_word(int lane);
+    gc_plan plan;
+    plan = new_plan(lane);
+    serial_beats.push_back(plan.make_beat(KIND_HEADER, {32'hA5A5_0000, plan.base}, 1'b0));
+    serial_beats.push_back(plan.make_beat(KIND_BITMAP, 64'h0, 1'b1));
+    planned_superblocks[lane]++;
+  endfunction
+
+  // With moves held, the first superblock keeps its descriptors and the two one-word ones keep their
+  // ends in the lane, so the last word of the all-dead fourth arrives with three superblocks closed and
+  // unfinished in the lane, the most that four superblocks in a lane allow.
+  task automatic queue_held_four(int lane);
+    queue_plan(span_plan(lane, UNITS - 64, UNITS - 1));
+    queue_one_word(lane);
+    queue_one_word(lane);
+    queue_plan(custom_plan(lane, 1));
+  endtask
+
+  task automatic run_lane_full();
+    commit_range(32'h4000_0000, 32'h0100_0000);
+    source_serial = 1'b1;
+
+    // four superblocks on each lane in turn behind a held move port, then released
+    for (int lane = 0; lane < LANES; lane++) begin
+      move_hold = 1'b1;
+      queue_held_four(lane);
+      wait_beats_taken();
+      cycles(300);
+      if (model.lanes[lane].open_count() != OPEN_LIMIT)
+        bench_fail($sformatf("lane %0d holds %0d superblocks, not %0d", lane, model.lanes[lane].open_count(), OPEN_LIMIT));
+      move_hold = 1'b0;
+      wait_drained();
+    end
+    check_quiet();
+
+    // the same, with an all-dead fifth superblock offered at the port while the lane holds four:
+    // its header must not be taken until the first superblock completes
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint start;
+      move_hold = 1'b1;
+      queue_held_four(lane);
+      queue_plan(custom_plan(lane, 1));
+      start = edge_count;
+      while (beat_valid || serial_beats.size() > 1 + WORDS) begin
+        @(negedge clk);
+        if (edge_count - start > 20000) bench_fail($sformatf("the four superblocks of lane %0d not taken", lane));
+      end
+      if (model.lanes[lane].open_count() != OPEN_LIMIT)
+        bench_fail($sformatf("lane %0d holds %0d superblocks, not %0d", lane, model.lanes[lane].open_count(), OPEN_LIMIT));
+      offer_full_lane = 1'b1;
+      $display("lane %0d: fifth header offered from edge %0d with the lane holding %0d superblocks",
+               lane, edge_count + 1, OPEN_LIMIT);
+      cycles(300);
+      offer_full_lane = 1'b0;
+      move_hold = 1'b0;
+      wait_drained();
+    end
+    source_serial = 1'b0;
+    check_quiet();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2514,6 +2581,7 @@ module sequim_gc_tb;
       "hazards": run_hazards();
       "registers": run_registers();
       "completion": run_completion();
+      "lane_full": run_lane_full();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     finish_pass();
