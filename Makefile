@@ -63,44 +63,79 @@ ci:
 # hand-off views of both levels
 HANDOFF := build/handoff
 handoff_corners := slow typ fast
+handoff_corner_slow := slow_1p08V_125C
+handoff_corner_typ := typ_1p20V_25C
+handoff_corner_fast := fast_1p32V_m40C
 
-$(TOP_BUILD)/sequim_gc_%.lib: flow/top/abstract.tcl $(TOP_BUILD)/final.def $(LANE_BUILD)/gc_lane_%.lib
+# Each level's parasitics at each corner. A path names the corner as % (slow)
+# or, as the checks do, as {corner} (slow_1p08V_125C).
+HANDOFF_LANE_SPEF ?= $(LANE_BUILD)/final_%.spef
+HANDOFF_TOP_SPEF ?= $(TOP_BUILD)/final_%.spef
+handoff_spef = $(subst {corner},$(handoff_corner_$(2)),$(subst %,$(2),$(1)))
+handoff_parasitics := $(foreach corner,$(handoff_corners), \
+  $(call handoff_spef,$(HANDOFF_LANE_SPEF),$(corner)) $(call handoff_spef,$(HANDOFF_TOP_SPEF),$(corner)))
+
+# The reports are made from the views handed off. The checks name a corner in
+# full, so they read the parasitics through links.
+handoff_links := $(CHECK_OUT)/handoff/parasitics
+handoff_views := CHECK_DATA=final CHECK_LANE_NETLIST=$(HANDOFF)/gc_lane.v CHECK_TOP_NETLIST=$(HANDOFF)/sequim_gc.v \
+  CHECK_LANE_SPEF='$(handoff_links)/gc_lane_{corner}.spef' CHECK_TOP_SPEF='$(handoff_links)/sequim_gc_{corner}.spef'
+handoff_reports := $(foreach corner,$(handoff_corners),clock_report/$(corner).rpt) lane_budgets/setup.rpt lane_budgets/hold.rpt
+
+$(TOP_BUILD)/sequim_gc_%.lib: flow/top/abstract.tcl $(TOP_BUILD)/final.def $(TOP_BUILD)/final_%.spef $(LANE_BUILD)/gc_lane_%.lib
 	TOP_CORNER=$* $(PNR) -no_init $< > $(TOP_BUILD)/logs/abstract_$*.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/abstract_$*.log; exit 1; }
 
 $(TOP_BUILD)/sequim_gc.lef: $(TOP_BUILD)/sequim_gc_slow.lib
 
 .PHONY: handoff
-handoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/sequim_gc.lef $(foreach corner,$(handoff_corners),$(TOP_BUILD)/sequim_gc_$(corner).lib) \
-          $(LANE_BUILD)/final.gds abstract-lane
+handoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/sequim_gc.lef \
+          $(foreach corner,$(handoff_corners),$(TOP_BUILD)/sequim_gc_$(corner).lib) \
+          $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.v $(LANE_BUILD)/gc_lane.lef \
+          $(foreach corner,$(handoff_corners),$(LANE_BUILD)/gc_lane_$(corner).lib) $(handoff_parasitics)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/sequim_gc.gds
-	cp $(TOP_BUILD)/sequim_gc.lef $(TOP_BUILD)/sequim_gc_*.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/sequim_gc.lef $(foreach corner,$(handoff_corners),$(TOP_BUILD)/sequim_gc_$(corner).lib) $(HANDOFF)/
 	cp $(TOP_BUILD)/final.v $(HANDOFF)/sequim_gc.v
 	cp $(LANE_BUILD)/final.gds $(HANDOFF)/gc_lane.gds
-	cp $(LANE_BUILD)/gc_lane.lef $(LANE_BUILD)/gc_lane_*.lib $(HANDOFF)/
+	cp $(LANE_BUILD)/gc_lane.lef $(foreach corner,$(handoff_corners),$(LANE_BUILD)/gc_lane_$(corner).lib) $(HANDOFF)/
 	cp $(LANE_BUILD)/final.v $(HANDOFF)/gc_lane.v
-	cp constraints/*.sdc $(HANDOFF)/
-	for corner in $(handoff_corners); do \
-	  for level in gc_lane sequim_gc; do \
-	    spef=$$(ls build/signoff/$$level/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
-	    [ -n "$$spef" ] || { echo "no $$corner parasitics of $$level: run its sign-off first"; exit 1; }; \
-	    cp $$spef $(HANDOFF)/$${level}_$$corner.spef; \
-	  done; \
+	@# each mode's constraints with the budget references named, so that they read without the sign-off helper
+	mkdir -p $(CHECK_OUT)
+	set -e; $(foreach level,gc_lane sequim_gc,$(foreach mode,func shift, \
+	  HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) HANDOFF_OUT=$(HANDOFF)/$(level).$(mode).sdc \
+	    $(PNR) -no_init scripts/handoff_sdc.tcl > $(CHECK_OUT)/handoff_sdc_$(level)_$(mode).log 2>&1 \
+	    || { tail -n 20 $(CHECK_OUT)/handoff_sdc_$(level)_$(mode).log; exit 1; };))
+	set -e; $(foreach corner,$(handoff_corners), \
+	  cp $(call handoff_spef,$(HANDOFF_LANE_SPEF),$(corner)) $(HANDOFF)/gc_lane_$(corner).spef; \
+	  cp $(call handoff_spef,$(HANDOFF_TOP_SPEF),$(corner)) $(HANDOFF)/sequim_gc_$(corner).spef;)
+
+	rm -rf $(handoff_links)
+	mkdir -p $(handoff_links)
+	set -e; $(foreach corner,$(handoff_corners),$(foreach level,gc_lane sequim_gc, \
+	  ln -s $(abspath $(HANDOFF))/$(level)_$(corner).spef $(handoff_links)/$(level)_$(handoff_corner_$(corner)).spef;))
+	@# the reports are deliverables whether or not their targets are met; make checks judges them
+	-$(MAKE) --no-print-directory check-clock-report $(handoff_views)
+	-$(MAKE) --no-print-directory check-lane-budgets $(handoff_views)
+	for report in $(handoff_reports); do \
+	  [ -s $(CHECK_OUT)/$$report ] || { echo "no $(CHECK_OUT)/$$report: a corner was not measured"; exit 1; }; \
 	done
-	@# the report is a deliverable whether or not its targets are met; make checks judges them
-	-$(MAKE) --no-print-directory check-clock-report
-	cp build/checks/clock_report/clock_report.txt $(HANDOFF)/clock_report.txt
+	cp $(CHECK_OUT)/clock_report/clock_report.txt $(HANDOFF)/clock_report.txt
+	cp $(CHECK_OUT)/lane_budgets/lane_budgets.txt $(HANDOFF)/lane_budgets.txt
+
+	$(MAKE) --no-print-directory check-handoff CHECK_HANDOFF=$(HANDOFF)
 	ls -l $(HANDOFF)
 
 # sign-off of both levels from a clean checkout: the lane to GDS and its
 # sign-off, then the top, then the project's own checks on the routed design
+# (SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv)
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-lane
-signoff-lane: $(LANE_BUILD)/final.gds abstract-lane
-	signoff run signoff/gc_lane.toml -j 8
+signoff-lane: final-lane
+	signoff run signoff/gc_lane.toml -j 8 $(SIGNOFF_ARGS)
 
 signoff: signoff-lane
 	$(MAKE) --no-print-directory final-top gds-top
-	signoff run signoff/sequim_gc.toml -j 8
+	signoff run signoff/sequim_gc.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -k checks

@@ -23,13 +23,14 @@ CHECK_TOP_NETLIST ?= build/sequim_gc/final.v
 CHECK_LANE_SPEF ?= build/signoff/gc_lane/parasitics/{corner}.spef
 CHECK_TOP_SPEF ?= build/signoff/sequim_gc/parasitics/{corner}.spef
 CHECK_RTL_DIR ?= rtl
+CHECK_HANDOFF ?= build/handoff
 
 # limits
 CHECK_UTILIZATION ?= 56
 CHECK_TOLERANCE ?= 2
 CHECK_LANE_GROWTH ?= 1.04
-# growth still to come after the top's placement: 1.20 in all, 1.067 of it by placement repair
-CHECK_TOP_GROWTH ?= 1.125
+# growth still to come after the top's placement: 1.12 in all, 1.07 of it by placement repair
+CHECK_TOP_GROWTH ?= 1.04
 CHECK_INSERTION_LIMIT ?= 5.1
 CHECK_SKEW_LIMIT ?= 0.6
 CHECK_HOLD_LIMIT ?= 10
@@ -39,10 +40,11 @@ flat_inputs = CHECK_DATA=$(CHECK_DATA) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) 
   CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_SPEF='$(CHECK_LANE_SPEF)' CHECK_TOP_SPEF='$(CHECK_TOP_SPEF)'
 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-flat-timing \
-  check-clock-report check-hold-area check-scan-shift check-scan-shift-lane check-scan-shift-top \
-  check-x-reset check-placed-views check-selftest
+  check-clock-report check-lane-budgets check-hold-area check-scan-shift check-scan-shift-lane check-scan-shift-top \
+  check-x-reset check-handoff check-placed-views check-selftest
 
-checks: check-floorplan check-flat-timing check-clock-report check-hold-area check-scan-shift check-x-reset
+checks: check-floorplan check-flat-timing check-clock-report check-lane-budgets check-hold-area check-scan-shift \
+  check-x-reset
 
 # floorplan and scan targets, one level at a time
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -67,6 +69,14 @@ check-flat-timing:
 check-clock-report:
 	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) $(flat_inputs) \
 	  CHECK_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) scripts/clock_report.sh
+
+# slack and outside share at the pins of each lane, the table in build/checks/lane_budgets/lane_budgets.txt
+check-lane-budgets:
+	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) $(flat_inputs) scripts/lane_budgets.sh
+
+# the hand-off views opened as chip integration opens them
+check-handoff:
+	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) CHECK_HANDOFF=$(CHECK_HANDOFF) scripts/handoff_check.sh
 
 # hold repair against cell area at both levels
 check-hold-area:
@@ -143,6 +153,9 @@ case_flat_timing := check-flat-timing CHECK_DATA=placed $(placed_views) CHECK_LA
 case_flat_timing_final := check-flat-timing CHECK_DATA=final $(placed_views)
 case_clock_report := check-clock-report CHECK_DATA=placed $(placed_views) CHECK_LANE_SPEF=$(case_out)/gc_lane_heavy.spef
 case_clock_report_final := check-clock-report CHECK_DATA=final $(placed_views)
+case_lane_budgets := check-lane-budgets CHECK_DATA=placed $(placed_views) CHECK_LANE_SPEF=$(case_out)/gc_lane_heavy.spef
+case_lane_budgets_final := check-lane-budgets CHECK_DATA=final $(placed_views)
+case_handoff := check-handoff CHECK_HANDOFF=$(case_out)/empty_handoff
 case_hold_area := check-hold-area CHECK_DATA=placed CHECK_LANE_ODB=$(case_out)/lane_hold_cells.odb
 case_scan_shift := check-scan-shift-lane CHECK_LANE_NETLIST=$(case_out)/lane_crossed_chains.v
 case_x_reset := check-x-reset CHECK_RTL_DIR=$(case_out)/rtl
@@ -156,6 +169,7 @@ check-selftest: check-placed-views
 	@CASE_ODB=build/gc_lane/7_detail_place.odb CASE_OUT=$(case_out) \
 	  $(PNR) -no_init tests/cases/scan_shift/lane_crossed_chains.tcl > $(case_out)/make_scan.log 2>&1
 	@tests/cases/parasitics/heavy_lane_spef.sh $(CHECK_OUT)/placed/gc_lane.spef $(case_out)/gc_lane_heavy.spef
+	@mkdir -p $(case_out)/empty_handoff
 	@cp -r rtl $(case_out)/rtl
 	@patch -s -d $(case_out)/rtl -p1 < tests/cases/x_reset/rvalid_without_reset.patch
 	$(call expect_failure,floorplan,$(case_floorplan),'u_bitmap_hi.*orientation MX.*expected R0' 'desc_valid .north' 'nets on TopMetal1. such as desc_valid')
@@ -164,6 +178,9 @@ check-selftest: check-placed-views
 	$(call expect_failure,flat_timing_final,$(case_flat_timing_final),'no clock tree is built')
 	$(call expect_failure,clock_report,$(case_clock_report),'FAIL  slow: clk: insertion')
 	$(call expect_failure,clock_report_final,$(case_clock_report_final),'no clock tree is built')
+	$(call expect_failure,lane_budgets,$(case_lane_budgets),'FAIL  setup: slack -[0-9.]+ ns at the (input|output) pins')
+	$(call expect_failure,lane_budgets_final,$(case_lane_budgets_final),'no clock tree is built')
+	$(call expect_failure,handoff,$(case_handoff),'slow +func: the views did not open' 'FAIL  sequim_gc.gds')
 	$(call expect_failure,hold_area,$(case_hold_area),'FAIL  gc_lane: [0-9]+ hold cells')
 	$(call expect_failure,scan_shift,$(case_scan_shift),'chain 0 crossed' 'chain 1 crossed')
 	$(call expect_failure,x_reset,$(case_x_reset),'X_RESET unknown axil_rvalid')

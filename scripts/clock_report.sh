@@ -2,6 +2,7 @@
 set -uo pipefail
 
 : "${PNR:?PNR must name the layout tool}"
+source scripts/flat_inputs.sh
 out=${CHECK_OUT:-build/checks}/clock_report
 mkdir -p "$out"
 rm -f "$out"/*.rpt "$out"/*.tsv "$out"/*.log
@@ -13,11 +14,7 @@ status=0
   echo "Arrival of the rising edge in ns from the clock port, midway between early and late,"
   echo "with propagated clocks and the parasitics given below. Every pin is listed in arrivals_CORNER.tsv."
   echo
-  echo "top netlist    ${CHECK_TOP_NETLIST:-}"
-  echo "lane netlist   ${CHECK_LANE_NETLIST:-}"
-  echo "top SPEF       ${CHECK_TOP_SPEF:-}"
-  echo "lane SPEF      ${CHECK_LANE_SPEF:-}"
-  echo "data           ${CHECK_DATA:-final}"
+  list_flat_inputs
 } > "$report"
 
 for corner in slow typ fast; do

@@ -22,12 +22,12 @@ proc arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# group of a clock pin: its lane, or the top, and SRAMs by instance
+# group of a clock pin: its lane, or the top, and each SRAM clock pin alone
 proc sink_group {name} {
   set lane top
   regexp {^(u_lane[0-3])/(.*)$} $name -> lane name
-  if {[regexp {^(.*\.u_macro)/[AB]_CLK$} $name -> sram]} {
-    return [list $lane $sram]
+  if {[regexp {^.*\.u_macro/[AB]_CLK$} $name]} {
+    return [list $lane $name]
   }
   return [list $lane registers]
 }
@@ -58,20 +58,30 @@ foreach clock {clk clk_cfg} {
   }
 
   lappend lines "" "$clock at [dict get $corner_names $corner]" \
-    [format "  %-34s %6s %8s %8s %8s" group pins earliest mean latest]
+    [format "  %-34s %6s %8s %8s %8s" "group or pin" pins earliest mean latest]
+
+  # lane clock pins
   foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-    set pin [get_pins -quiet $lane/clk]
-    if {$clock eq "clk" && [llength $pin] == 1} {
-      lappend lines [format "  %-34s %6d %8s %8.3f %8s" "$lane/clk (block pin)" 1 "" [arrival $pin] ""]
+    set pin [get_pins -quiet $lane/$clock]
+    if {[llength $pin] == 1} {
+      lappend lines [format "  %-34s %6d %8s %8.3f %8s" "$lane/$clock (lane clock pin)" 1 "" [arrival $pin] ""]
+    } elseif {[lsearch -glob [dict keys $groups] "$lane *"] < 0} {
+      lappend lines [format "  %-34s %6d   %s" "$lane (no $clock pin)" 0 "$clock does not enter the lanes"]
     }
   }
+
+  # registers by level, SRAM clock pins one by one
   set all {}
   foreach key [lsort [dict keys $groups]] {
     set times [dict get $groups $key]
     set all [concat $all $times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend lines [format "  %-34s %6d %8.3f %8.3f %8.3f" [join $key { }] [llength $times] \
-      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    if {[lindex $key 1] eq "registers"} {
+      lappend lines [format "  %-34s %6d %8.3f %8.3f %8.3f" [join $key { }] [llength $times] \
+        [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    } else {
+      lappend lines [format "  %-34s %6d %8s %8.3f %8s" [join $key { }] [llength $times] "" $mean ""]
+    }
   }
   set earliest [tcl::mathfunc::min {*}$all]
   set latest [tcl::mathfunc::max {*}$all]
@@ -85,6 +95,7 @@ foreach clock {clk clk_cfg} {
 }
 close $table
 
+set lines [lmap line $lines {string trimright $line}]
 set out [open $report_path w]
 puts $out [join $lines \n]
 foreach text $faults {
