@@ -17,8 +17,10 @@ set_max_fanout 8 [current_design]
 
 # spine budgets
 # Every port but the scan ports is registered in the lane and again in the
-# spine. The outside share holds a spine flop, up to 0.7 mm of buffered wire
-# and 0.3 ns of skew between the two clock trees, for all four placements.
+# spine. Each group's outside share is the largest that the spine takes in
+# any of the four placements, with room for later routing changes, as the
+# plan's lane budget table derives. fill_ready and the descriptor outputs
+# feed enable trees across the spine, hence their large shares.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -36,13 +38,13 @@ proc set_port_budget {reference input_delay output_delay pattern} {
 }
 
 # synchronized reset from the spine
-set_port_budget $outside 1.0 1.1 rst_n
+set_port_budget $outside 1.0 1.0 rst_n
 
 # fill port from the load router
-set_port_budget $outside 1.0 1.1 fill_*
+set_port_budget $outside 1.5 5.0 fill_*
 
 # descriptor port to the merge
-set_port_budget $outside 1.0 1.1 desc_*
+set_port_budget $outside 3.0 3.5 desc_*
 
-# scan chains carry no data in func and take the spine budget to stay timed
-set_port_budget $outside 1.0 1.1 {scan_in* scan_out*}
+# scan chains carry no data in func and take the top's wiring to stay timed
+set_port_budget $outside 6.5 6.5 {scan_in* scan_out*}

@@ -180,15 +180,23 @@ and compaction. A 58 um corridor east of ``u_bitmap_lo`` joins it with the
 ``clk`` in the middle of the group. The SRAMs are 703 um and 685 um wide,
 which sets the lane's width.
 
-The top is 2,126.88 um wide and 2,351.16 um tall. The lanes sit flush with the
+The top is 2,099.04 um wide and 2,351.16 um tall. The lanes sit flush with the
 die edges in a 2x2 array with their pin edges facing a vertical spine, the
 east pair mirrored about Y, and the horizontal channels between north and
 south lanes are 37.80 um. The spine's width is solved from the top's own
 synthesized area so that its placed cells reach 56% of the free area, channels
-included (review row R9). Scan flops, repair, the clock tree and hold repair
-took the first routed top to 1.20 times its scan netlist's area (hold buffers
-alone 7.5%), so the spine is sized for that growth, which gives 586.08 um for
-21,997 cells and 56.2% at the end of the flow. The staging
+included (review row R9). The 21,997 synthesized cells take 390,847 um2, and
+their 4,708 flops add 68,338 um2 as scan flops, so the scan netlist holds
+459,185 um2. Repair, the clock tree and hold repair take the routed top to
+1.12 times that (hold buffers 1.1%), or 514,287 um2. The die less the four
+lanes and three staging SRAMs must then offer 514,287 / 0.56 = 918,370 um2,
+which gives a spine of 558.06 um, rounded up to the site width, 558.24 um.
+The routed top ends at 55.7%. The outline fixed at RTL freeze had a spine of
+586.08 um (die 2,126.88 um wide), sized for a growth of 1.20 while the ECO
+repaired hold to 0.2 ns and took hold buffers to 8% of the cell area. Once
+the flow timed the routes with the sign-off parasitics and the margin fell to
+0.05 ns, that outline left the top at 52.4%, so the die shrinks by 27.84 um
+in width. The staging
 SRAMs, wider than the spine in R0, are rotated (R270) into a column along the
 spine's east side with their pins facing west, with ``u_stage_lba`` in the
 middle. Metal1 to Metal4 are blocked for signals over the column, so wires to
@@ -299,32 +307,58 @@ ports 16.0 ns in ``shift``. Every port has a ``sg13g2_buf_2`` driver and a
 10 fF load. Uncertainty is 0.26 ns for setup and 0.05 ns for hold, with 5%
 derates early and late on cells and nets.
 
-The lane's port budgets are one set for all four placements, taken from the
-worst placement, in which 0.7 mm of spine wire separates the lane pin from the
-spine flop. At the slow corner with a 5% late derate:
+The lane's port budgets are one set for all four placements. Each group's
+budget is the largest delay that the spine leaves outside the lane in any of
+the four placements, measured on the routed top of run top-r15 with the
+sign-off parasitics (``make check-lane-budgets``), plus 0.3 ns for later
+routing changes, rounded up to a multiple of 0.5 ns. The delay outside is
+counted from the mean clock arrival at the lane's registers, as the lane's
+own constraints count it. Every minimum is 0.0 ns, which every placement
+holds with at least 0.03 ns to spare at the fast corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Delay
-   * - spine flop clock to output
-     - 0.31 ns
-   * - buffer driving 0.7 mm
-     - 0.22 ns
-   * - 0.7 mm of wire
-     - 0.08 ns
-   * - receiving buffer
-     - 0.20 ns
-   * - scan flop setup
-     - 0.36 ns
-   * - skew between the two clock trees
-     - 0.30 ns
+   * - Lane pins
+     - Direction
+     - Largest delay outside
+     - Budget
+   * - ``rst_n``
+     - input
+     - 0.68 ns (``u_lane1``)
+     - 1.0 ns
+   * - ``fill_*``
+     - input
+     - 0.93 ns (``u_lane1``)
+     - 1.5 ns
+   * - ``fill_ready``
+     - output
+     - 4.60 ns (``u_lane1``)
+     - 5.0 ns
+   * - ``desc_ready``
+     - input
+     - 2.38 ns (``u_lane0``)
+     - 3.0 ns
+   * - ``desc_*``
+     - output
+     - 3.11 ns (``u_lane1``)
+     - 3.5 ns
+   * - ``scan_in*``, in ``func``
+     - input
+     - 5.90 ns (``u_lane2``)
+     - 6.5 ns
+   * - ``scan_out*``, in ``func``
+     - output
+     - 5.97 ns (``u_lane3``)
+     - 6.5 ns
 
-A lane input therefore gets 0.31 + 0.22 + 0.08 + 0.30 = 0.91 ns outside,
-rounded to 1.0 ns, and a lane output 0.09 + 0.08 + 0.20 + 0.36 + 0.30 =
-1.03 ns, rounded to 1.1 ns. In ``shift`` the lane's scan ports get the
-tester's 16.0 ns plus 2.0 ns of top wiring.
+The reset and the fill inputs come straight from spine flops beside the lane
+pins. The other groups pass through logic in the spine between its flop and
+the lane pin. ``fill_ready`` and ``desc_valid`` drive the enables of the
+spine's skid registers, whose buffer trees cross the spine. A plain spine flop behind 0.7 mm of buffered
+wire would need only about 1.0 ns each way, which was the first estimate.
+In ``shift`` the lane's scan ports get the tester's 16.0 ns plus 2.0 ns of top
+wiring, and the functional ports keep their ``func`` budgets.
 
 Throughput
 ----------

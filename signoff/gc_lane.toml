@@ -29,6 +29,27 @@ reason = "scan flops and chains are added in the layout flow after synthesis"
 
 # lane port budgets: one set for all four placements, derived in the plan
 [[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["fill_*"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["desc_*"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 18.0]
@@ -36,7 +57,5 @@ output_ns = [0.0, 18.0]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.1]
 driver = "sg13g2_buf_2"
 load_ff = 10.0
