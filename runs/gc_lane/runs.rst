@@ -160,3 +160,15 @@ fill.
      - 0
      - 294,096
      - ``signoff_excerpt.txt``
+   * - s8
+     - extraction a corner with sign-off's scaling, SRAM leads of 0.25,
+       0.15 and 0.15 ns, resynthesized
+     - sign-off, FAIL (record only: setup +1.125 against the recorded
+       +0.719)
+     - +1.125
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 294,005
+     - ``../sequim_gc/clock_balance.rst``

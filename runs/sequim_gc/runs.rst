@@ -130,3 +130,22 @@ diodes and clock cells included, fill excluded.
      - 10
      - 0, sign-off drc passed
      - 552,975
+   * - top-r14
+     - extraction a corner with sign-off's scaling, lane register mean from
+       the lane's report, SRAM leads by read path, clock ECO on the routed
+       top, ECO hold margin 0.05 ns, on lane s8 (``clock_balance.rst``)
+     - +0.273
+     - 0
+     - +0.104
+     - 6
+     - 0
+     - 515,535
+   * - top-r15
+     - spine derived again for a growth of 1.12, die 2,099.04 x 2,351.16 um
+       (``clock_balance.rst``)
+     - +0.207
+     - 0
+     - +0.098
+     - 4
+     - 0
+     - 512,172
