@@ -1,18 +1,25 @@
-Integration notes
-=================
+sequim-gc integration notes
+===========================
 
-sequim-gc is delivered as one hard block, ``sequim_gc``, which contains four
-placed copies of the hardened lane ``gc_lane``. Chip integration places the
-top block; the lane is delivered as well because the top's GDS, netlist and
-parasitics refer to it. The behaviour at the ports and registers is given in
-the interface specification, and the floorplan, clocking and budgets in the
+sequim-gc is delivered as one hard block, ``sequim_gc``, of 2,099.04 x
+2,351.16 um. It contains four placed instances of the hardened lane
+``gc_lane`` (770.40 x 1,156.68 um) in a 2x2 array, with ``u_lane1`` and
+``u_lane3`` mirrored about Y so that the pin edges of all four face a central
+spine, and three staging SRAMs in the spine. Each lane holds three SRAMs, so
+the block holds 15. The chip places the top block alone. The lane's views are
+delivered as well, because the top's GDS, netlist and parasitics refer to it.
+The sizes are those of flow run top-r15 with lane run s8, the layout that all
+figures in these notes come from unless another run is named.
+
+The behaviour at the ports and registers is defined in the interface
+specification. The floorplan, clocks, power and budgets are derived in the
 implementation plan.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views below into ``build/handoff``. Each is
-rebuilt from the repository by the flow; none is committed.
+``make handoff`` builds the views below into ``build/handoff`` from the
+repository. They are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -21,104 +28,603 @@ rebuilt from the repository by the flow; none is committed.
      - Top
      - Lane
    * - layout
-     - ``sequim_gc.gds`` (lanes and SRAMs merged in)
+     - ``sequim_gc.gds``, with the lanes and the kit's SRAM layouts merged in
      - ``gc_lane.gds``
    * - abstract
      - ``sequim_gc.lef``
      - ``gc_lane.lef``
    * - timing
-     - ``sequim_gc_{slow,typ,fast}.lib``
-     - ``gc_lane_{slow,typ,fast}.lib``
+     - ``sequim_gc_slow.lib``, ``sequim_gc_typ.lib``, ``sequim_gc_fast.lib``
+     - ``gc_lane_slow.lib``, ``gc_lane_typ.lib``, ``gc_lane_fast.lib``
    * - netlist
-     - ``sequim_gc.v`` (lanes as instances of ``gc_lane``)
+     - ``sequim_gc.v``, with the lanes as instances of ``gc_lane``
      - ``gc_lane.v``
    * - parasitics
-     - ``sequim_gc_{slow,typ,fast}.spef``
-     - ``gc_lane_{slow,typ,fast}.spef``
+     - ``sequim_gc_slow.spef``, ``sequim_gc_typ.spef``,
+       ``sequim_gc_fast.spef``
+     - ``gc_lane_slow.spef``, ``gc_lane_typ.spef``, ``gc_lane_fast.spef``
    * - constraints
      - ``sequim_gc.func.sdc``, ``sequim_gc.shift.sdc``
      - ``gc_lane.func.sdc``, ``gc_lane.shift.sdc``
-   * - clock report
-     - ``clock_report.txt``: flat arrival of ``clk`` and ``clk_cfg`` at each
-       lane instance and each SRAM clock pin, per corner
+   * - reports
+     - ``clock_report.txt`` (flat clock report), ``lane_budgets.txt`` (lane
+       budget table)
      -
 
-Each Liberty view is written in a session with one corner loaded, from an SDC
-without driving cells, so the fast view carries fast delays.
+Each Liberty view is written in a session of its own with one corner loaded.
+It is generated under the level's ``func`` constraints without driving
+cells and without case analysis, so it carries that corner's delays and the
+scan arcs as well. Its arcs count from the clock port and therefore include
+the block's own clock insertion. The top's view times the lanes by their
+Liberty views.
 
-Clocks and resets
+The parasitics are the flow's extraction with the kit's nominal rules, with
+the capacitance scaled by 1.12 at the slow corner, 1.0 at the typical and
+0.88 at the fast, as the sign-off command scales it. The top's SPEF holds the
+top's nets only. A flat analysis reads the lane's SPEF once for each
+instance (``read_spef -path u_laneK``).
+
+The project's constraints count every port budget from the register nearest
+the mean clock arrival, which a procedure of the sign-off command finds on
+the layout. The hand-off copies (``LEVEL.MODE.sdc``) name that register
+instead, as it is found on the final layout at the slow corner, so that they
+read in a timing tool without the sign-off command. Each copy must give the
+same worst setup slack at the slow corner as its source.
+
+The flat clock report gives the arrival of both clocks at each lane clock
+pin, at the registers of each level and at every SRAM clock pin, per corner.
+The lane budget table gives the lane's port budgets against the delays that
+the spine leaves outside the lane in each placement. Both are made again from
+the netlists and SPEF files just copied, and are delivered whether their
+targets are met or not.
+
+``make check-handoff`` then opens the views as chip integration would. For
+each corner and mode, a fresh timing session reads the kit's and both levels'
+LEF, the kit's Liberty and both levels' Liberty views of that corner, the
+top's netlist and SPEF, and the mode's constraints. A warning on LEF,
+Liberty, netlist, link or SPEF fails the check, as do a constraint that
+matches nothing and constraints that source any file. The netlist must hold
+the four lanes as ``gc_lane`` cells of the lane's Liberty view and three
+SRAMs, and its ports must agree in name and direction with the pins of the
+Liberty view and the signal pins of the LEF. The session reports the worst
+setup and hold slack and the unconstrained endpoints, which the check does
+not judge. KLayout then reads ``sequim_gc.gds`` in batch mode, and the check
+fails unless ``sequim_gc`` is the only top cell and holds four ``gc_lane``
+instances and 15 SRAMs, each drawn. The check was run on the released
+layout. The timing figures of the layout are given in the tables below.
+
+Corners and modes
 -----------------
 
-``clk`` (8.70 ns) and ``clk_cfg`` (17.40 ns) must come from one source with
-their rising edges aligned at the block's ports, because every path between
-them is timed as synchronous. The block's budgets count from the mean clock
-arrival at its registers, so the chip's clock tree must deliver both ports
-with the same latency. In shift mode both ports carry the tester clock.
+The views cover three corners. Each corner reads the kit's standard cells
+and SRAMs at the conditions below and scales the extracted capacitance as
+given. Resistance keeps its nominal value at every corner.
 
-``rst_n`` and ``rst_cfg_n`` are asynchronous and are synchronized inside the
-block. The flash back end and the map cache must share ``rst_n`` with the
-block and drop their work in flight with it.
+.. list-table::
+   :header-rows: 1
 
-Interfaces
-----------
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Capacitance
+   * - slow
+     - ``slow_1p08V_125C`` (1.08 V, 125 C)
+     - ``slow_1p08V_125C``
+     - x 1.12
+   * - typ
+     - ``typ_1p20V_25C`` (1.20 V, 25 C)
+     - ``typ_1p20V_25C``
+     - x 1.0
+   * - fast
+     - ``fast_1p32V_m40C`` (1.32 V, -40 C)
+     - ``fast_1p32V_m55C``
+     - x 0.88
+
+The kit has no SRAM view at -40 C, so the fast corner reads the SRAMs at
+-55 C.
+
+Two modes are constrained. In ``func``, ``clk`` has a period of 8.70 ns,
+``clk_cfg`` of 17.40 ns and ``scan_en`` is 0. In ``shift``, both clock ports
+carry the 25 MHz tester clock (40.0 ns), ``scan_en`` is 1 and both resets are
+inactive. Both modes time setup with 0.26 ns and hold with 0.05 ns of clock
+uncertainty, and derate cells and nets by 5% early and late.
+
+Pins
+----
+
+All signal pins lie on three edges of the die. Loads, AXI4-Lite, clocks,
+resets and scan enter at the north end of the spine, between x = 790.40 and
+1,308.64 um, and keep 4 um clear of every TopMetal1 strap of the spine. Moves
+and completions leave at its south end between x = 790.40 and 1,088.79 um,
+clear of the SRAM column. The map cache pins are on the west edge between
+y = 1,157.68 and 1,193.48 um, in the mouth of the channel between ``u_lane0``
+and ``u_lane2``. The counts per layer are those of the layout of top-r15.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Ports
+     - Pins
      - Edge
-     - Outside budget
-     - Neighbour's obligations
+     - Layers
    * - loads
      - ``load_*``
+     - 71
      - north
-     - 4.3 ns
-     - beats for one lane in the order of the interface specification
-   * - move commands
-     - ``move_*``
-     - south
-     - 4.3 ns
-     - return each tag within 1,000 cycles
-   * - completions
-     - ``cpl_*``
-     - south
-     - 3.9 ns
-     -
-   * - map cache
-     - ``swap_*``
-     - west
-     - 3.5 ns
-     - answer each request within 12 cycles; adjacent to the west edge
+     - Metal2 57, Metal4 14
    * - registers
      - ``axil_*``
+     - 106
      - north
-     - 7.0 ns of 17.4 ns
-     -
+     - Metal2 85, Metal4 21
+   * - clocks
+     - ``clk``, ``clk_cfg``
+     - 2
+     - north
+     - Metal4, 5.76 um apart at x = 931.68 and 937.44 um
+   * - resets
+     - ``rst_n``, ``rst_cfg_n``
+     - 2
+     - north
+     - Metal2
    * - scan
      - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 21
      - north
-     - 16.0 ns at 40 ns
-     - ten chains, two in the top (bits 1:0) and two in each lane
+     - Metal2 12, Metal4 9
+   * - move commands
+     - ``move_*``
+     - 75
+     - south
+     - Metal2 60, Metal4 15
+   * - completions
+     - ``cpl_*``
+     - 11
+     - south
+     - Metal2 10, Metal4 1
+   * - map cache
+     - ``swap_*``
+     - 107
+     - west
+     - Metal3 53, Metal5 54
 
-Every input is assumed to be driven by a ``sg13g2_buf_2`` and every output to
-drive 10 fF.
+In all, the north edge holds 202 pins (156 on Metal2, 46 on Metal4), the south
+edge 86 (70 on Metal2, 16 on Metal4) and the west edge 107. The east edge has
+no signal pin. The block routes signals up to TopMetal1 and keeps TopMetal2
+for power, and its abstract obstructs every routing layer over the die, so
+chip wiring must pass around it.
 
-Software rules
---------------
+Interfaces
+----------
 
-- After a reset of the ``clk`` domain, commit a destination range that holds
-  no data handed out before the reset.
-- Erase a victim superblock only after ``SB_DONE_k`` of its lane has counted
-  it.
-- Load a unit that the block wrote as a destination as live only after the
-  superblock whose move wrote it has been counted in ``SB_DONE_k``.
+Each budget is the delay that a path may spend outside the block. It is
+counted from the rising edge at the mean clock arrival of the block's
+registers, which lies 2.001 ns after the ``clk`` port at the slow corner
+(1.984 ns after the ``clk_cfg`` port for the AXI4-Lite pins, see `Clocks`_). For an input the budget is its latest arrival after that
+edge, and for an output the time that the outside needs before the next one.
+Every minimum is 0.0 ns, so inputs must be held up to that edge and outputs
+hold their value up to it. Every input is timed as driven by a
+``sg13g2_buf_2`` and every output as driving 10 fF, and the chip's wiring to
+the pins falls within the budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget in ``func``
+     - Neighbour's obligations
+   * - loads
+     - 4.3 ns
+     - Beats for each lane come in the order of the interface specification,
+       section Load stream. A source that interleaves lanes sends no fifth
+       header to one lane ahead of the beats that other lanes need, because
+       a header held back stops the stream for every lane.
+   * - move commands
+     - 4.3 ns
+     - The flash back end returns the tag of every move on the completion
+       port within 1,000 cycles of the move's transfer, in any order.
+   * - completions
+     - 3.9 ns
+     - The flash back end completes only moves that it has taken, and
+       resets with ``rst_n`` (see `Resets`_).
+   * - map cache
+     - 3.5 ns
+     - The map cache answers each request once, with its slot and
+       ``swap_rsp_applied``, within 12 cycles of its transfer, and takes a
+       request every two cycles. It sits against the west edge beside the
+       pins and resets with ``rst_n``.
+   * - registers
+     - 7.0 ns of 17.40 ns, on ``clk_cfg``
+     - The AXI4-Lite master uses no protection signals. The registers sit at
+       word addresses, so ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` are
+       not decoded.
+   * - scan
+     - 4.3 ns (no data in ``func``)
+     - See `Scan shift`_.
+   * - resets
+     - none
+     - Asynchronous, with no timing relation to either clock at the pins.
+
+In ``shift`` every port except the clocks and resets is held to the tester's
+16.0 ns of the 40.0 ns period. The software rules for the destination range
+and for erasing a victim are given in the interface specification, sections
+Destination range and Superblock completion.
+
+Clocks
+------
+
+``clk`` and ``clk_cfg`` must come from one source, with ``clk_cfg`` at half
+the frequency and its rising edges aligned with those of ``clk`` at the
+block's ports. Every path between the two clocks is timed as a synchronous
+path with no synchronizer, and the clock uncertainty is its only allowance
+for skew between the ports. The chip's tree must therefore deliver both ports
+with equal latency. Inside the block the ``clk_cfg`` tree, which covers the
+register file alone, is balanced to the ``clk`` arrival at the top's
+registers.
+
+The block's own trees were measured by the flat clock report on the layout
+of top-r15 with lane run s8, with the flow's parasitics, which carry the
+sign-off scaling. An arrival is the mean of the early and late arrival from
+the clock port. The insertion is the latest arrival at any register or SRAM
+clock pin, and the skew the spread of those arrivals across both levels,
+SRAM pins included. The targets are 5.1 ns of insertion and 0.6 ns of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Lane clock pins (ns)
+     - Top register mean (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``clk``
+     - slow
+     - 0.851 to 0.869
+     - 2.001
+     - 2.158
+     - 0.453
+   * - ``clk``
+     - typ
+     - 0.543 to 0.554
+     - 1.250
+     - 1.338
+     - 0.274
+   * - ``clk``
+     - fast
+     - 0.367 to 0.374
+     - 0.825
+     - 0.875
+     - 0.170
+   * - ``clk_cfg``
+     - slow
+     - does not enter the lanes
+     - 1.984
+     - 1.990
+     - 0.011
+   * - ``clk_cfg``
+     - typ
+     - does not enter the lanes
+     - 1.244
+     - 1.248
+     - 0.007
+   * - ``clk_cfg``
+     - fast
+     - does not enter the lanes
+     - 0.831
+     - 0.834
+     - 0.005
+
+Each SRAM clock pin is clocked ahead of its level's register mean by what its
+worst read path needs, as derived in the implementation plan, section Clock
+plan. The table gives the setting of the flow and the measured advance at the
+slow corner (top-r15, lane run s8), which is the level's register mean less
+the SRAM's clock arrival. The lane figures span the four instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Level
+     - Set ahead by (ns)
+     - Measured at slow (ns)
+   * - ``u_bitmap_lo``
+     - lane
+     - 0.25
+     - 0.238 to 0.239
+   * - ``u_bitmap_hi``
+     - lane
+     - 0.15
+     - 0.167 to 0.168
+   * - ``u_revmap``
+     - lane
+     - 0.15
+     - 0.167 to 0.168
+   * - ``u_stage_src``
+     - top
+     - 0.20
+     - 0.198
+   * - ``u_stage_lba``
+     - top
+     - 0.15
+     - 0.157
+   * - ``u_stage_dst``
+     - top
+     - 0.20
+     - 0.172
+
+The earliest clock pin is ``u_bitmap_lo`` of ``u_lane1`` (1.705 ns at slow)
+and the latest are top registers (2.158 ns), which together set the skew.
 
 Power
 -----
 
-The top's supply pins are the TopMetal2 straps of ``VDD`` and ``VSS`` across
-the whole die. ``VDDARRAY!`` of every SRAM is tied to ``VDD`` inside the block.
-The static drop inside the block is held to 3% of 1.2 V, shared as 1.2% in
-each lane and 1.8% in the top; the chip's grid must hold its own drop on top
-of that.
+The block's supply pins are horizontal TopMetal2 straps of ``VDD`` and
+``VSS``, 5.0 um wide, at a pitch of 60.0 um for each net with an offset of
+15.0 um, that run across the whole die from the west to the east edge. In the
+layout of top-r15 the ``VSS`` straps are centred at y = 15 + 60k um and the
+``VDD`` straps at y = 45 + 60k um (k = 0 to 38), 39 of each, and two short
+``VSS`` straps lie at y = 1,174 um in the channels between the north and
+south lanes. Below them, vertical TopMetal1 straps in the spine (3.2 um wide,
+50.0 um pitch, 10.0 um offset) and each lane's vertical TopMetal1 straps
+(2.2 um wide, 75.6 um pitch), which carry the lane's supply pins, are joined
+to the TopMetal2 straps. The chip's grid must connect to every TopMetal2
+strap, for example at its ends on the west and east die edges. The abstract
+also shows the Metal1 rail ends of the channel rows on the west and east
+edges as supply pins. They belong to the same nets and need no connection.
+``VDDARRAY!`` of every SRAM is tied to ``VDD`` inside the block, so the block
+has one supply and one ground.
+
+The static drop of 3% of 1.2 V (36 mV) is divided between the levels because
+the drops of a lane and of the top add. Each level was measured by the
+sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Run
+   * - lane
+     - 1.2% (14.4 mV)
+     - 0.0675% (0.81 mV)
+     - 0.0715% (0.858 mV)
+     - lane sign-off s8
+   * - top
+     - 1.8% (21.6 mV)
+     - 0.04925% (0.591 mV)
+     - 0.04825% (0.579 mV)
+     - top sign-off top-s2
+   * - both levels
+     - 3% (36 mV)
+     - 0.11675% (1.401 mV)
+     - 0.11975% (1.437 mV)
+     - sum of the two rows
+
+The sum is an upper bound, because the worst points of the two levels lie in
+different places. Each measurement feeds its level with ideal supplies at all
+of its top-layer strap pins (TopMetal1 for the lane, TopMetal2 for the top).
+The figures therefore leave out the chip's grid and bumps, and the drop along
+the top's straps from wherever the chip feeds them. The chip's grid must hold
+its own drop beyond the block's 3%.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``rst_cfg_n`` the ``clk_cfg`` domain.
+Both are active low, asynchronous, and may be asserted and released at any
+time, independently. Each passes a two-flop synchronizer on its own clock, so
+its assertion and release take effect at the second edge of that clock after
+the pin changes. What each reset does alone is given in the interface
+specification, section Resets, and summarized here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` asserted alone
+     - Every move and swap in flight is abandoned. Tags, swap slots, lanes,
+       superblocks, counters, ``DST_NEXT`` and ``DST_LEFT`` are cleared, and
+       moves wait for a new commit. The configuration registers keep their
+       values. ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` are 0,
+       and no move or swap request is valid.
+   * - ``rst_n`` released
+     - ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` rise once the
+       lanes have left reset too, at most 8 cycles after the release reaches
+       the block.
+   * - ``rst_cfg_n`` asserted alone
+     - ``DST_BASE``, ``DST_COUNT``, ``COMMIT_PENDING`` and ``RANGE_WRITTEN``
+       return to 0, and no AXI4-Lite channel accepts a transfer. Traffic goes
+       on with the committed range. A commit is applied whole or not at all.
+   * - ``rst_cfg_n`` released
+     - The AXI4-Lite channels accept transfers from the next ``clk_cfg``
+       edge on.
+
+No port accepts a transfer while the logic behind it is in reset. The load,
+completion and swap response ports are not ready while the ``clk`` domain or
+a lane is in reset, and the AXI4-Lite channels accept nothing while the
+``clk_cfg`` domain is in reset. While ``CLK_IN_RESET`` is 1, a read of a
+``clk`` side register or a commit returns SLVERR. The flash back end and the
+map cache must take ``rst_n`` with the block and drop their own work in
+flight with it, because the block cannot tell a completion or response sent
+before a reset from one sent after it.
+
+Scan shift
+----------
+
+The tester shifts the chains under these conditions:
+
+- one 25 MHz tester clock (40.0 ns) on both ``clk`` and ``clk_cfg``
+- ``scan_en`` = 1
+- ``rst_n`` and ``rst_cfg_n`` held inactive (1)
+- 16.0 ns of the 40.0 ns period outside the block for every scan pin, and for
+  every functional pin that it drives or samples
+
+The block has ten chains, each from ``scan_in[i]`` to ``scan_out[i]``. The
+lengths are those of the layouts of top-r15 and lane run s8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chain
+     - Flops
+     - Clock
+   * - 0
+     - top chain 0
+     - 2,352
+     - 216 on ``clk_cfg``, then ``clk``
+   * - 1
+     - top chain 1
+     - 2,352
+     - ``clk``
+   * - 2k+2, 2k+3
+     - chains 0 and 1 of lane k (k = 0 to 3)
+     - 1,305 and 1,306
+     - ``clk``
+
+A lockup latch (``sg13g2_dllrq_1``, ``scan_lockup_0``) clocked from
+``clk_cfg`` is placed where chain 0 passes from the ``clk_cfg`` tree to the
+``clk`` tree. The reset synchronizers and the lanes' reset flops are on no
+chain, because shifting through them would reset the logic behind them.
+``scan_en`` reaches the four lanes through buffers alone, and chains 2 to 9
+pass no register between the top's pins and the lanes' pins. In ``func``,
+``scan_en`` is 0 and ``scan_out`` carries no defined value. The hand-off holds
+no test patterns.
+
+Lane budgets
+------------
+
+The lane is signed off on its own against one set of port budgets, which must
+hold in all four placements. Each budget is the share of a path outside the
+lane, counted from the mean clock arrival at the lane's registers. The table
+gives the budgets of mode ``func`` and, for each placement, the worst flat
+setup slack at the slow corner and hold slack at the fast corner through the
+group's lane pins. The slacks were measured by ``make check-lane-budgets`` on
+the layout of top-r15 with lane run s8 and the flow's parasitics, which carry
+the sign-off scaling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pins
+     - Direction
+     - Budget, min to max (ns)
+     - Setup slack, slow, ``u_lane0`` / 1 / 2 / 3 (ns)
+     - Hold slack, fast, ``u_lane0`` / 1 / 2 / 3 (ns)
+   * - ``rst_n``
+     - input
+     - 0.0 to 1.0
+     - 6.947 / 6.703 / 6.965 / 6.741
+     - 0.243 / 0.310 / 0.231 / 0.289
+   * - ``fill_*``
+     - input
+     - 0.0 to 1.5
+     - 3.794 / 3.596 / 3.837 / 3.597
+     - 0.255 / 0.314 / 0.240 / 0.306
+   * - ``fill_ready``
+     - output
+     - 0.0 to 5.0
+     - 3.524 / 2.827 / 3.666 / 3.866
+     - 0.290 / 0.358 / 0.368 / 0.334
+   * - ``desc_ready``
+     - input
+     - 0.0 to 3.0
+     - 2.422 / 2.933 / 3.263 / 2.549
+     - 0.940 / 0.759 / 0.632 / 0.856
+   * - ``desc_*``
+     - output
+     - 0.0 to 3.5
+     - 4.602 / 4.268 / 4.416 / 4.522
+     - 0.246 / 0.296 / 0.266 / 0.297
+   * - ``scan_in*``
+     - input
+     - 0.0 to 6.5
+     - 2.204 / 2.047 / 1.038 / 1.441
+     - 0.206 / 0.244 / 0.443 / 0.343
+   * - ``scan_out*``
+     - output
+     - 0.0 to 6.5
+     - 2.859 / 2.693 / 1.973 / 1.514
+     - 0.215 / 0.245 / 0.411 / 0.526
+
+Every slack is positive, and the delay outside the lane held its budget at
+every group in every placement. The smallest setup slack is 1.038 ns
+(``scan_in*`` of ``u_lane2``) and the smallest hold slack 0.206 ns
+(``scan_in*`` of ``u_lane0``). In ``shift`` the lane's scan pins get 18.0 ns,
+the tester's 16.0 ns and 2.0 ns for the top's wiring, and the fill and
+descriptor pins keep their ``func`` budgets.
+
+Open items and known limits
+---------------------------
+
+No item is open in the sign-off pending list. The sign-off runs that gave the
+drop figures (lane s8, top top-s2) passed every check of the layout. Each
+failed only its comparison with the figures recorded from earlier layouts,
+and top-s2 failed its check of the lane's verdict for that reason. The known
+limits are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Figure
+     - Run
+   * - The top's DRC leaves out the kit's extra rules, which run on one core
+       each.
+     - three rules not finished after 80 minutes
+     - top-r7, on the layout of top-r6
+   * - Density rules were checked at neither level.
+     - not checked
+     - lane sign-off s8, top sign-off top-s2
+   * - The kit's SRAMs are black boxes in the DRC and LVS of both levels, and
+       the lanes in the top's. The lane passed its own DRC and LVS.
+     - not checked inside
+     - lane sign-off s8, top sign-off top-s2
+   * - The static drop is measured with ideal supplies at every top-layer
+       strap pin of each level, without the chip's grid and bumps.
+     - see `Power`_
+     - lane sign-off s8, top sign-off top-s2
+   * - The latest registers of the top are the gated registers of swap
+       slots 3 and 4. The clock balance acts on branches, not on the tree
+       below a single clock gate, so this spread stays.
+     - up to 0.157 ns after the top's register mean (2.158 against
+       2.001 ns at slow)
+     - flat clock report, top-r15
+   * - The worst setup path of the top runs from ``cpl_tag`` into the
+       ``ERR_CPL`` counter, so the completion tag has the least room over
+       its 3.9 ns budget.
+     - +0.243 ns flat (``func``, slow)
+     - flat timing, top-r15 with lane s8
+   * - The sign-off command times the top with the lane's Liberty views.
+       Flat timing across both levels is one of the project's checks.
+     - worst flat setup +0.243 ns (``func``, slow), hold +0.085 ns (fast)
+     - flat timing, top-r15 with lane s8
+   * - The extraction rules hold one nominal model. The corners scale its
+       capacitance and keep its resistance.
+     - x 1.12 and x 0.88
+     - lane s8, top-r15, top-s2
+   * - The equivalence proof of each level compares only with ``scan_en`` =
+       0 and leaves the scan outputs out, and some compare points rest on
+       random simulation.
+     - 5 of 8,813 points (lane), 56 of 15,582 points (top), on 20,000
+       random cycles
+     - lane sign-off s8, top sign-off top-s2
+   * - The hand-off constraints name the budget reference register found at
+       the slow corner. At the typical and fast corners it need not be the
+       register nearest the mean.
+     - compared with the source at slow only
+     - ``make handoff``
+   * - The hand-off check judges no slack, and its self-test covers missing
+       views only, not views that read but do not fit each other.
+     -
+     - ``make check-handoff``
+   * - The top's SPEF has no parasitics for SRAM outputs that drive no net
+       (port A of each staging SRAM and 14 bits of port B of
+       ``u_stage_src``), which a timing tool reports as unannotated.
+     - 110 drivers
+     - top-r15
