@@ -232,7 +232,10 @@ that its read path needs: what its worst read path lacks of 0.6 ns of setup
 slack at the slow corner with no lead, rounded up to 0.05 ns, and at least
 0.15 ns, which keeps part of the relief for the inputs' hold. The slacks
 below were read on the routed levels of lane run s7 and top run top-s1 with
-sign-off's parasitics, where every SRAM led by about 0.3 ns.
+sign-off's parasitics, where every SRAM led by about 0.3 ns. The input hold
+slacks are those left after hold repair. A smaller lead takes as much off
+them at the slow corner (about 0.45 times as much at the fast one), which
+hold repair makes up with delay cells on the SRAM inputs.
 
 .. list-table::
    :header-rows: 1
@@ -241,36 +244,43 @@ sign-off's parasitics, where every SRAM led by about 0.3 ns.
      - Worst read path
      - Slack as routed
      - Slack with no lead
+     - Worst input hold, fast, as routed
      - Lead
    * - ``u_bitmap_lo`` (lane)
      - scanner capture
      - 0.703 ns
      - 0.382 ns
+     - 0.087 ns
      - 0.25 ns
    * - ``u_bitmap_hi`` (lane)
      - pair finder capture
      - 2.259 ns
      - 1.931 ns
+     - 0.089 ns
      - 0.15 ns
    * - ``u_revmap`` (lane)
      - lookup capture
      - 1.393 ns
      - 1.106 ns
+     - 0.103 ns
      - 0.15 ns
    * - ``u_stage_src``
      - staging capture
      - 0.713 ns
      - 0.443 ns
+     - 0.256 ns
      - 0.20 ns
    * - ``u_stage_lba``
      - staging capture
      - 0.915 ns
      - 0.672 ns
+     - 0.277 ns
      - 0.15 ns
    * - ``u_stage_dst``
      - staging capture
      - 0.736 ns
      - 0.445 ns
+     - 0.277 ns
      - 0.20 ns
 
 The clock targets are 5.1 ns of flat insertion at most and 0.6 ns of skew per
