@@ -1,7 +1,29 @@
 set ::clock_tree_built 1
 source flow/lane/open.tcl
 set corner $::env(LANE_CORNER)
+
+# The top drives each lane's clock pin from a strong buffer with an edge of
+# 0.04 to 0.06 ns at the slow corner. The constraints' driving cell on the
+# clock port would add its own delay and a slower edge to every insertion
+# here, which the top balances against, so it gives way to that edge.
+set source [open $lane_sdc]
+set kept {}
+set continued 0
+foreach line [split [read $source] \n] {
+  if {$continued || [regexp {^\s*set_driving_cell\M} $line]} {
+    set continued [string match {*\\} $line]
+    continue
+  }
+  lappend kept $line
+}
+close $source
+set lane_sdc $lane_build/clock_report_$corner.sdc
+set target [open $lane_sdc w]
+puts $target [join $kept \n]
+close $target
+
 open_lane final $corner
+set_input_transition $clock_port_edge [get_ports $clock_port]
 read_spef $lane_build/final_$corner.spef
 set_propagated_clock [all_clocks]
 

@@ -48,6 +48,8 @@ set place_density 0.60
 # keeps part of the relief for inputs that need up to 1.0 ns of hold there.
 # The plan's table of clock leads gives the slacks behind these values.
 set clock_port clk
+# edge at the lane's clock pin in the top, for the lane's clock report
+set clock_port_edge 0.05
 set clock_cluster_size 8
 set clock_skew_limit 0.15
 set memory_clock_leads {
