@@ -6,9 +6,10 @@ alone. Each finding below was shown with a concrete failing case, worked by
 hand, and the plan was changed before the RTL was written. Rows S1 to S5 come
 from a second reading of the plan with the same rules, rows M1 onwards from
 model checking of the compare-and-swap protocol (see the model checking
-document). The last column names the testbench run, script or flow run that
-must show the fix. A run listed here that does not yet pass is listed as open
-in the sign-off pending list.
+document). Rows B1 onwards come from the testbench, run on the finished RTL.
+The last column names the testbench run, script or flow run that must show
+the fix. A run listed here that does not yet pass is listed as open in the
+sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,13 @@ in the sign-off pending list.
      - minor
      - Such a response is ignored and counted in ``ERR_RSP``.
      - cycle-level model; bench run ``hazards``
+   * - B1
+     - A fifth header offered to a lane that held four superblocks was taken
+       at the port at once, while the earlier wording of the specification
+       said that it was not accepted and that ``load_tready`` was low.
+     - minor
+     - The specification states that the header and at most one beat behind
+       it wait in the load router's input stage until the lane's oldest
+       superblock is complete. ``load_tready`` is registered, so the port
+       cannot refuse a beat by its own destination.
+     - bench run ``boundaries``

@@ -195,12 +195,15 @@ Leaving out dead pairs lets a source send a superblock in 257 beats plus one
 beat per pair with a live unit. With a quarter of the units live and spread
 evenly, that is 257 + 3,584 beats for 4,096 units.
 
-Each lane holds up to four superblocks between the acceptance of their header
-and the end of their last swap. A header for a lane that has four is not
-accepted until the oldest one is complete (`Superblock completion`_).
-``load_tready`` is low in that case, which blocks the stream for every lane.
-A source that interleaves lanes therefore should not send a fifth header to one
-lane ahead of the beats that other lanes need.
+Each lane holds up to four superblocks, each from its header until its last
+swap. A header for a lane that holds four is still taken at the port, but it
+and at most one beat behind it, for any lane, wait in the load router's input
+stage until the oldest of the four is complete (`Superblock completion`_).
+``load_tready`` is low from the transfer of the beat behind the header until
+the header has left the stage, which blocks the stream for every lane. The
+port cannot refuse a beat by its own ``load_tdest``, because ``load_tready`` is
+registered. A source that interleaves lanes therefore should not send a fifth
+header to one lane ahead of the beats that other lanes need.
 
 Beat order errors
 ~~~~~~~~~~~~~~~~~

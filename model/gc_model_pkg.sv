@@ -219,6 +219,19 @@ package gc_model_pkg;
     endfunction
   endclass
 
+  // a header taken while its lane held four superblocks
+  class gc_header_wait;
+    int           lane = 0;
+    gc_superblock ahead;
+    longint       taken = 0;
+    longint       behind_edge = -1;
+    int           behind_lane = -1;
+
+    function bit waiting();
+      return ahead.done_edge < 0;
+    endfunction
+  endclass
+
   class gc_range;
     logic [31:0] base;
     logic [31:0] count;
@@ -307,6 +320,8 @@ package gc_model_pkg;
 
     logic [31:0]  forward_map [logic [31:0]];
 
+    gc_header_wait header_waits [$];
+
     longint       now = 0;
     longint       last_activity_edge = 0;
     string        errors [$];
@@ -322,6 +337,7 @@ package gc_model_pkg;
 
     function void clear_clk_side();
       foreach (lanes[i]) lanes[i].clear();
+      header_waits.delete();
       foreach (tag_unit[i]) tag_unit[i] = null;
       staged.delete();
       foreach (slot_unit[i]) begin
@@ -421,14 +437,46 @@ package gc_model_pkg;
     endfunction
 
     // load stream
+
+    // A header for a full lane waits in the input stage until the superblock
+    // four places ahead of it completes. Only one more beat fits behind it.
     function void load_beat(logic [1:0] lane, logic [1:0] kind, logic [63:0] data, bit last);
       int beat_errors;
-      if (kind == KIND_HEADER && lanes[lane].open_count() >= OPEN_LIMIT)
-        error($sformatf("header for lane %0d accepted while it holds %0d superblocks", lane, OPEN_LIMIT));
+      foreach (header_waits[i]) begin
+        if (header_waits[i].waiting() && header_waits[i].behind_edge < 0) begin
+          header_waits[i].behind_edge = now;
+          header_waits[i].behind_lane = lane;
+        end
+      end
+      drop_header_waits();
+      if (kind == KIND_HEADER && lanes[lane].open_count() >= OPEN_LIMIT) begin
+        gc_header_wait held;
+        held = new();
+        held.lane = lane;
+        held.ahead = lanes[lane].active[lanes[lane].open_count() - OPEN_LIMIT];
+        held.taken = now;
+        header_waits.push_back(held);
+      end
       beat_errors = lanes[lane].beat(kind, data, last);
       count[CNT_ERR_BEAT] += beat_errors;
       settle_lane(lane);
       activity();
+    endfunction
+
+    function void drop_header_waits();
+      for (int i = header_waits.size() - 1; i >= 0; i--) begin
+        if (!header_waits[i].waiting()) header_waits.delete(i);
+      end
+    endfunction
+
+    // load_tready as sampled before this edge's transfers
+    function void check_load_ready(bit ready);
+      if (!ready) return;
+      foreach (header_waits[i]) begin
+        if (header_waits[i].waiting() && header_waits[i].behind_edge >= 0)
+          error($sformatf("load_tready high with the header for lane %0d taken at edge %0d and a beat behind it, while superblock 0x%08h of that lane is not complete",
+                          header_waits[i].lane, header_waits[i].taken, header_waits[i].ahead.base));
+      end
     endfunction
 
     function void settle_lane(int lane);

@@ -217,12 +217,16 @@ module sequim_gc_tb;
   // headers for a lane that holds four superblocks are held back, unless a run offers them on purpose
   bit       offer_full_lane = 1'b0;
 
+  // cycles without a new beat after a header for a full lane is taken
+  int       full_header_gap = 0;
+  longint   source_resume_edge = 0;
+
   function automatic bit header_blocked(gc_beat_t beat);
     return !offer_full_lane && beat.kind == KIND_HEADER && model.lanes[beat.lane].open_count() >= OPEN_LIMIT;
   endfunction
 
   function automatic void drive_source();
-    if (!beat_valid && (rst_n || source_during_reset)) begin
+    if (!beat_valid && edge_count >= source_resume_edge && (rst_n || source_during_reset)) begin
       if (source_serial) begin
         if (serial_beats.size() > 0 && !header_blocked(serial_beats[0])) begin
           beat_now = serial_beats.pop_front();
@@ -706,6 +710,13 @@ module sequim_gc_tb;
   longint first_cpl_edge = -1;
   int     headers_taken [LANES] = '{0, 0, 0, 0};
 
+  // port record of the last header taken for a full lane
+  gc_header_wait full_header;
+  bit            full_header_valid = 1'b0;
+  longint        full_ready_low_edge = -1;
+  longint        full_ready_high_edge = -1;
+  longint        full_resumed_edge = -1;
+
   // figure window
   int     responses_done = 0;
   int     figure_low = -1;
@@ -736,6 +747,13 @@ module sequim_gc_tb;
       bench_fail($sformatf("clk ports not ready %0d cycles after the reset was released", edge_count - clk_release_edge));
     if (clk_ports_live() && !seen_swap_rsp_ready)
       bench_fail("swap_rsp_ready low while the clk side is out of reset");
+
+    // load port held behind a header for a full lane
+    model.check_load_ready(seen_load_tready);
+    if (full_header_valid) begin
+      if (!seen_load_tready && full_ready_low_edge < 0) full_ready_low_edge = edge_count;
+      if (seen_load_tready && full_ready_low_edge >= 0 && full_ready_high_edge < 0) full_ready_high_edge = edge_count;
+    end
 
     // valid held until ready, payload stable
     if (move_waiting && clk_ports_live()) begin
@@ -828,6 +846,22 @@ module sequim_gc_tb;
     end
     if (load_tvalid && seen_load_tready) begin
       model.load_beat(load_tdest, load_tuser, load_tdata, load_tlast);
+      if (full_header_valid) begin
+        if (full_header.behind_edge >= 0 && edge_count > full_header.behind_edge && full_resumed_edge < 0)
+          full_resumed_edge = edge_count;
+      end
+      if (model.header_waits.size() > 0) begin
+        gc_header_wait newest;
+        newest = model.header_waits[model.header_waits.size() - 1];
+        if (newest.taken == edge_count) begin
+          full_header = newest;
+          full_header_valid = 1'b1;
+          full_ready_low_edge = -1;
+          full_ready_high_edge = -1;
+          full_resumed_edge = -1;
+          source_resume_edge = edge_count + full_header_gap;
+        end
+      end
       if (load_tuser == KIND_HEADER) headers_taken[load_tdest]++;
       if (first_beat_edge < 0) first_beat_edge = edge_count;
       beat_valid = 1'b0;
@@ -1452,6 +1486,7 @@ module sequim_gc_tb;
     for (int lane = 0; lane < LANES; lane++) queue_plan(rank_plan(lane));
     wait_drained();
     check_quiet();
+    full_lane_cases();
   endtask
 
   // protocol errors
@@ -2515,8 +2550,53 @@ module sequim_gc_tb;
     queue_plan(custom_plan(lane, 1));
   endtask
 
-  task automatic run_lane_full();
-    commit_range(32'h4000_0000, 32'h0100_0000);
+  // A fifth superblock offered while the lane holds four. Behind its header comes its own first
+  // word at once, or, after a gap, a superblock of the next lane.
+  task automatic offer_fifth(int lane, bit other_behind);
+    gc_plan fifth;
+    int     waiting_beats;
+    longint start;
+    move_hold = 1'b1;
+    queue_held_four(lane);
+    fifth = custom_plan(lane, 1);
+    queue_plan(fifth);
+    waiting_beats = fifth.beats.size();
+    if (other_behind) begin
+      gc_plan other;
+      other = spread_plan((lane + 1) % LANES, 2);
+      foreach (other.beats[i]) serial_beats.insert(serial_beats.size() - (fifth.beats.size() - 1), other.beats[i]);
+      planned_units += other.live;
+      planned_superblocks[(lane + 1) % LANES]++;
+      waiting_beats += other.beats.size();
+    end
+    start = edge_count;
+    while (beat_valid || serial_beats.size() > waiting_beats) begin
+      @(negedge clk);
+      if (edge_count - start > 20000) bench_fail($sformatf("the four superblocks of lane %0d not taken", lane));
+    end
+    if (model.lanes[lane].open_count() != OPEN_LIMIT)
+      bench_fail($sformatf("lane %0d holds %0d superblocks, not %0d", lane, model.lanes[lane].open_count(), OPEN_LIMIT));
+
+    full_header_valid = 1'b0;
+    full_header_gap = other_behind ? 20 : 0;
+    offer_full_lane = 1'b1;
+    start = edge_count + 2;
+    cycles(300);
+    offer_full_lane = 1'b0;
+    if (!full_header_valid) begin
+      bench_fail($sformatf("fifth header for lane %0d, offered from edge %0d, not taken", lane, start));
+      return;
+    end
+    move_hold = 1'b0;
+    wait_drained();
+    full_header_gap = 0;
+    $display("lane %0d: fifth header offered at edge %0d and taken at %0d, a beat for lane %0d behind it at %0d, load_tready low from %0d, oldest superblock complete at %0d, load_tready high from %0d, next beat at %0d",
+             lane, start, full_header.taken, full_header.behind_lane, full_header.behind_edge, full_ready_low_edge,
+             full_header.ahead.done_edge, full_ready_high_edge, full_resumed_edge);
+    full_header_valid = 1'b0;
+  endtask
+
+  task automatic full_lane_cases();
     source_serial = 1'b1;
 
     // four superblocks on each lane in turn behind a held move port, then released
@@ -2532,28 +2612,7 @@ module sequim_gc_tb;
     end
     check_quiet();
 
-    // the same, with an all-dead fifth superblock offered at the port while the lane holds four:
-    // its header must not be taken until the first superblock completes
-    for (int lane = 0; lane < LANES; lane++) begin
-      longint start;
-      move_hold = 1'b1;
-      queue_held_four(lane);
-      queue_plan(custom_plan(lane, 1));
-      start = edge_count;
-      while (beat_valid || serial_beats.size() > 1 + WORDS) begin
-        @(negedge clk);
-        if (edge_count - start > 20000) bench_fail($sformatf("the four superblocks of lane %0d not taken", lane));
-      end
-      if (model.lanes[lane].open_count() != OPEN_LIMIT)
-        bench_fail($sformatf("lane %0d holds %0d superblocks, not %0d", lane, model.lanes[lane].open_count(), OPEN_LIMIT));
-      offer_full_lane = 1'b1;
-      $display("lane %0d: fifth header offered from edge %0d with the lane holding %0d superblocks",
-               lane, edge_count + 1, OPEN_LIMIT);
-      cycles(300);
-      offer_full_lane = 1'b0;
-      move_hold = 1'b0;
-      wait_drained();
-    end
+    for (int lane = 0; lane < LANES; lane++) offer_fifth(lane, lane % 2 == 1);
     source_serial = 1'b0;
     check_quiet();
   endtask
@@ -2581,7 +2640,6 @@ module sequim_gc_tb;
       "hazards": run_hazards();
       "registers": run_registers();
       "completion": run_completion();
-      "lane_full": run_lane_full();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     finish_pass();
