@@ -1,28 +1,28 @@
 name,figure,value
 gc_lane,bench_retired_per_kcycle,500
-gc_lane,cell_area_um2,294096
+gc_lane,cell_area_um2,294713
 gc_lane,core_area_um2,874250
 gc_lane,die_area_um2,891106
 gc_lane,excepted_endpoints,0
 gc_lane,exceptions,3
-gc_lane,hold_slack_ns,0.100991
+gc_lane,hold_slack_ns,0.107144
 gc_lane,period_ns,8.7
-gc_lane,power_mw,9.85531
-gc_lane,setup_slack_ns,0.719428
-gc_lane,synth_cells,14148
+gc_lane,power_mw,9.85503
+gc_lane,setup_slack_ns,0.824192
+gc_lane,synth_cells,14168
 gc_lane,timed_endpoints,11241
-gc_lane,wire_length_um,1.09051e+06
+gc_lane,wire_length_um,1.08988e+06
 sequim_gc,bench_retired_per_kcycle,500
-sequim_gc,cell_area_um2,552975
-sequim_gc,core_area_um2,5.00064e+06
-sequim_gc,die_area_um2,5.00064e+06
+sequim_gc,cell_area_um2,513007
+sequim_gc,core_area_um2,4.93518e+06
+sequim_gc,die_area_um2,4.93518e+06
 sequim_gc,excepted_endpoints,4
 sequim_gc,exceptions,8
-sequim_gc,hold_slack_ns,0.201957
+sequim_gc,hold_slack_ns,0.108046
 sequim_gc,max_delays_ns,26.1
 sequim_gc,period_ns,8.7
-sequim_gc,power_mw,83.4443
-sequim_gc,setup_slack_ns,0.360704
+sequim_gc,power_mw,82.9756
+sequim_gc,setup_slack_ns,0.382813
 sequim_gc,synth_cells,21997
 sequim_gc,timed_endpoints,23222
-sequim_gc,wire_length_um,1.92067e+06
+sequim_gc,wire_length_um,1.84567e+06

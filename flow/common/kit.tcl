@@ -54,6 +54,32 @@ proc read_kit_corners {corners macros} {
 # extraction rules of the flow platform, which sign-off uses too
 set kit_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# Each cut's resistance as the technology LEF gives it. The placement
+# estimates below set the via layers to other values, which the database
+# keeps, so the extraction puts these back first, as sign-off does.
+proc kit_cut_resistance {} {
+  set source [open $::platform_lef_dir/sg13g2_tech.lef]
+  set found [dict create]
+  set layer ""
+  set cut 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set cut 0
+    }
+  }
+  close $source
+  if {[dict size $found] == 0} {
+    error "the technology LEF gives no cut resistance"
+  }
+  return $found
+}
+
 # The rules hold one nominal model. Sign-off scales its capacitance by 1.12
 # at the slow corner and 0.88 at the fast one, and the flow reads the same
 # scaled files, so that a stage's slack is the one that sign-off reports.

@@ -49,6 +49,9 @@ proc read_stage_figures {path} {
 # The timer takes extracted wires through SPEF files: one nominal file,
 # PREFIX.spef, and a scaled copy for each corner, PREFIX_CORNER.spef.
 proc extract_wires {prefix {corners {}}} {
+  dict for {layer ohms} [kit_cut_resistance] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::kit_extraction_rules
   write_spef $prefix.spef
