@@ -1,9 +1,9 @@
 `timescale 1ns/1ps
 
-// The one place where the bench looks inside dut. The top allocates at most
-// four superblocks to a lane and frees one only after the lane has dropped
-// its record, so a bitmap word never meets four records at the fill and the
-// hold of an all-dead superblock's last word on record_ready never acts.
+// The top allocates at most four superblocks to a lane and frees one only
+// after the lane has dropped its record, so a bitmap word never meets four
+// records at the fill and the hold of an all-dead superblock's last word on
+// record_ready never acts.
 module gc_lane_fill_check (
   input logic       clk,
   input logic       rst_n,
