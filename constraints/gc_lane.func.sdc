@@ -20,7 +20,10 @@ set_max_fanout 8 [current_design]
 # spine. Each group's outside share is the largest that the spine takes in
 # any of the four placements, with room for later routing changes, as the
 # plan's lane budget table derives. fill_ready and the descriptor outputs
-# feed enable trees across the spine, hence their large shares.
+# feed enable trees across the spine, hence their large shares. An input may
+# arrive up to 0.1 ns before the lane's register mean, because the spine
+# flops that drive the lane pins hang on top branches that can lead the
+# lane's registers by a few tens of ps at the fast corner.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -29,7 +32,7 @@ proc set_port_budget {reference input_delay output_delay pattern} {
   set outputs [get_ports -quiet -filter "direction == output" $pattern]
   if {[llength $inputs]} {
     set_input_delay {*}$reference -max $input_delay $inputs
-    set_input_delay {*}$reference -min 0.0 $inputs
+    set_input_delay {*}$reference -min -0.1 $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$reference -max $output_delay $outputs

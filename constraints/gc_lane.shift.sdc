@@ -27,7 +27,7 @@ proc set_port_budget {reference input_delay output_delay pattern} {
   set outputs [get_ports -quiet -filter "direction == output" $pattern]
   if {[llength $inputs]} {
     set_input_delay {*}$reference -max $input_delay $inputs
-    set_input_delay {*}$reference -min 0.0 $inputs
+    set_input_delay {*}$reference -min -0.1 $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$reference -max $output_delay $outputs

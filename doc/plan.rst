@@ -323,8 +323,11 @@ the four placements, measured on the routed top of run top-r15 with the
 sign-off parasitics (``make check-lane-budgets``), plus 0.3 ns for later
 routing changes, rounded up to a multiple of 0.5 ns. The delay outside is
 counted from the mean clock arrival at the lane's registers, as the lane's
-own constraints count it. Every minimum is 0.0 ns, which every placement
-holds with at least 0.03 ns to spare at the fast corner.
+own constraints count it. Every output minimum is 0.0 ns and every input
+minimum -0.1 ns: the spine flops that drive the lane inputs hang on top
+branches that can lead a lane's registers at the fast corner, and on the
+clean build of commit cfb89eb ``rst_n`` reached ``u_lane2`` 0.004 ns before
+that lane's register mean, which broke the first minimum of 0.0 ns.
 
 .. list-table::
    :header-rows: 1

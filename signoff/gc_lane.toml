@@ -31,28 +31,28 @@ reason = "scan flops and chains are added in the layout flow after synthesis"
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [-0.1, 1.0]
 
 [[timing.port]]
 name = ["fill_*"]
-input_ns = [0.0, 1.5]
+input_ns = [-0.1, 1.5]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["desc_*"]
-input_ns = [0.0, 3.0]
+input_ns = [-0.1, 3.0]
 output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 6.5]
+input_ns = [-0.1, 6.5]
 output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_ns = [0.0, 18.0]
+input_ns = [-0.1, 18.0]
 output_ns = [0.0, 18.0]
 
 [[timing.port]]
