@@ -172,3 +172,26 @@ fill.
      - 0
      - 294,005
      - ``../sequim_gc/clock_balance.rst``
+   * - s9
+     - budgets from the top's measured share, clock report at the top's
+       edge; ``make signoff`` from a clean clone of 445ee91, ``--record``
+     - sign-off, PASS
+     - +0.824
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 294,713
+     - ``../release.rst``
+   * - s10
+     - cut resistances from the technology LEF in the flow's extraction;
+       ``make signoff`` from a clean clone of cfb89eb, ``--record``
+     - sign-off, PASS
+     - +0.823
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 295,660
+     - ``../release.rst``
+

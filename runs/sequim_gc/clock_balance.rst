@@ -125,3 +125,48 @@ change did not make it worse (+0.029 ns before), so it was left as it is.
 
 Not run on top-r14 and top-r15: the top's sign-off command (top-r15 has the
 interim run top-s2).
+
+Extraction against sign-off's (runs top-s3 and top-s4)
+-------------------------------------------------------
+
+The clean build of 445ee91 (top-s3) passed, but the flow's figures stayed
+pessimistic against the same checks on the sign-off command's parasitics:
+flat skew 0.442 ns against 0.398 ns, flat setup +0.126 ns against +0.147 ns.
+Two causes were found by comparing the two SPEF files net by net:
+
+- The placement estimates set the via layers to 2 ohm a cut, which the
+  database keeps, and the flow extracted its vias at that value, a tenth of
+  the technology LEF's 20 ohm that sign-off sets before extracting. The
+  flow now sets the LEF's cut resistances first (commit cfb89eb). On a lane
+  tap net the four resistors then read 42.04, 20.71, 27.49 and 19.99 ohm
+  against sign-off's 42.15, 20.83, 27.91 and 20.09 ohm, and the median ratio
+  of net resistance over all nets is 1.004.
+- The router's extractor reads each net's total capacitance higher than the
+  sign-off command's extractor does with the same rules: the median ratio of
+  sign-off's over the flow's is 0.940 at the top and 0.948 in the lane
+  (build of cfb89eb, 28,089 and 17,583 nets). This was not traced further.
+  It keeps the flow on the pessimistic side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - top-s3, flow
+     - top-s3, sign-off's parasitics
+     - top-s4, flow
+     - top-s4, sign-off's parasitics
+   * - flat ``clk`` skew
+     - 0.442 ns
+     - 0.398 ns
+     - 0.423 ns
+     - 0.394 ns
+   * - flat insertion
+     - 2.122 ns
+     - 2.146 ns
+     - 2.180 ns
+     - 2.150 ns
+   * - flat setup (func)
+     - +0.126 ns
+     - +0.147 ns
+     - +0.124 ns
+     - +0.141 ns

@@ -149,3 +149,23 @@ diodes and clock cells included, fill excluded.
      - 4
      - 0
      - 512,172
+   * - top-s3
+     - ``make signoff`` from a clean clone of 445ee91 on lane s9, sign-off
+       PASS; every own check passed (flat skew 0.398 ns at slow)
+     - sign-off +0.383
+     - 0
+     - sign-off +0.108
+     - 16
+     - 0
+     - 513,007
+   * - top-s4
+     - ``make signoff`` from a clean clone of cfb89eb on lane s10, sign-off
+       PASS; the lane budget check failed (``rst_n`` of ``u_lane2`` 0.004 ns
+       ahead of the lane's register mean against a minimum of 0.0 ns)
+     - sign-off +0.381
+     - 0
+     - sign-off +0.113
+     - 14
+     - 0
+     - 515,420
+
