@@ -44,10 +44,10 @@ proc set_port_budget {reference input_delay output_delay pattern} {
 set_port_budget $outside 1.0 1.0 rst_n
 
 # fill port from the load router
-set_port_budget $outside 1.5 5.0 fill_*
+set_port_budget $outside 1.5 6.5 fill_*
 
 # descriptor port to the merge
-set_port_budget $outside 3.0 3.5 desc_*
+set_port_budget $outside 3.5 4.0 desc_*
 
 # scan chains carry no data in func and take the top's wiring to stay timed
 set_port_budget $outside 6.5 6.5 {scan_in* scan_out*}

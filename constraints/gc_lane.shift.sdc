@@ -41,5 +41,5 @@ proc set_port_budget {reference input_delay output_delay pattern} {
 set_port_budget $outside 18.0 18.0 {scan_in* scan_out*}
 
 # functional ports keep their spine budgets against the shift clock
-set_port_budget $outside 1.5 5.0 fill_*
-set_port_budget $outside 3.0 3.5 desc_*
+set_port_budget $outside 1.5 6.5 fill_*
+set_port_budget $outside 3.5 4.0 desc_*

@@ -36,12 +36,12 @@ input_ns = [-0.1, 1.0]
 [[timing.port]]
 name = ["fill_*"]
 input_ns = [-0.1, 1.5]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = ["desc_*"]
-input_ns = [-0.1, 3.0]
-output_ns = [0.0, 3.5]
+input_ns = [-0.1, 3.5]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_*"]
