@@ -194,4 +194,15 @@ fill.
      - 0
      - 295,660
      - ``../release.rst``
+   * - s11
+     - lane input minimum -0.1 ns; ``make signoff`` from a clean clone of
+       2d10160, ``--record``
+     - sign-off, PASS
+     - +0.596
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 296,179
+     - ``../release.rst``
 

@@ -168,4 +168,14 @@ diodes and clock cells included, fill excluded.
      - 14
      - 0
      - 515,420
+   * - top-s5
+     - ``make signoff`` from a clean clone of 2d10160 on lane s11, sign-off
+       PASS; the lane budget check failed (``fill_ready`` of ``u_lane2``
+       5.454 ns outside against 5.0 ns)
+     - sign-off +0.360
+     - 0
+     - sign-off +0.111
+     - 6
+     - 0
+     - 513,976
 
