@@ -8,8 +8,11 @@ sequim-gc is delivered as one hard block, ``sequim_gc``, of 2,099.04 x
 spine, and three staging SRAMs in the spine. Each lane holds three SRAMs, so
 the block holds 15. The chip places the top block alone. The lane's views are
 delivered as well, because the top's GDS, netlist and parasitics refer to it.
-The sizes are those of flow run top-r15 with lane run s8, the layout that all
-figures in these notes come from unless another run is named.
+
+The figures in these notes come from the release build, the ``make signoff``
+of a clean clone of commit 2d10160: lane sign-off run s11, top sign-off run
+top-s5 and the project's checks of that same run. A figure from another run
+names that run.
 
 The behaviour at the ports and registers is defined in the interface
 specification. The floorplan, clocks, power and budgets are derived in the
@@ -76,7 +79,10 @@ pin, at the registers of each level and at every SRAM clock pin, per corner.
 The lane budget table gives the lane's port budgets against the delays that
 the spine leaves outside the lane in each placement. Both are made again from
 the netlists and SPEF files just copied, and are delivered whether their
-targets are met or not.
+targets are met or not. The clock and budget figures in these notes come
+from the same reports made by the project's checks with the sign-off
+command's parasitics, so the delivered copies differ from them by the gap
+between the two extractions (see `Open items and known limits`_).
 
 ``make check-handoff`` then opens the views as chip integration would. For
 each corner and mode, a fresh timing session reads the kit's and both levels'
@@ -90,8 +96,8 @@ Liberty view and the signal pins of the LEF. The session reports the worst
 setup and hold slack and the unconstrained endpoints, which the check does
 not judge. KLayout then reads ``sequim_gc.gds`` in batch mode, and the check
 fails unless ``sequim_gc`` is the only top cell and holds four ``gc_lane``
-instances and 15 SRAMs, each drawn. The check was run on the released
-layout. The timing figures of the layout are given in the tables below.
+instances and 15 SRAMs, each drawn. ``make handoff`` runs the check as its
+last step, and the release record gives its result for the release build.
 
 Corners and modes
 -----------------
@@ -138,7 +144,7 @@ resets and scan enter at the north end of the spine, between x = 790.40 and
 and completions leave at its south end between x = 790.40 and 1,088.79 um,
 clear of the SRAM column. The map cache pins are on the west edge between
 y = 1,157.68 and 1,193.48 um, in the mouth of the channel between ``u_lane0``
-and ``u_lane2``. The counts per layer are those of the layout of top-r15.
+and ``u_lane2``. The counts per layer are those of the layout of top-s5.
 
 .. list-table::
    :header-rows: 1
@@ -200,13 +206,14 @@ Interfaces
 
 Each budget is the delay that a path may spend outside the block. It is
 counted from the rising edge at the mean clock arrival of the block's
-registers, which lies 2.001 ns after the ``clk`` port at the slow corner
-(1.984 ns after the ``clk_cfg`` port for the AXI4-Lite pins, see `Clocks`_). For an input the budget is its latest arrival after that
-edge, and for an output the time that the outside needs before the next one.
-Every minimum is 0.0 ns, so inputs must be held up to that edge and outputs
-hold their value up to it. Every input is timed as driven by a
-``sg13g2_buf_2`` and every output as driving 10 fF, and the chip's wiring to
-the pins falls within the budgets.
+registers, which lies 2.134 ns after the ``clk`` port at the slow corner
+(2.138 ns after the ``clk_cfg`` port for the AXI4-Lite pins, see `Clocks`_).
+For an input the budget is its latest arrival after that edge, and for an
+output the time that the outside needs before the next one. Every minimum is
+0.0 ns, so inputs must be held up to that edge and outputs hold their value
+up to it. Every input is timed as driven by a ``sg13g2_buf_2`` and every
+output as driving 10 fF, and the chip's wiring to the pins falls within the
+budgets.
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +270,13 @@ with equal latency. Inside the block the ``clk_cfg`` tree, which covers the
 register file alone, is balanced to the ``clk`` arrival at the top's
 registers.
 
-The block's own trees were measured by the flat clock report on the layout
-of top-r15 with lane run s8, with the flow's parasitics, which carry the
-sign-off scaling. An arrival is the mean of the early and late arrival from
-the clock port. The insertion is the latest arrival at any register or SRAM
-clock pin, and the skew the spread of those arrivals across both levels,
-SRAM pins included. The targets are 5.1 ns of insertion and 0.6 ns of skew.
+The block's own trees were measured by the flat clock report of the
+project's checks of top-s5, on the layout of that run with lane s11 and with
+the sign-off command's parasitics. An arrival is the mean of the early and
+late arrival from the clock port. The insertion is the latest arrival at any
+register or SRAM clock pin, and the skew the spread of those arrivals across
+both levels, SRAM pins included. The targets are 5.1 ns of insertion and
+0.6 ns of skew.
 
 .. list-table::
    :header-rows: 1
@@ -281,46 +289,46 @@ SRAM pins included. The targets are 5.1 ns of insertion and 0.6 ns of skew.
      - Skew (ns)
    * - ``clk``
      - slow
-     - 0.851 to 0.869
-     - 2.001
-     - 2.158
+     - 0.905 to 1.006
+     - 2.134
+     - 2.280
      - 0.453
    * - ``clk``
      - typ
-     - 0.543 to 0.554
-     - 1.250
-     - 1.338
-     - 0.274
+     - 0.592 to 0.657
+     - 1.358
+     - 1.443
+     - 0.259
    * - ``clk``
      - fast
-     - 0.367 to 0.374
-     - 0.825
-     - 0.875
-     - 0.170
+     - 0.413 to 0.457
+     - 0.917
+     - 0.996
+     - 0.177
    * - ``clk_cfg``
      - slow
      - does not enter the lanes
-     - 1.984
-     - 1.990
-     - 0.011
+     - 2.138
+     - 2.148
+     - 0.016
    * - ``clk_cfg``
      - typ
      - does not enter the lanes
-     - 1.244
-     - 1.248
-     - 0.007
+     - 1.348
+     - 1.356
+     - 0.013
    * - ``clk_cfg``
      - fast
      - does not enter the lanes
-     - 0.831
-     - 0.834
-     - 0.005
+     - 0.906
+     - 0.913
+     - 0.012
 
 Each SRAM clock pin is clocked ahead of its level's register mean by what its
 worst read path needs, as derived in the implementation plan, section Clock
 plan. The table gives the setting of the flow and the measured advance at the
-slow corner (top-r15, lane run s8), which is the level's register mean less
-the SRAM's clock arrival. The lane figures span the four instances.
+slow corner (top-s5, lane s11), which is the level's register mean less the
+SRAM's clock arrival. Each lane figure holds for all four instances.
 
 .. list-table::
    :header-rows: 1
@@ -332,30 +340,31 @@ the SRAM's clock arrival. The lane figures span the four instances.
    * - ``u_bitmap_lo``
      - lane
      - 0.25
-     - 0.238 to 0.239
+     - 0.229
    * - ``u_bitmap_hi``
      - lane
      - 0.15
-     - 0.167 to 0.168
+     - 0.161
    * - ``u_revmap``
      - lane
      - 0.15
-     - 0.167 to 0.168
+     - 0.163
    * - ``u_stage_src``
      - top
      - 0.20
-     - 0.198
+     - 0.190
    * - ``u_stage_lba``
      - top
      - 0.15
-     - 0.157
+     - 0.144
    * - ``u_stage_dst``
      - top
      - 0.20
-     - 0.172
+     - 0.162 to 0.163
 
-The earliest clock pin is ``u_bitmap_lo`` of ``u_lane1`` (1.705 ns at slow)
-and the latest are top registers (2.158 ns), which together set the skew.
+The earliest clock pin is ``u_bitmap_lo`` of ``u_lane2`` (1.827 ns at slow)
+and the latest are the top's registers of swap slot 4 (2.280 ns), which
+together set the skew.
 
 Power
 -----
@@ -363,7 +372,7 @@ Power
 The block's supply pins are horizontal TopMetal2 straps of ``VDD`` and
 ``VSS``, 5.0 um wide, at a pitch of 60.0 um for each net with an offset of
 15.0 um, that run across the whole die from the west to the east edge. In the
-layout of top-r15 the ``VSS`` straps are centred at y = 15 + 60k um and the
+layout of top-s5 the ``VSS`` straps are centred at y = 15 + 60k um and the
 ``VDD`` straps at y = 45 + 60k um (k = 0 to 38), 39 of each, and two short
 ``VSS`` straps lie at y = 1,174 um in the channels between the north and
 south lanes. Below them, vertical TopMetal1 straps in the spine (3.2 um wide,
@@ -390,18 +399,18 @@ sign-off command.
      - Run
    * - lane
      - 1.2% (14.4 mV)
-     - 0.0675% (0.81 mV)
-     - 0.0715% (0.858 mV)
-     - lane sign-off s8
+     - 0.0530% (0.636 mV)
+     - 0.0593% (0.711 mV)
+     - lane sign-off s11
    * - top
      - 1.8% (21.6 mV)
-     - 0.04925% (0.591 mV)
-     - 0.04825% (0.579 mV)
-     - top sign-off top-s2
+     - 0.0502% (0.602 mV)
+     - 0.0470% (0.564 mV)
+     - top sign-off top-s5
    * - both levels
      - 3% (36 mV)
-     - 0.11675% (1.401 mV)
-     - 0.11975% (1.437 mV)
+     - 0.1032% (1.238 mV)
+     - 0.1063% (1.275 mV)
      - sum of the two rows
 
 The sum is an upper bound, because the worst points of the two levels lie in
@@ -411,6 +420,12 @@ The figures therefore leave out the chip's grid and bumps, and the drop along
 the top's straps from wherever the chip feeds them. The chip's grid must hold
 its own drop beyond the block's 3%.
 
+The sign-off command estimates the block's power at 82.91 mW at the typical
+corner over the bench's ``workload`` run, in which each lane counts with the
+9.859 mW of its own run (top sign-off top-s5, lane sign-off s11). The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
+
 Resets
 ------
 
@@ -418,8 +433,11 @@ Resets
 Both are active low, asynchronous, and may be asserted and released at any
 time, independently. Each passes a two-flop synchronizer on its own clock, so
 its assertion and release take effect at the second edge of that clock after
-the pin changes. What each reset does alone is given in the interface
-specification, section Resets, and summarized here.
+the pin changes. The synchronizer flops have no reset of their own, so a
+reset takes effect only while its clock runs, and a pulse must stay low over
+at least two rising edges of that clock to be seen for certain. What each
+reset does alone is given in the interface specification, section Resets,
+and summarized here.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +483,7 @@ The tester shifts the chains under these conditions:
   every functional pin that it drives or samples
 
 The block has ten chains, each from ``scan_in[i]`` to ``scan_out[i]``. The
-lengths are those of the layouts of top-r15 and lane run s8.
+lengths are those of the layouts of top-s5 and lane s11.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +520,12 @@ Lane budgets
 The lane is signed off on its own against one set of port budgets, which must
 hold in all four placements. Each budget is the share of a path outside the
 lane, counted from the mean clock arrival at the lane's registers. The table
-gives the budgets of mode ``func`` and, for each placement, the worst flat
-setup slack at the slow corner and hold slack at the fast corner through the
-group's lane pins. The slacks were measured by ``make check-lane-budgets`` on
-the layout of top-r15 with lane run s8 and the flow's parasitics, which carry
-the sign-off scaling.
+gives the budgets of mode ``func`` in the release build and, for each
+placement, the worst flat setup slack at the slow corner and hold slack at
+the fast corner through the group's lane pins. The slacks were measured by
+``make check-lane-budgets`` in the project's checks of top-s5, with the
+sign-off command's parasitics. Every input minimum is -0.1 ns, for the reason
+given in the implementation plan, section Timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -518,55 +537,60 @@ the sign-off scaling.
      - Hold slack, fast, ``u_lane0`` / 1 / 2 / 3 (ns)
    * - ``rst_n``
      - input
-     - 0.0 to 1.0
-     - 6.947 / 6.703 / 6.965 / 6.741
-     - 0.243 / 0.310 / 0.231 / 0.289
+     - -0.1 to 1.0
+     - 6.764 / 6.498 / 6.637 / 6.545
+     - 0.315 / 0.396 / 0.357 / 0.371
    * - ``fill_*``
      - input
-     - 0.0 to 1.5
-     - 3.794 / 3.596 / 3.837 / 3.597
-     - 0.255 / 0.314 / 0.240 / 0.306
+     - -0.1 to 1.5
+     - 4.191 / 3.922 / 4.128 / 3.962
+     - 0.340 / 0.426 / 0.374 / 0.414
    * - ``fill_ready``
      - output
      - 0.0 to 5.0
-     - 3.524 / 2.827 / 3.666 / 3.866
-     - 0.290 / 0.358 / 0.368 / 0.334
+     - 2.505 / 2.827 / 2.200 / 3.903
+     - 0.323 / 0.361 / 0.358 / 0.362
    * - ``desc_ready``
      - input
-     - 0.0 to 3.0
-     - 2.422 / 2.933 / 3.263 / 2.549
-     - 0.940 / 0.759 / 0.632 / 0.856
+     - -0.1 to 3.0
+     - 3.370 / 2.972 / 3.882 / 3.492
+     - 0.867 / 0.986 / 0.679 / 0.803
    * - ``desc_*``
      - output
      - 0.0 to 3.5
-     - 4.602 / 4.268 / 4.416 / 4.522
-     - 0.246 / 0.296 / 0.266 / 0.297
+     - 4.122 / 4.117 / 4.525 / 4.693
+     - 0.315 / 0.339 / 0.299 / 0.362
    * - ``scan_in*``
      - input
-     - 0.0 to 6.5
-     - 2.204 / 2.047 / 1.038 / 1.441
-     - 0.206 / 0.244 / 0.443 / 0.343
+     - -0.1 to 6.5
+     - 2.273 / 1.998 / 1.156 / 1.288
+     - 0.238 / 0.322 / 0.562 / 0.510
    * - ``scan_out*``
      - output
      - 0.0 to 6.5
-     - 2.859 / 2.693 / 1.973 / 1.514
-     - 0.215 / 0.245 / 0.411 / 0.526
+     - 2.845 / 2.592 / 2.003 / 1.824
+     - 0.210 / 0.218 / 0.414 / 0.473
 
-Every slack is positive, and the delay outside the lane held its budget at
-every group in every placement. The smallest setup slack is 1.038 ns
-(``scan_in*`` of ``u_lane2``) and the smallest hold slack 0.206 ns
-(``scan_in*`` of ``u_lane0``). In ``shift`` the lane's scan pins get 18.0 ns,
-the tester's 16.0 ns and 2.0 ns for the top's wiring, and the fill and
-descriptor pins keep their ``func`` budgets.
+Every slack is positive. The smallest setup slack is 1.156 ns (``scan_in*``
+of ``u_lane2``) and the smallest hold slack 0.210 ns (``scan_out*`` of
+``u_lane0``). The delay outside the lane held its budget at every group in
+every placement except ``fill_ready``, where the spine took 5.164 ns outside
+``u_lane0`` and 5.454 ns outside ``u_lane2`` against 5.0 ns, so the lane
+budget check failed. At the fast corner the earliest input arrived 0.009 ns
+before the lane's register mean (``scan_in*`` of ``u_lane0``), within the
+minimum of -0.1 ns.
+In ``shift`` the lane's scan pins get 18.0 ns, the tester's 16.0 ns and
+2.0 ns for the top's wiring, and the fill and descriptor pins keep their
+``func`` budgets.
 
 Open items and known limits
 ---------------------------
 
-No item is open in the sign-off pending list. The sign-off runs that gave the
-drop figures (lane s8, top top-s2) passed every check of the layout. Each
-failed only its comparison with the figures recorded from earlier layouts,
-and top-s2 failed its check of the lane's verdict for that reason. The known
-limits are these.
+No item is open in the sign-off pending list. Lane sign-off s11 and top
+sign-off top-s5 passed every check, and each wrote its figures to the record
+without comparing them with those of earlier layouts. The project's checks of
+the same run passed except the lane budget check, so that ``make signoff``
+ended with exit status 2. The known limits are these.
 
 .. list-table::
    :header-rows: 1
@@ -574,46 +598,85 @@ limits are these.
    * - Limit
      - Figure
      - Run
+   * - The spine takes more than the lane's budget outside ``fill_ready`` in
+       two placements, so the lane's own sign-off times that output against
+       a larger share for the lane than the top leaves it. The flat paths
+       meet timing.
+     - 5.164 ns (``u_lane0``) and 5.454 ns (``u_lane2``) against 5.0 ns,
+       flat setup slack +2.505 and +2.200 ns
+     - lane budget check, top-s5
    * - The top's DRC leaves out the kit's extra rules, which run on one core
-       each.
-     - three rules not finished after 80 minutes
-     - top-r7, on the layout of top-r6
+       each. In top-r7, on the layout of top-r6, three of them had not
+       finished after 80 minutes.
+     - not run
+     - top sign-off top-s5
    * - Density rules were checked at neither level.
      - not checked
-     - lane sign-off s8, top sign-off top-s2
+     - lane sign-off s11, top sign-off top-s5
    * - The kit's SRAMs are black boxes in the DRC and LVS of both levels, and
        the lanes in the top's. The lane passed its own DRC and LVS.
      - not checked inside
-     - lane sign-off s8, top sign-off top-s2
+     - lane sign-off s11, top sign-off top-s5
    * - The static drop is measured with ideal supplies at every top-layer
        strap pin of each level, without the chip's grid and bumps.
      - see `Power`_
-     - lane sign-off s8, top sign-off top-s2
-   * - The latest registers of the top are the gated registers of swap
-       slots 3 and 4. The clock balance acts on branches, not on the tree
-       below a single clock gate, so this spread stays.
-     - up to 0.157 ns after the top's register mean (2.158 against
-       2.001 ns at slow)
-     - flat clock report, top-r15
+     - lane sign-off s11, top sign-off top-s5
+   * - The power estimate leaves out glitch power, because its activity
+       comes from a simulation without cell delays.
+     - 82.91 mW at typ, see `Power`_
+     - top sign-off top-s5
+   * - The latest registers of the top are the 36 gated registers of swap
+       slot 4. The clock balance acts on branches, not on the tree below a
+       single clock gate, so this spread stays.
+     - up to 0.146 ns after the top's register mean (2.280 against
+       2.134 ns at slow)
+     - flat clock report, top-s5
+   * - The clock ECO only sizes the drive buffer of each lane's tap, towards
+       the latest lane, and adds no delay to an early one. The taps of
+       ``u_lane1`` to ``u_lane3`` stayed early, so the lanes' register means
+       spread around the top's.
+     - taps 0.063 to 0.104 ns ahead of ``u_lane0``, lane register means
+       2.056 to 2.158 ns against the top's 2.134 ns at slow
+     - clock ECO and flat clock report, top-s5
    * - The worst setup path of the top runs from ``cpl_tag`` into the
        ``ERR_CPL`` counter, so the completion tag has the least room over
        its 3.9 ns budget.
-     - +0.243 ns flat (``func``, slow)
-     - flat timing, top-r15 with lane s8
+     - +0.170 ns flat (``func``, slow)
+     - flat timing, top-s5 with lane s11
    * - The sign-off command times the top with the lane's Liberty views.
        Flat timing across both levels is one of the project's checks.
-     - worst flat setup +0.243 ns (``func``, slow), hold +0.085 ns (fast)
-     - flat timing, top-r15 with lane s8
+     - worst flat setup +0.170 ns (``func``, slow), hold +0.064 ns (fast),
+       against +0.360 and +0.111 ns by the Liberty views
+     - flat timing and top sign-off, top-s5 with lane s11
    * - The extraction rules hold one nominal model. The corners scale its
        capacitance and keep its resistance.
      - x 1.12 and x 0.88
-     - lane s8, top-r15, top-s2
+     - lane sign-off s11, top sign-off top-s5
+   * - The hand-off parasitics, and the Liberty views and reports made from
+       them, come from the flow's extraction. Its extractor reads each net's
+       capacitance higher than the sign-off command's extractor does with
+       the same rules, so the hand-off views are pessimistic against the
+       figures in these notes. The cause was not traced.
+     - median ratio of sign-off's net capacitance over the flow's 0.940 at
+       the top and 0.948 in the lane
+     - clean build of cfb89eb (top-s4, lane s10), in the runs record Flat
+       clock skew and hold margin, section Extraction against sign-off's
    * - The equivalence proof of each level compares only with ``scan_en`` =
        0 and leaves the scan outputs out, and some compare points rest on
        random simulation.
      - 5 of 8,813 points (lane), 56 of 15,582 points (top), on 20,000
        random cycles
-     - lane sign-off s8, top sign-off top-s2
+     - lane sign-off s11, top sign-off top-s5
+   * - Two of the top sign-off's mutants survive. Each changes the logic
+       only in a state that no input sequence reaches, as argued in the
+       testbench document, section Checks inside the block.
+     - 29 of 30 caught (all, survivor 17), 19 of 20 (control, survivor 103)
+     - top sign-off top-s5
+   * - The bench never reaches the superblock tracker's case in which all
+       four entries of a lane are passed at once without an end marker.
+     - lines 776 of 778, branches 341 of 342 (top), every line and branch
+       (lane)
+     - top sign-off top-s5, lane sign-off s11
    * - The hand-off constraints name the budget reference register found at
        the slow corner. At the typical and fast corners it need not be the
        register nearest the mean.
@@ -623,8 +686,9 @@ limits are these.
        views only, not views that read but do not fit each other.
      -
      - ``make check-handoff``
-   * - The top's SPEF has no parasitics for SRAM outputs that drive no net
-       (port A of each staging SRAM and 14 bits of port B of
-       ``u_stage_src``), which a timing tool reports as unannotated.
-     - 110 drivers
-     - top-r15
+   * - The SPEF files have no parasitics for SRAM outputs that drive no net
+       (at the top port A of each staging SRAM and 14 bits of port B of
+       ``u_stage_src``, in the lane port A of ``u_revmap``), which a timing
+       tool reports as unannotated.
+     - 110 drivers in the top's SPEF, 32 in the lane's
+     - top-s5, lane s11

@@ -280,7 +280,8 @@ wrote that LBA while the unit was moving) adds one to ``UNITS_DROPPED``. A
 response whose slot is free, or whose request has not been transferred before
 that edge (including a response taken at the same edge as its request's
 transfer), is accepted and ignored, and adds one to ``ERR_RSP``.
-``swap_rsp_ready`` is 1 whenever the ``clk`` domain is out of reset.
+``swap_rsp_ready`` is 1 whenever the ``clk`` domain and the lanes are out of
+reset (`Resets`_).
 
 Without contention, a completion accepted at edge ``n`` has ``swap_req_valid``
 high from edge ``n + 6`` at the latest. Contention means a busy slot with the

@@ -170,15 +170,16 @@ The lane is 770.40 um wide and 1,156.68 um tall (1.50:1). Its core of
 874,250 um2 holds 343,183 um2 of SRAM, which leaves 531,067 um2. The
 synthesized cells (231,104 um2) grow by about 16% with scan flops, 6% with
 placement repair and about 4% with the clock tree and hold repair, to about
-296,000 um2, or 55.7%. The SRAMs are placed along the west edge: ``u_bitmap_hi``
-at the north end in R0 with its pins facing south, ``u_bitmap_lo`` flipped
-(MX) so its pins face north, and ``u_revmap`` flipped at the south end. The
-493 um band between the bitmap SRAMs holds the fill write, scanner, prefix sum
-and compaction. A 58 um corridor east of ``u_bitmap_lo`` joins it with the
-162 um band above ``u_revmap``, which holds the offset queue and lookup. All
-124 signal pins are on Metal3 in the middle third of the east edge, with
-``clk`` in the middle of the group. The SRAMs are 703 um and 685 um wide,
-which sets the lane's width.
+296,000 um2, or 55.7%. The routed lane of the release build (lane sign-off
+s11) holds 296,179 um2, or 55.8%. The SRAMs are placed along the west edge:
+``u_bitmap_hi`` at the north end in R0 with its pins facing south,
+``u_bitmap_lo`` flipped (MX) so its pins face north, and ``u_revmap`` flipped
+at the south end. The 493 um band between the bitmap SRAMs holds the fill
+write, scanner, prefix sum and compaction. A 58 um corridor east of
+``u_bitmap_lo`` joins it with the 162 um band above ``u_revmap``, which holds
+the offset queue and lookup. All 124 signal pins are on Metal3 in the middle
+third of the east edge, with ``clk`` in the middle of the group. The SRAMs
+are 703 um and 685 um wide, which sets the lane's width.
 
 The top is 2,099.04 um wide and 2,351.16 um tall. The lanes sit flush with the
 die edges in a 2x2 array with their pin edges facing a vertical spine, the
@@ -187,23 +188,25 @@ south lanes are 37.80 um. The spine's width is solved from the top's own
 synthesized area so that its placed cells reach 56% of the free area, channels
 included (review row R9). The 21,997 synthesized cells take 390,847 um2, and
 their 4,708 flops add 68,338 um2 as scan flops, so the scan netlist holds
-459,185 um2. Repair, the clock tree and hold repair take the routed top to
-1.12 times that (hold buffers 1.1%), or 514,287 um2. The die less the four
-lanes and three staging SRAMs must then offer 514,287 / 0.56 = 918,370 um2,
-which gives a spine of 558.06 um, rounded up to the site width, 558.24 um.
-The routed top ends at 55.7%. The outline fixed at RTL freeze had a spine of
-586.08 um (die 2,126.88 um wide), sized for a growth of 1.20 while the ECO
-repaired hold to 0.2 ns and took hold buffers to 8% of the cell area. Once
-the flow timed the routes with the sign-off parasitics and the margin fell to
-0.05 ns, that outline left the top at 52.4%, so the die shrinks by 27.84 um
-in width. The staging
-SRAMs, wider than the spine in R0, are rotated (R270) into a column along the
-spine's east side with their pins facing west, with ``u_stage_lba`` in the
-middle. Metal1 to Metal4 are blocked for signals over the column, so wires to
-the east lanes cross it on Metal5 and TopMetal1. Loads, AXI4-Lite, clocks,
-resets and scan enter at the spine's north end, the move and completion ports
-leave at its south end, and the map cache ports sit on the west edge at the
-mouth of the channel between ``u_lane0`` and ``u_lane2``.
+459,185 um2. In run top-r14, repair, the clock tree and hold repair took the
+routed top to 1.12 times its scan netlist (hold buffers 1.0%), which here
+gives 514,287 um2. The die less the four lanes and three staging SRAMs must
+then offer 514,287 / 0.56 = 918,370 um2, which gives a spine of 558.06 um,
+rounded up to the site width, 558.24 um. The routed top of the release build
+(top sign-off top-s5) holds 513,976 um2, 1.12 times its scan netlist, and ends
+at 55.9%, with hold buffers at 1.38% of the cell area. The outline fixed at
+RTL freeze had a spine of 586.08 um (die 2,126.88 um wide), sized for a growth
+of 1.20 while the ECO repaired hold to 0.2 ns and took hold buffers to 8% of
+the cell area. Once the flow timed the routes with its own extraction scaled
+as sign-off scales it, and the ECO's hold margin fell to 0.05 ns, that outline
+left the top at 52.4% (top-r14), so the die shrinks by 27.84 um in width. The
+staging SRAMs, wider than the spine in R0, are rotated (R270) into a column
+along the spine's east side with their pins facing west, with ``u_stage_lba``
+in the middle. Metal1 to Metal4 are blocked for signals over the column, so
+wires to the east lanes cross it on Metal5 and TopMetal1. Loads, AXI4-Lite,
+clocks, resets and scan enter at the spine's north end, the move and
+completion ports leave at its south end, and the map cache ports sit on the
+west edge at the mouth of the channel between ``u_lane0`` and ``u_lane2``.
 
 Routing layers
 --------------
@@ -288,11 +291,11 @@ clock across both levels, SRAM pins included. The earliest pin is then a lane's
 ``u_bitmap_lo``, about 0.25 ns ahead of the register mean, so the registers
 of both levels must end within about 0.3 ns after the mean to keep 0.05 ns or
 more of room. The top's branches are balanced twice: at the clock tree on
-placement estimates, and again on the routed top with the sign-off
-command's parasitics (the clock ECO stage), because the estimates put the
-top's own branches about 0.1 ns later than the extracted wires do. The goal
-is about 0.5 ns of flat skew at the slow corner. Hold buffers stay under 10%
-of cell area.
+placement estimates, and again on the routed top with the flow's extraction,
+scaled per corner as sign-off scales it (the clock ECO stage), because the
+estimates put the top's own branches about 0.1 ns later than the extracted
+wires do. The goal is about 0.5 ns of flat skew at the slow corner. Hold
+buffers stay under 10% of cell area.
 
 Power plan
 ----------
@@ -324,8 +327,8 @@ sign-off parasitics (``make check-lane-budgets``), plus 0.3 ns for later
 routing changes, rounded up to a multiple of 0.5 ns. The delay outside is
 counted from the mean clock arrival at the lane's registers, as the lane's
 own constraints count it. Every output minimum is 0.0 ns and every input
-minimum -0.1 ns: the spine flops that drive the lane inputs hang on top
-branches that can lead a lane's registers at the fast corner, and on the
+minimum -0.1 ns, because the spine flops that drive the lane inputs hang on
+top branches that can lead a lane's registers at the fast corner. On the
 clean build of commit cfb89eb ``rst_n`` reached ``u_lane2`` 0.004 ns before
 that lane's register mean, which broke the first minimum of 0.0 ns.
 
