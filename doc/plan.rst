@@ -320,59 +320,72 @@ ports 16.0 ns in ``shift``. Every port has a ``sg13g2_buf_2`` driver and a
 10 fF load. Uncertainty is 0.26 ns for setup and 0.05 ns for hold, with 5%
 derates early and late on cells and nets.
 
-The lane's port budgets are one set for all four placements. Each group's
-budget is the largest delay that the spine leaves outside the lane in any of
-the four placements, measured on the routed top of run top-r15 with the
-sign-off parasitics (``make check-lane-budgets``), plus 0.3 ns for later
-routing changes, rounded up to a multiple of 0.5 ns. The delay outside is
-counted from the mean clock arrival at the lane's registers, as the lane's
-own constraints count it. Every output minimum is 0.0 ns and every input
-minimum -0.1 ns, because the spine flops that drive the lane inputs hang on
-top branches that can lead a lane's registers at the fast corner. On the
-clean build of commit cfb89eb ``rst_n`` reached ``u_lane2`` 0.004 ns before
-that lane's register mean, which broke the first minimum of 0.0 ns.
+The lane's port budgets are one set for all four placements. The delay that
+the spine leaves outside each group of lane pins was measured in all four
+placements on two routed tops, run top-r15 and the clean build of commit
+2d10160 (top-s5), with the sign-off parasitics (``make check-lane-budgets``),
+counted from the mean clock arrival at the lane's registers as the lane's
+own constraints count it. The largest delay of the groups behind the spine's
+enable trees moved by up to 0.85 ns from one build to the other
+(``fill_ready`` went from 4.60 to 5.45 ns and broke the budget of 5.0 ns then
+in force), so each of them gets about 1 ns above the largest delay seen, and
+every other group at least 0.3 ns, rounded to a multiple of 0.5 ns. Every output minimum is
+0.0 ns and every input minimum -0.1 ns, because the spine flops that drive
+the lane inputs hang on top branches that can lead a lane's registers at the
+fast corner. On the clean build of commit cfb89eb ``rst_n`` reached
+``u_lane2`` 0.004 ns before that lane's register mean, which broke the first
+minimum of 0.0 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Lane pins
      - Direction
-     - Largest delay outside
+     - Largest delay outside, top-r15
+     - Largest delay outside, top-s5
      - Budget
    * - ``rst_n``
      - input
-     - 0.68 ns (``u_lane1``)
+     - 0.68 ns
+     - 0.63 ns
      - 1.0 ns
    * - ``fill_*``
      - input
-     - 0.93 ns (``u_lane1``)
+     - 0.93 ns
+     - 0.88 ns
      - 1.5 ns
    * - ``fill_ready``
      - output
-     - 4.60 ns (``u_lane1``)
-     - 5.0 ns
+     - 4.60 ns
+     - 5.45 ns
+     - 6.5 ns
    * - ``desc_ready``
      - input
-     - 2.38 ns (``u_lane0``)
-     - 3.0 ns
+     - 2.38 ns
+     - 2.42 ns
+     - 3.5 ns
    * - ``desc_*``
      - output
-     - 3.11 ns (``u_lane1``)
-     - 3.5 ns
+     - 3.11 ns
+     - 3.17 ns
+     - 4.0 ns
    * - ``scan_in*``, in ``func``
      - input
-     - 5.90 ns (``u_lane2``)
+     - 5.90 ns
+     - 5.82 ns
      - 6.5 ns
    * - ``scan_out*``, in ``func``
      - output
-     - 5.97 ns (``u_lane3``)
+     - 5.97 ns
+     - 5.63 ns
      - 6.5 ns
 
 The reset and the fill inputs come straight from spine flops beside the lane
 pins. The other groups pass through logic in the spine between its flop and
 the lane pin. ``fill_ready`` and ``desc_valid`` drive the enables of the
-spine's skid registers, whose buffer trees cross the spine. A plain spine flop behind 0.7 mm of buffered
-wire would need only about 1.0 ns each way, which was the first estimate.
+spine's skid registers, whose buffer trees cross the spine. A plain spine
+flop behind 0.7 mm of buffered wire would need only about 1.0 ns each way,
+which was the first estimate.
 In ``shift`` the lane's scan ports get the tester's 16.0 ns plus 2.0 ns of top
 wiring, and the functional ports keep their ``func`` budgets.
 
