@@ -9,9 +9,13 @@ spine, and three staging SRAMs in the spine. Each lane holds three SRAMs, so
 the block holds 15. The chip places the top block alone. The lane's views are
 delivered as well, because the top's GDS, netlist and parasitics refer to it.
 
-The figures in these notes come from the release build, the ``make signoff``
-of a clean clone of commit 2d10160: lane sign-off run s11, top sign-off run
-top-s5 and the project's checks of that same run. A figure from another run
+The figures in these notes come from the ``make signoff`` of a clean clone of
+commit 2d10160: lane sign-off run s11, top sign-off run top-s5 and the
+project's checks of that same run. The signed-off build is that of commit
+d42125e (lane s12, top-s6), which differs only in the lane's budgets on
+``fill_ready`` and the descriptor port; the lane budget table below is of
+that build, and the other figures were not brought to it (the run tables and
+the release record give its figures). A figure from another run
 names that run.
 
 The behaviour at the ports and registers is defined in the interface
@@ -520,12 +524,13 @@ Lane budgets
 The lane is signed off on its own against one set of port budgets, which must
 hold in all four placements. Each budget is the share of a path outside the
 lane, counted from the mean clock arrival at the lane's registers. The table
-gives the budgets of mode ``func`` in the release build and, for each
-placement, the worst flat setup slack at the slow corner and hold slack at
-the fast corner through the group's lane pins. The slacks were measured by
-``make check-lane-budgets`` in the project's checks of top-s5, with the
-sign-off command's parasitics. Every input minimum is -0.1 ns, for the reason
-given in the implementation plan, section Timing budgets.
+gives the budgets of mode ``func`` and, for each placement, the worst flat
+setup slack at the slow corner and hold slack at the fast corner through the
+group's lane pins. The slacks are those of the hand-off's lane budget table,
+made by ``make handoff`` on the signed-off build of commit d42125e (lane run
+s12, top run top-s6) with the flow's own extraction. Every input minimum is
+-0.1 ns, for the reason given in the implementation plan, section Timing
+budgets.
 
 .. list-table::
    :header-rows: 1
@@ -538,47 +543,45 @@ given in the implementation plan, section Timing budgets.
    * - ``rst_n``
      - input
      - -0.1 to 1.0
-     - 6.764 / 6.498 / 6.637 / 6.545
-     - 0.315 / 0.396 / 0.357 / 0.371
+     - 6.763 / 6.550 / 6.784 / 6.644
+     - 0.334 / 0.374 / 0.323 / 0.343
    * - ``fill_*``
      - input
      - -0.1 to 1.5
-     - 4.191 / 3.922 / 4.128 / 3.962
-     - 0.340 / 0.426 / 0.374 / 0.414
+     - 3.833 / 3.635 / 3.856 / 3.724
+     - 0.355 / 0.397 / 0.342 / 0.367
    * - ``fill_ready``
      - output
-     - 0.0 to 5.0
-     - 2.505 / 2.827 / 2.200 / 3.903
-     - 0.323 / 0.361 / 0.358 / 0.362
+     - 0.0 to 6.5
+     - 3.620 / 2.704 / 2.490 / 3.863
+     - 0.290 / 0.328 / 0.341 / 0.337
    * - ``desc_ready``
      - input
-     - -0.1 to 3.0
-     - 3.370 / 2.972 / 3.882 / 3.492
-     - 0.867 / 0.986 / 0.679 / 0.803
+     - -0.1 to 3.5
+     - 3.739 / 4.019 / 4.383 / 4.362
+     - 0.871 / 0.741 / 0.638 / 0.628
    * - ``desc_*``
      - output
-     - 0.0 to 3.5
-     - 4.122 / 4.117 / 4.525 / 4.693
-     - 0.315 / 0.339 / 0.299 / 0.362
+     - 0.0 to 4.0
+     - 4.572 / 4.375 / 5.101 / 4.774
+     - 0.271 / 0.329 / 0.278 / 0.343
    * - ``scan_in*``
      - input
      - -0.1 to 6.5
-     - 2.273 / 1.998 / 1.156 / 1.288
-     - 0.238 / 0.322 / 0.562 / 0.510
+     - 2.127 / 1.978 / 1.555 / 1.187
+     - 0.287 / 0.260 / 0.448 / 0.432
    * - ``scan_out*``
      - output
      - 0.0 to 6.5
-     - 2.845 / 2.592 / 2.003 / 1.824
-     - 0.210 / 0.218 / 0.414 / 0.473
+     - 2.877 / 2.625 / 2.056 / 1.937
+     - 0.185 / 0.169 / 0.322 / 0.346
 
-Every slack is positive. The smallest setup slack is 1.156 ns (``scan_in*``
-of ``u_lane2``) and the smallest hold slack 0.210 ns (``scan_out*`` of
-``u_lane0``). The delay outside the lane held its budget at every group in
-every placement except ``fill_ready``, where the spine took 5.164 ns outside
-``u_lane0`` and 5.454 ns outside ``u_lane2`` against 5.0 ns, so the lane
-budget check failed. At the fast corner the earliest input arrived 0.009 ns
-before the lane's register mean (``scan_in*`` of ``u_lane0``), within the
-minimum of -0.1 ns.
+Every slack is positive, and the delay outside the lane held its budget at
+every group in every placement, at the maximum (``fill_ready`` of ``u_lane2``
+came closest, 5.197 ns against 6.5 ns) and at the minimum (``rst_n`` of
+``u_lane2`` arrived 0.025 ns after the lane's register mean, against
+-0.1 ns). The project's own check of the same build on the sign-off command's
+parasitics passed as well (the project checks record).
 In ``shift`` the lane's scan pins get 18.0 ns, the tester's 16.0 ns and
 2.0 ns for the top's wiring, and the fill and descriptor pins keep their
 ``func`` budgets.
@@ -586,11 +589,13 @@ In ``shift`` the lane's scan pins get 18.0 ns, the tester's 16.0 ns and
 Open items and known limits
 ---------------------------
 
-No item is open in the sign-off pending list. Lane sign-off s11 and top
-sign-off top-s5 passed every check, and each wrote its figures to the record
-without comparing them with those of earlier layouts. The project's checks of
-the same run passed except the lane budget check, so that ``make signoff``
-ended with exit status 2. The known limits are these.
+No item is open in the sign-off pending list. The signed-off build is that of
+commit d42125e: lane sign-off s12 and top sign-off top-s6 passed, and every
+one of the project's checks of the same run passed (the release record in
+the runs folder). The other figures in these notes come from the clean build
+of commit 2d10160 (lane s11, top-s5), made with the same flow and looser
+budgets on ``fill_ready`` and the descriptor port, and were not brought to the
+d42125e build; the run tables give the d42125e figures. The known limits are these.
 
 .. list-table::
    :header-rows: 1
@@ -598,13 +603,11 @@ ended with exit status 2. The known limits are these.
    * - Limit
      - Figure
      - Run
-   * - The spine takes more than the lane's budget outside ``fill_ready`` in
-       two placements, so the lane's own sign-off times that output against
-       a larger share for the lane than the top leaves it. The flat paths
-       meet timing.
-     - 5.164 ns (``u_lane0``) and 5.454 ns (``u_lane2``) against 5.0 ns,
-       flat setup slack +2.505 and +2.200 ns
-     - lane budget check, top-s5
+   * - The spine's share outside ``fill_ready`` moves with placement. On the
+       build of 2d10160 it broke the budget of 5.0 ns then in force, which
+       was raised to 6.5 ns.
+     - 5.454 ns (``u_lane2``) on top-s5, 5.197 ns on top-s6, against 6.5 ns
+     - lane budget check, top-s5 and the hand-off of top-s6
    * - The top's DRC leaves out the kit's extra rules, which run on one core
        each. In top-r7, on the layout of top-r6, three of them had not
        finished after 80 minutes.

@@ -2,13 +2,12 @@ Project checks on the routed design
 ===================================
 
 The project's own checks (``make checks``, see the project checks document)
-were run twice on the routed lane of lane sign-off run s7 and the routed top
-of flow run top-r13: first with the flow's own extracted parasitics of each
-level (``final.spef``, the kit's nominal rules), then with the sign-off
-command's per-corner parasitics of runs s7 and top-s1 (nominal capacitance
-times 1.12 at slow and 0.88 at fast), which is the default of ``make checks``.
-The tables give the second run where it differs, with the first in
-parentheses.
+ran as the last step of ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone of commit d42125e, on the routed lane of sign-off run s12 and
+the routed top of sign-off run top-s6. The flat checks read both levels'
+final netlists with the sign-off command's parasitics of those runs (nominal
+capacitance times 1.12 at slow and 0.88 at fast, the LEF's cut resistances).
+Every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -18,25 +17,28 @@ parentheses.
      - Figure
    * - floorplan and scan targets, lane
      - pass
-     - utilization 55.4%, chains 1,305 and 1,306 flops
+     - utilization 55.6%, two chains of 1,305 and 1,306 flops
    * - floorplan and scan targets, top
      - pass
-     - utilization 56.2%, ten chains, one lockup latch
+     - utilization 55.9%, ten chains, one lockup latch
+   * - flat timing, func and shift at slow, typical and fast
+     - pass
+     - worst setup +0.206 ns (func, slow), worst hold +0.099 ns (fast)
+   * - flat clock report
+     - pass
+     - ``clk`` insertion 2.060 ns and skew 0.366 ns at slow
+   * - lane budgets in all four placements
+     - pass
+     - every group held its maximum and minimum
    * - hold-buffer area
      - pass
-     - lane 1.05%, top 8.07% of cell area (limit 10%)
+     - lane 411 cells, 1.61%; top 619 cells, 1.16% of cell area (limit 10%)
    * - scan shift
      - pass
      - every chain of both levels shifts its pattern through in order
    * - control outputs after reset
      - pass
      - none unknown from 8 cycles into reset to 32 cycles after it
-   * - flat timing
-     - pass
-     - see below
-   * - flat clock report
-     - **fail** at slow (pass with the flow's parasitics)
-     - see below
 
 Flat timing across both levels, worst slack in ns:
 
@@ -49,28 +51,28 @@ Flat timing across both levels, worst slack in ns:
      - Hold
    * - func
      - slow
-     - +0.029 (+0.147)
-     - +0.287 (+0.248)
+     - +0.206
+     - +0.257
    * - func
      - typical
-     - +1.719 (+1.752)
-     - +0.179 (+0.173)
+     - +1.831
+     - +0.168
    * - func
      - fast
-     - +2.564 (+2.573)
-     - +0.087 (+0.092)
+     - +2.604
+     - +0.099
    * - shift
      - slow
-     - +18.069 (+18.019)
-     - +0.287 (+0.249)
+     - +18.261
+     - +0.257
    * - shift
      - typical
-     - +18.715 (+18.677)
-     - +0.179 (+0.173)
+     - +18.834
+     - +0.168
    * - shift
      - fast
-     - +19.069 (+19.041)
-     - +0.087 (+0.092)
+     - +19.152
+     - +0.099
 
 Flat clock report, from the clock port to every flop and SRAM clock pin of
 both levels:
@@ -84,35 +86,61 @@ both levels:
      - Skew (ns, limit 0.6)
    * - ``clk``
      - slow
-     - 2.150 (2.029)
-     - **0.606** (0.539)
+     - 2.060
+     - 0.366
    * - ``clk``
      - typical
-     - 1.380 (1.314)
-     - 0.389 (0.350)
+     - 1.307
+     - 0.220
    * - ``clk``
      - fast
-     - 0.955 (0.904)
-     - 0.274 (0.237)
+     - 0.905
+     - 0.160
    * - ``clk_cfg``
      - slow
-     - 1.959 (1.944)
-     - 0.019 (0.020)
+     - 1.996
+     - 0.014
+   * - ``clk_cfg``
+     - typical
+     - 1.264
+     - 0.011
+   * - ``clk_cfg``
+     - fast
+     - 0.856
+     - 0.010
 
-With the sign-off parasitics at the slow corner the top's registers arrive
-at 1.76 to 1.91 ns, the lanes' at 1.96 to 2.15 ns and the SRAM clock pins at
-1.54 to 1.78 ns. The lanes' registers sit 0.16 to 0.24 ns after the top's
-mean, and the east lanes 0.06 ns after the west ones, so the skew of
-0.606 ns misses the 0.6 ns target by 6 ps. The top's branches were balanced
-on placement estimates, and its register tree came out faster once
-extracted, while the lane taps end in the lanes' frozen trees. The fix is to
-take about 0.15 ns out of the four lane taps in the top's clock ECO, which
-would centre the lanes on the top's mean; it was not run. The miss stands in
-the pending list as ``flat_clock_skew``.
+The hand-off's copy of the report, which ``make handoff`` made on the same
+build from the flow's own extraction, reads 2.094 ns of insertion and
+0.398 ns of skew at slow, a little pessimistic as the clock balance record
+explains. There the earliest pin is ``u_bitmap_lo`` of ``u_lane0``
+(1.695 ns) and the latest are the registers of swap slot 3 (2.094 ns).
+
+Lane budgets, the largest delay that the spine leaves outside each group of
+lane pins in any of the four placements (setup at slow) and the smallest
+(hold at fast), against the lane's budgets:
 
 ::
 
-  u_lane1 registers                    2612    2.031    2.070    2.150
-  top registers                        4494    1.758    1.835    1.911
-  top u_stage_dst.u_macro                 2    1.544    1.544    1.545
-  clk: insertion 2.150 ns (limit 5.10), skew 0.606 ns (limit 0.60) over 14972 pins
+  maximum, slow   group                dir     budget  u_lane0  u_lane1  u_lane2  u_lane3
+                  rst_n                input     1.00    0.474    0.591    0.433    0.501
+                  fill_*               input     1.50    0.631    0.814    0.719    0.823
+                  fill_*               output    6.50    4.047    4.840    5.159    3.743
+                  desc_*               input     3.50    2.050    1.719    1.400    1.430
+                  desc_*               output    4.00    2.812    2.922    2.253    2.493
+                  scan_in* scan_out*   input     6.50    4.906    4.938    5.515    5.702
+                  scan_in* scan_out*   output    6.50    4.595    4.677    5.385    5.448
+  minimum, fast   rst_n                input    -0.10    0.033    0.053    0.018    0.024
+                  fill_*               input    -0.10    0.057    0.084    0.040    0.058
+                  fill_*               output    0.00    0.192    0.201    0.243    0.222
+                  desc_*               input    -0.10    0.542    0.404    0.315    0.312
+                  desc_*               output    0.00    0.147    0.183    0.165    0.195
+                  scan_in* scan_out*   input    -0.10    0.048    0.029    0.219    0.204
+                  scan_in* scan_out*   output    0.00    0.028    0.044    0.277    0.222
+
+Earlier runs of these checks: top-r13 with lane s7 failed the flat clock
+report (0.606 ns of ``clk`` skew at slow, the top runs table and the clock
+balance record); the clean build of cfb89eb (top-s4) failed the lane budgets
+on a minimum (``rst_n`` of ``u_lane2`` 0.004 ns before the lane's register
+mean against 0.0 ns); the clean build of 2d10160 (top-s5) failed them on a
+maximum (``fill_ready`` of ``u_lane2`` 5.454 ns against 5.0 ns). Each led to
+the budgets now in the lane's constraints.

@@ -70,6 +70,26 @@ standard-cell area, buffers included.
      - 0
      - 552,975
      - top runs table, run top-s1
+   * - lane s12
+     - lane
+     - sign-off, PASS, from a clean clone of d42125e
+     - +0.625
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 295,506
+     - lane runs table, run s12
+   * - top-s6
+     - top
+     - sign-off, PASS, from a clean clone of d42125e
+     - +0.435
+     - 0
+     - +0.111
+     - 14 (global route, cleared by the router)
+     - 0
+     - 513,388
+     - top runs table, run top-s6; ``release.rst``
 
 The back-end runs of each level, with their records, are in the lane runs
 table (``runs/gc_lane/runs.rst``) and the top runs table

@@ -1,28 +1,28 @@
 name,figure,value
 gc_lane,bench_retired_per_kcycle,500
-gc_lane,cell_area_um2,294713
+gc_lane,cell_area_um2,295506
 gc_lane,core_area_um2,874250
 gc_lane,die_area_um2,891106
 gc_lane,excepted_endpoints,0
 gc_lane,exceptions,3
-gc_lane,hold_slack_ns,0.107144
+gc_lane,hold_slack_ns,0.108742
 gc_lane,period_ns,8.7
-gc_lane,power_mw,9.85503
-gc_lane,setup_slack_ns,0.824192
-gc_lane,synth_cells,14168
+gc_lane,power_mw,9.96601
+gc_lane,setup_slack_ns,0.624744
+gc_lane,synth_cells,14165
 gc_lane,timed_endpoints,11241
-gc_lane,wire_length_um,1.08988e+06
+gc_lane,wire_length_um,1.04794e+06
 sequim_gc,bench_retired_per_kcycle,500
-sequim_gc,cell_area_um2,513007
+sequim_gc,cell_area_um2,513388
 sequim_gc,core_area_um2,4.93518e+06
 sequim_gc,die_area_um2,4.93518e+06
 sequim_gc,excepted_endpoints,4
 sequim_gc,exceptions,8
-sequim_gc,hold_slack_ns,0.108046
+sequim_gc,hold_slack_ns,0.110974
 sequim_gc,max_delays_ns,26.1
 sequim_gc,period_ns,8.7
-sequim_gc,power_mw,82.9756
-sequim_gc,setup_slack_ns,0.382813
+sequim_gc,power_mw,83.273
+sequim_gc,setup_slack_ns,0.435233
 sequim_gc,synth_cells,21997
 sequim_gc,timed_endpoints,23222
-sequim_gc,wire_length_um,1.84567e+06
+sequim_gc,wire_length_um,1.83456e+06

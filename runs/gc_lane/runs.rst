@@ -205,4 +205,15 @@ fill.
      - 0
      - 296,179
      - ``../release.rst``
+   * - s12
+     - fill_ready budget 6.5 ns, descriptor port 3.5 and 4.0 ns; ``make
+       signoff`` from a clean clone of d42125e, ``--record``
+     - sign-off, PASS
+     - +0.625
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 295,506
+     - ``../release.rst``
 

@@ -178,4 +178,13 @@ diodes and clock cells included, fill excluded.
      - 6
      - 0
      - 513,976
+   * - top-s6
+     - ``make signoff`` from a clean clone of d42125e on lane s12, sign-off
+       PASS; every own check passed (``release.rst``)
+     - sign-off +0.435
+     - 0
+     - sign-off +0.111
+     - 14
+     - 0
+     - 513,388
 
