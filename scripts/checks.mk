@@ -78,6 +78,12 @@ check-lane-budgets:
 check-handoff:
 	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) CHECK_HANDOFF=$(CHECK_HANDOFF) scripts/handoff_check.sh
 
+# global density of the hand-off GDS by the kit's density deck: figures for
+# integration, not a check of the limits, and not part of make checks
+.PHONY: density-report
+density-report:
+	@CHECK_OUT=$(CHECK_OUT) CHECK_HANDOFF=$(CHECK_HANDOFF) scripts/density_report.sh
+
 # hold repair against cell area at both levels
 check-hold-area:
 	@mkdir -p $(CHECK_OUT)/hold_area
@@ -156,6 +162,7 @@ case_clock_report_final := check-clock-report CHECK_DATA=final $(placed_views)
 case_lane_budgets := check-lane-budgets CHECK_DATA=placed $(placed_views) CHECK_LANE_SPEF=$(case_out)/gc_lane_heavy.spef
 case_lane_budgets_final := check-lane-budgets CHECK_DATA=final $(placed_views)
 case_handoff := check-handoff CHECK_HANDOFF=$(case_out)/empty_handoff
+case_density := density-report CHECK_HANDOFF=$(case_out)/empty_handoff
 case_hold_area := check-hold-area CHECK_DATA=placed CHECK_LANE_ODB=$(case_out)/lane_hold_cells.odb
 case_scan_shift := check-scan-shift-lane CHECK_LANE_NETLIST=$(case_out)/lane_crossed_chains.v
 case_x_reset := check-x-reset CHECK_RTL_DIR=$(case_out)/rtl
@@ -181,6 +188,7 @@ check-selftest: check-placed-views
 	$(call expect_failure,lane_budgets,$(case_lane_budgets),'FAIL  setup: slack -[0-9.]+ ns at the (input|output) pins')
 	$(call expect_failure,lane_budgets_final,$(case_lane_budgets_final),'no clock tree is built')
 	$(call expect_failure,handoff,$(case_handoff),'slow +func: the views did not open' 'FAIL  sequim_gc.gds')
+	$(call expect_failure,density,$(case_density),'FAIL  gc_lane: no .*gc_lane.gds' 'density report failed')
 	$(call expect_failure,hold_area,$(case_hold_area),'FAIL  gc_lane: [0-9]+ hold cells')
 	$(call expect_failure,scan_shift,$(case_scan_shift),'chain 0 crossed' 'chain 1 crossed')
 	$(call expect_failure,x_reset,$(case_x_reset),'X_RESET unknown axil_rvalid')
