@@ -9,10 +9,11 @@ model checking of the compare-and-swap protocol (see the model checking
 document). Rows B1 onwards come from the testbench, run on the finished RTL.
 The last column names the testbench run, script or flow run that must show
 the fix. A run listed here that does not yet pass is listed as open in the
-sign-off pending list. In the release build (lane sign-off s11 and top
-sign-off top-s5, from commit 2d10160) every bench run named here passed, and
-so did the scan shift, floorplan and utilization checks at both levels. The
-models are checked by ``make model``, which that build does not run.
+sign-off pending list. In the release 1.0 build (lane sign-off s13 and top
+sign-off top-s7, ``--release``, from commit 899685e) every bench run named
+here passed, and so did the scan shift, floorplan and utilization checks at
+both levels. The models are checked by ``make model``, which that build does
+not run.
 
 .. list-table::
    :header-rows: 1

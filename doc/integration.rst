@@ -9,14 +9,14 @@ spine, and three staging SRAMs in the spine. Each lane holds three SRAMs, so
 the block holds 15. The chip places the top block alone. The lane's views are
 delivered as well, because the top's GDS, netlist and parasitics refer to it.
 
-The figures in these notes come from the ``make signoff`` of a clean clone of
-commit 2d10160: lane sign-off run s11, top sign-off run top-s5 and the
-project's checks of that same run. The signed-off build is that of commit
-d42125e (lane s12, top-s6), which differs only in the lane's budgets on
-``fill_ready`` and the descriptor port; the lane budget table below is of
-that build, and the other figures were not brought to it (the run tables and
-the release record give its figures). A figure from another run
-names that run.
+The figures in these notes come from the release 1.0 build: ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of commit 899685e, with lane
+sign-off run s13, top sign-off run top-s7 and the project's checks of that
+same run, followed by ``make handoff`` and ``make density-report`` on the
+same build. The release record in the runs folder gives the verdicts. The
+design, constraints and flow of 899685e are those of the signed-off commit
+d42125e, and the release run reproduced every recorded figure of that
+build. A figure from another run names that run.
 
 The behaviour at the ports and registers is defined in the interface
 specification. The floorplan, clocks, power and budgets are derived in the
@@ -148,7 +148,7 @@ resets and scan enter at the north end of the spine, between x = 790.40 and
 and completions leave at its south end between x = 790.40 and 1,088.79 um,
 clear of the SRAM column. The map cache pins are on the west edge between
 y = 1,157.68 and 1,193.48 um, in the mouth of the channel between ``u_lane0``
-and ``u_lane2``. The counts per layer are those of the layout of top-s5.
+and ``u_lane2``. The counts per layer are those of the layout of top-s7.
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +209,10 @@ Interfaces
 ----------
 
 Each budget is the delay that a path may spend outside the block. It is
-counted from the rising edge at the mean clock arrival of the block's
-registers, which lies 2.134 ns after the ``clk`` port at the slow corner
-(2.138 ns after the ``clk_cfg`` port for the AXI4-Lite pins, see `Clocks`_).
+counted from the rising edge at the mean clock arrival of the top's
+registers, which lies 1.942 ns after the ``clk`` port at the slow corner
+(1.989 ns after the ``clk_cfg`` port for the AXI4-Lite pins, see `Clocks`_;
+top sign-off top-s7).
 For an input the budget is its latest arrival after that edge, and for an
 output the time that the outside needs before the next one. Every minimum is
 0.0 ns, so inputs must be held up to that edge and outputs hold their value
@@ -275,8 +276,8 @@ register file alone, is balanced to the ``clk`` arrival at the top's
 registers.
 
 The block's own trees were measured by the flat clock report of the
-project's checks of top-s5, on the layout of that run with lane s11 and with
-the sign-off command's parasitics. An arrival is the mean of the early and
+project's checks of the release run, on the layout of top-s7 with lane s13
+and with the sign-off command's parasitics. An arrival is the mean of the early and
 late arrival from the clock port. The insertion is the latest arrival at any
 register or SRAM clock pin, and the skew the spread of those arrivals across
 both levels, SRAM pins included. The targets are 5.1 ns of insertion and
@@ -293,46 +294,49 @@ both levels, SRAM pins included. The targets are 5.1 ns of insertion and
      - Skew (ns)
    * - ``clk``
      - slow
-     - 0.905 to 1.006
-     - 2.134
-     - 2.280
-     - 0.453
+     - 0.894 to 0.913
+     - 1.942
+     - 2.060
+     - 0.366
    * - ``clk``
      - typ
-     - 0.592 to 0.657
-     - 1.358
-     - 1.443
-     - 0.259
+     - 0.583 to 0.600
+     - 1.236
+     - 1.307
+     - 0.220
    * - ``clk``
      - fast
-     - 0.413 to 0.457
-     - 0.917
-     - 0.996
-     - 0.177
+     - 0.405 to 0.419
+     - 0.833
+     - 0.905
+     - 0.160
    * - ``clk_cfg``
      - slow
      - does not enter the lanes
-     - 2.138
-     - 2.148
-     - 0.016
+     - 1.989
+     - 1.996
+     - 0.014
    * - ``clk_cfg``
      - typ
      - does not enter the lanes
-     - 1.348
-     - 1.356
-     - 0.013
+     - 1.259
+     - 1.264
+     - 0.011
    * - ``clk_cfg``
      - fast
      - does not enter the lanes
-     - 0.906
-     - 0.913
-     - 0.012
+     - 0.850
+     - 0.856
+     - 0.010
 
 Each SRAM clock pin is clocked ahead of its level's register mean by what its
 worst read path needs, as derived in the implementation plan, section Clock
 plan. The table gives the setting of the flow and the measured advance at the
-slow corner (top-s5, lane s11), which is the level's register mean less the
-SRAM's clock arrival. Each lane figure holds for all four instances.
+slow corner (top-s7, lane s13). For a lane SRAM it is the lane's register
+mean less the SRAM's clock arrival, the same in all four instances. The
+top's clock ECO sets each branch against the latest lane's register mean,
+and the top's own registers came out 0.040 ns before it (1.942 against
+1.982 ns), so a top SRAM is given against both.
 
 .. list-table::
    :header-rows: 1
@@ -344,31 +348,34 @@ SRAM's clock arrival. Each lane figure holds for all four instances.
    * - ``u_bitmap_lo``
      - lane
      - 0.25
-     - 0.229
+     - 0.265
    * - ``u_bitmap_hi``
      - lane
      - 0.15
-     - 0.161
+     - 0.163 to 0.164
    * - ``u_revmap``
      - lane
      - 0.15
-     - 0.163
+     - 0.196
    * - ``u_stage_src``
      - top
      - 0.20
-     - 0.190
+     - 0.133 against the top's registers, 0.173 against the latest lane
    * - ``u_stage_lba``
      - top
      - 0.15
-     - 0.144
+     - 0.091 against the top's registers, 0.131 against the latest lane
    * - ``u_stage_dst``
      - top
      - 0.20
-     - 0.162 to 0.163
+     - 0.182 to 0.183 against the top's registers, 0.222 to 0.223
+       against the latest lane
 
-The earliest clock pin is ``u_bitmap_lo`` of ``u_lane2`` (1.827 ns at slow)
-and the latest are the top's registers of swap slot 4 (2.280 ns), which
-together set the skew.
+The read paths of all fifteen SRAMs meet setup at these advances (top
+sign-off top-s7 and lane sign-off s13). The earliest clock pins are those of
+``u_bitmap_lo`` in ``u_lane0`` and ``u_lane2`` (1.694 ns at slow) and the
+latest are the 36 gated registers of swap slot 3 in the top (up to
+2.060 ns), which together set the skew.
 
 Power
 -----
@@ -376,7 +383,7 @@ Power
 The block's supply pins are horizontal TopMetal2 straps of ``VDD`` and
 ``VSS``, 5.0 um wide, at a pitch of 60.0 um for each net with an offset of
 15.0 um, that run across the whole die from the west to the east edge. In the
-layout of top-s5 the ``VSS`` straps are centred at y = 15 + 60k um and the
+layout of top-s7 the ``VSS`` straps are centred at y = 15 + 60k um and the
 ``VDD`` straps at y = 45 + 60k um (k = 0 to 38), 39 of each, and two short
 ``VSS`` straps lie at y = 1,174 um in the channels between the north and
 south lanes. Below them, vertical TopMetal1 straps in the spine (3.2 um wide,
@@ -403,18 +410,18 @@ sign-off command.
      - Run
    * - lane
      - 1.2% (14.4 mV)
-     - 0.0530% (0.636 mV)
-     - 0.0593% (0.711 mV)
-     - lane sign-off s11
+     - 0.0518% (0.621 mV)
+     - 0.0778% (0.933 mV)
+     - lane sign-off s13
    * - top
      - 1.8% (21.6 mV)
-     - 0.0502% (0.602 mV)
-     - 0.0470% (0.564 mV)
-     - top sign-off top-s5
+     - 0.0569% (0.683 mV)
+     - 0.0557% (0.668 mV)
+     - top sign-off top-s7
    * - both levels
      - 3% (36 mV)
-     - 0.1032% (1.238 mV)
-     - 0.1063% (1.275 mV)
+     - 0.1087% (1.304 mV)
+     - 0.1334% (1.601 mV)
      - sum of the two rows
 
 The sum is an upper bound, because the worst points of the two levels lie in
@@ -424,9 +431,9 @@ The figures therefore leave out the chip's grid and bumps, and the drop along
 the top's straps from wherever the chip feeds them. The chip's grid must hold
 its own drop beyond the block's 3%.
 
-The sign-off command estimates the block's power at 82.91 mW at the typical
+The sign-off command estimates the block's power at 83.27 mW at the typical
 corner over the bench's ``workload`` run, in which each lane counts with the
-9.859 mW of its own run (top sign-off top-s5, lane sign-off s11). The
+9.966 mW of its own run (top sign-off top-s7, lane sign-off s13). The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -487,7 +494,8 @@ The tester shifts the chains under these conditions:
   every functional pin that it drives or samples
 
 The block has ten chains, each from ``scan_in[i]`` to ``scan_out[i]``. The
-lengths are those of the layouts of top-s5 and lane s11.
+lengths are those of the layouts of top-s7 and lane s13, as traced by the
+project's floorplan and scan shift checks of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -527,8 +535,9 @@ lane, counted from the mean clock arrival at the lane's registers. The table
 gives the budgets of mode ``func`` and, for each placement, the worst flat
 setup slack at the slow corner and hold slack at the fast corner through the
 group's lane pins. The slacks are those of the hand-off's lane budget table,
-made by ``make handoff`` on the signed-off build of commit d42125e (lane run
-s12, top run top-s6) with the flow's own extraction. Every input minimum is
+made by ``make handoff`` on the release build (lane run s13, top run top-s7)
+with the flow's own extraction; the table is the same, figure for figure, as
+that of the signed-off build of d42125e (lane s12, top-s6). Every input minimum is
 -0.1 ns, for the reason given in the implementation plan, section Timing
 budgets.
 
@@ -581,7 +590,9 @@ every group in every placement, at the maximum (``fill_ready`` of ``u_lane2``
 came closest, 5.197 ns against 6.5 ns) and at the minimum (``rst_n`` of
 ``u_lane2`` arrived 0.025 ns after the lane's register mean, against
 -0.1 ns). The project's own check of the same build on the sign-off command's
-parasitics passed as well (the project checks record).
+parasitics passed as well, with 5.159 ns and 0.018 ns at the same two places
+(the project checks record).
+
 In ``shift`` the lane's scan pins get 18.0 ns, the tester's 16.0 ns and
 2.0 ns for the top's wiring, and the fill and descriptor pins keep their
 ``func`` budgets.
@@ -589,13 +600,10 @@ In ``shift`` the lane's scan pins get 18.0 ns, the tester's 16.0 ns and
 Open items and known limits
 ---------------------------
 
-No item is open in the sign-off pending list. The signed-off build is that of
-commit d42125e: lane sign-off s12 and top sign-off top-s6 passed, and every
-one of the project's checks of the same run passed (the release record in
-the runs folder). The other figures in these notes come from the clean build
-of commit 2d10160 (lane s11, top-s5), made with the same flow and looser
-budgets on ``fill_ready`` and the descriptor port, and were not brought to the
-d42125e build; the run tables give the d42125e figures. The known limits are these.
+No item is open in the sign-off pending list. Release 1.0 passed
+``signoff run --release`` at both levels (lane s13, top-s7), and every one of
+the project's checks of the same run passed (the release record in the runs
+folder). The known limits are these.
 
 .. list-table::
    :header-rows: 1
@@ -606,55 +614,70 @@ d42125e build; the run tables give the d42125e figures. The known limits are the
    * - The spine's share outside ``fill_ready`` moves with placement. On the
        build of 2d10160 it broke the budget of 5.0 ns then in force, which
        was raised to 6.5 ns.
-     - 5.454 ns (``u_lane2``) on top-s5, 5.197 ns on top-s6, against 6.5 ns
-     - lane budget check, top-s5 and the hand-off of top-s6
+     - 5.454 ns (``u_lane2``) on top-s5; 5.197 ns on top-s7 (flow
+       extraction) and 5.159 ns (sign-off parasitics), against 6.5 ns
+     - lane budget check, top-s5; hand-off and lane budget check of the
+       release run
    * - The top's DRC leaves out the kit's extra rules, which run on one core
-       each. In top-r7, on the layout of top-r6, three of them had not
-       finished after 80 minutes.
+       each; a release of over 10,000 cells leaves them out as well. In
+       top-r7, on the layout of top-r6, three of them had not finished after
+       80 minutes.
      - not run
-     - top sign-off top-s5
-   * - Density rules were checked at neither level.
-     - not checked
-     - lane sign-off s11, top sign-off top-s5
+     - top sign-off top-s7
+   * - The block carries no fill. The density rules were not checked by the
+       sign-off command at either level. The kit's density deck, run on the
+       hand-off GDS by ``make density-report``, finds Activ and GatPoly above
+       their minimums and every metal below its minimum, so the chip's fill
+       must cover the block. Fill also adds capacitance that no timing view
+       here holds.
+     - global density, lane / top: Activ 35.95% / 35.59% (35 to 55%),
+       GatPoly 20.15% / 19.80% (at least 15%), Metal1 30.91% / 30.76%,
+       Metal2 21.52% / 21.11%, Metal3 26.12% / 25.26%, Metal4 23.28% /
+       23.65%, Metal5 8.07% / 7.39% (35 to 60%), TopMetal1 5.75% / 8.80%,
+       TopMetal2 0.00% / 16.74% (25 to 70%); the deck's window checks
+       were not summarized
+     - density report of the release build
    * - The kit's SRAMs are black boxes in the DRC and LVS of both levels, and
        the lanes in the top's. The lane passed its own DRC and LVS.
      - not checked inside
-     - lane sign-off s11, top sign-off top-s5
+     - lane sign-off s13, top sign-off top-s7
    * - The static drop is measured with ideal supplies at every top-layer
        strap pin of each level, without the chip's grid and bumps.
      - see `Power`_
-     - lane sign-off s11, top sign-off top-s5
+     - lane sign-off s13, top sign-off top-s7
    * - The power estimate leaves out glitch power, because its activity
        comes from a simulation without cell delays.
-     - 82.91 mW at typ, see `Power`_
-     - top sign-off top-s5
+     - 83.27 mW at typ, see `Power`_
+     - top sign-off top-s7
    * - The latest registers of the top are the 36 gated registers of swap
-       slot 4. The clock balance acts on branches, not on the tree below a
+       slot 3. The clock balance acts on branches, not on the tree below a
        single clock gate, so this spread stays.
-     - up to 0.146 ns after the top's register mean (2.280 against
-       2.134 ns at slow)
-     - flat clock report, top-s5
-   * - The clock ECO only sizes the drive buffer of each lane's tap, towards
-       the latest lane, and adds no delay to an early one. The taps of
-       ``u_lane1`` to ``u_lane3`` stayed early, so the lanes' register means
-       spread around the top's.
-     - taps 0.063 to 0.104 ns ahead of ``u_lane0``, lane register means
-       2.056 to 2.158 ns against the top's 2.134 ns at slow
-     - clock ECO and flat clock report, top-s5
+     - up to 0.118 ns after the top's register mean (2.060 against
+       1.942 ns at slow)
+     - flat clock report of the release run
+   * - The clock ECO balances each branch against the latest lane's register
+       mean on the flow's extraction and leaves each within a few tens of
+       picoseconds of it. The lanes are not trimmed against each other, and
+       the mirrored lanes come out later.
+     - branches -0.048 to +0.031 ns about the reference (flow extraction,
+       slow); lane register means 1.959 ns (``u_lane0``, ``u_lane2``) and
+       1.982 ns (``u_lane1``, ``u_lane3``) against the top's 1.942 ns
+       (sign-off parasitics, slow)
+     - clock ECO of top-s7 and flat clock report of the release run
    * - The worst setup path of the top runs from ``cpl_tag`` into the
        ``ERR_CPL`` counter, so the completion tag has the least room over
        its 3.9 ns budget.
-     - +0.170 ns flat (``func``, slow)
-     - flat timing, top-s5 with lane s11
+     - +0.206 ns flat (``func``, slow)
+     - flat timing of the release run
    * - The sign-off command times the top with the lane's Liberty views.
        Flat timing across both levels is one of the project's checks.
-     - worst flat setup +0.170 ns (``func``, slow), hold +0.064 ns (fast),
-       against +0.360 and +0.111 ns by the Liberty views
-     - flat timing and top sign-off, top-s5 with lane s11
+     - worst flat setup +0.206 ns (``func``, slow), hold +0.099 ns (fast),
+       against +0.435 and +0.111 ns by the Liberty views
+     - flat timing of the release run, top sign-off top-s7
    * - The extraction rules hold one nominal model. The corners scale its
        capacitance and keep its resistance.
      - x 1.12 and x 0.88
-     - lane sign-off s11, top sign-off top-s5
+     - lane sign-off s13, top sign-off top-s7
    * - The hand-off parasitics, and the Liberty views and reports made from
        them, come from the flow's extraction. Its extractor reads each net's
        capacitance higher than the sign-off command's extractor does with
@@ -669,17 +692,17 @@ d42125e build; the run tables give the d42125e figures. The known limits are the
        random simulation.
      - 5 of 8,813 points (lane), 56 of 15,582 points (top), on 20,000
        random cycles
-     - lane sign-off s11, top sign-off top-s5
+     - lane sign-off s13, top sign-off top-s7
    * - Two of the top sign-off's mutants survive. Each changes the logic
        only in a state that no input sequence reaches, as argued in the
        testbench document, section Checks inside the block.
      - 29 of 30 caught (all, survivor 17), 19 of 20 (control, survivor 103)
-     - top sign-off top-s5
+     - top sign-off top-s7
    * - The bench never reaches the superblock tracker's case in which all
        four entries of a lane are passed at once without an end marker.
      - lines 776 of 778, branches 341 of 342 (top), every line and branch
        (lane)
-     - top sign-off top-s5, lane sign-off s11
+     - top sign-off top-s7, lane sign-off s13
    * - The hand-off constraints name the budget reference register found at
        the slow corner. At the typical and fast corners it need not be the
        register nearest the mean.
@@ -694,4 +717,4 @@ d42125e build; the run tables give the d42125e figures. The known limits are the
        ``u_stage_src``, in the lane port A of ``u_revmap``), which a timing
        tool reports as unannotated.
      - 110 drivers in the top's SPEF, 32 in the lane's
-     - top-s5, lane s11
+     - hand-off of the release run

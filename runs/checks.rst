@@ -2,12 +2,13 @@ Project checks on the routed design
 ===================================
 
 The project's own checks (``make checks``, see the project checks document)
-ran as the last step of ``make signoff SIGNOFF_ARGS=--record`` from a clean
-clone of commit d42125e, on the routed lane of sign-off run s12 and
-the routed top of sign-off run top-s6. The flat checks read both levels'
+ran as the last step of ``make signoff SIGNOFF_ARGS=--release`` from a clean
+clone of commit 899685e (release 1.0), on the routed lane of sign-off run s13
+and the routed top of sign-off run top-s7. The flat checks read both levels'
 final netlists with the sign-off command's parasitics of those runs (nominal
 capacitance times 1.12 at slow and 0.88 at fast, the LEF's cut resistances).
-Every check passed.
+Every check passed. Every figure below is the same as in the run of the same
+checks on the build of d42125e (``--record``, lane s12, top-s6).
 
 .. list-table::
    :header-rows: 1

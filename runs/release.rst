@@ -1,17 +1,31 @@
-Sign-off from a clean checkout (lane run s12, top run top-s6)
-=====================================================================
+Release 1.0 (lane run s13, top run top-s7)
+==========================================
 
-Commit d42125e was cloned into an empty folder with ``build/`` linked to an
-empty directory, and ``make signoff SIGNOFF_ARGS=--record`` ran there. It
-synthesized both levels, laid both out to GDS, ran the sign-off command on
-the lane, then on the top, then ``make checks``. It took 45 minutes 45 seconds of wall time
-at the default thread count of the flows (4) and ``-j 8`` for the sign-off
-command. ``runs/signoff.csv`` holds the figures it recorded.
+Release 1.0 is built from commit 899685e. Its design, constraints, flows and
+sign-off configuration are those of commit d42125e, which was signed off
+with ``--record`` (lane s12, top-s6, below); the commits between change only
+documents, pictures and run records.
 
-Verdicts (each group of checks is listed in the levels' sign-off excerpts)::
+Commit 899685e was cloned into an empty folder with ``build/`` linked to an
+empty directory, and ``make signoff SIGNOFF_ARGS=--release`` ran there. It
+synthesized both levels, laid both out to GDS, ran ``signoff run --release``
+on the lane, then on the top, then ``make checks``. It took 35 minutes 39
+seconds of wall time at the flows' default thread count (4) and ``-j 8`` for
+the sign-off command. ``signoff/pending`` is empty.
 
-  SIGNOFF PASS gc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-  SIGNOFF PASS sequim_gc: 30 passed; not applicable: frozen, rebuilt, faults, record
+Verdicts (each group of checks is listed in the levels' sign-off excerpts,
+``gc_lane/signoff_excerpt.txt`` and ``sequim_gc/signoff_excerpt.txt``)::
+
+  SIGNOFF PASS gc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sequim_gc: 31 passed; not applicable: frozen, rebuilt, faults
+
+At both levels the ``record`` check compared the figures with
+``runs/signoff.csv`` (recorded by the d42125e build) and passed: 15 of 15
+figures at the lane and 16 of 16 at the top. As a release of over 10,000
+cells, the DRC of both levels left out the kit's extra rules. The lane's
+extra rules had run and passed in the recorded run s12; the top's had not
+(see the integration notes, section Open items and known limits). The
+sign-off command checked density at neither level.
 
 The project's own checks, all passed (figures in the project checks record)::
 
@@ -26,20 +40,86 @@ The project's own checks, all passed (figures in the project checks record)::
   scan shift check of the top passed: every chain shifts its pattern through in order
   X_RESET PASS: no control output unknown from 8 cycles into reset to 32 cycles after it
 
-``make pictures`` and ``make handoff`` then ran on the same build. The
-hand-off check passed::
+``make handoff`` then ran on the same build, and its hand-off check passed::
 
   make --no-print-directory check-handoff CHECK_HANDOFF=build/handoff
         slow  func  setup    0.128  hold    0.284  unconstrained 4
+        slow  shift setup   18.263  hold    0.284  unconstrained 0
+        typ   func  setup    1.828  hold    0.169  unconstrained 4
+        typ   shift setup   18.833  hold    0.169  unconstrained 0
         fast  func  setup    2.621  hold    0.100  unconstrained 4
+        fast  shift setup   19.152  hold    0.100  unconstrained 0
+        top cells   sequim_gc
         gc_lane instances in the top: 4 (expected 4)
         SRAMs in all: 15 (expected 15)
   hand-off check passed: every view opens at every corner and mode (reports in build/checks/handoff)
 
 The four unconstrained endpoints in ``func`` are the AXI4-Lite address bits
-1:0 of both channels, which no register reads.
+1:0 of both channels, which no register reads. The hand-off's slacks are by
+the flow's extraction and the Liberty views, not the sign-off figures. The
+hand-off's lane budget table is the same, figure for figure, as that of the
+d42125e build.
 
-Not run: ``signoff run --release`` at either level, so release 1.0 has not
-been made. It is the next step on this build. The earlier clean builds of this session, and why each
-one was not the last, are in the lane and top runs tables (runs s9 to s11 and
-top-s3 to top-s5).
+``make pictures`` on the same build gave the same lane and top pictures as
+the d42125e build (the small top picture differs in its file bytes but in no
+pixel, by ImageMagick's compare, and was not replaced). ``make density-report``, added at commit 6de0424 and
+building nothing, then ran the kit's density deck on the hand-off GDS of
+both levels; its figures are in the integration notes, section Open items
+and known limits.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote, into ``build/handoff``: both levels' GDS (the top
+with the four lanes and fifteen SRAMs merged in), LEF, Liberty at slow,
+typical and fast (each written in a session of its own with one corner
+loaded), netlists (the top with the lanes as instances of ``gc_lane``), SPEF
+at each corner, each mode's constraints with the budget reference named, the
+flat clock report and the lane budget table. None is committed; each is
+rebuilt by ``make handoff`` from the repository.
+
+Targets of the release
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Run
+   * - ``clk`` 8.70 ns, ``clk_cfg`` 17.40 ns, setup at every corner
+     - lane +0.625 ns, top +0.435 ns (slow)
+     - s13, top-s7
+   * - hold at every corner
+     - lane +0.109 ns, top +0.111 ns (fast)
+     - s13, top-s7
+   * - flat timing across both levels
+     - setup +0.206 ns (func, slow), hold +0.099 ns (fast)
+     - own checks of the release run
+   * - flat insertion at most 5.1 ns, skew at most 0.6 ns
+     - ``clk`` 2.060 and 0.366 ns at slow; ``clk_cfg`` 1.996 and 0.014 ns
+     - own checks of the release run
+   * - static IR drop, lane 1.2%, top 1.8%
+     - lane 0.078%, top 0.057%
+     - s13, top-s7
+   * - 15 SRAMs, placed cells about 77,000
+     - 15; 97,597 placed (74,864 logic cells)
+     - s13, top-s7
+   * - throughput at least 450 per 1,000 cycles
+     - 500
+     - s13, top-s7
+   * - coverage 90%, mutants 85% and 70%
+     - lane 100/100, 100/100; top 99.7/99.7, 96.7/95.0
+     - s13, top-s7
+
+Earlier sign-off from a clean checkout (lane run s12, top run top-s6)
+----------------------------------------------------------------------
+
+Commit d42125e was cloned into an empty folder, and ``make signoff
+SIGNOFF_ARGS=--record`` ran there in 45 minutes 45 seconds. It gave
+``SIGNOFF PASS gc_lane: 29 passed`` and ``SIGNOFF PASS sequim_gc: 30
+passed`` (``record`` not applicable, since it wrote ``runs/signoff.csv``),
+and every own check passed with the figures above. ``make pictures`` and
+``make handoff`` ran on that build as well, and its hand-off check passed.
+The earlier clean builds, and why each one was not the last, are in the lane
+and top runs tables (runs s9 to s11 and top-s3 to top-s5).

@@ -89,7 +89,27 @@ standard-cell area, buffers included.
      - 14 (global route, cleared by the router)
      - 0
      - 513,388
-     - top runs table, run top-s6; ``release.rst``
+     - top runs table, run top-s6
+   * - lane s13
+     - lane
+     - release 1.0, ``--release``, PASS, from a clean clone of 899685e
+     - +0.625
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 295,506
+     - lane runs table, run s13; ``release.rst``
+   * - top-s7
+     - top
+     - release 1.0, ``--release``, PASS, from a clean clone of 899685e
+     - +0.435
+     - 0
+     - +0.111
+     - 14 (global route, cleared by the router)
+     - 0
+     - 513,388
+     - top runs table, run top-s7; ``release.rst``
 
 The back-end runs of each level, with their records, are in the lane runs
 table (``runs/gc_lane/runs.rst``) and the top runs table

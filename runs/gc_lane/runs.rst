@@ -216,4 +216,15 @@ fill.
      - 0
      - 295,506
      - ``../release.rst``
+   * - s13
+     - none (release 1.0); ``make signoff SIGNOFF_ARGS=--release`` from a
+       clean clone of 899685e, every recorded figure reproduced
+     - release, PASS
+     - +0.625
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 295,506
+     - ``../release.rst``
 

@@ -187,4 +187,14 @@ diodes and clock cells included, fill excluded.
      - 14
      - 0
      - 513,388
+   * - top-s7
+     - release 1.0: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       clone of 899685e on lane s13, release PASS, every recorded figure
+       reproduced; every own check passed (``release.rst``)
+     - sign-off +0.435
+     - 0
+     - sign-off +0.111
+     - 14
+     - 0
+     - 513,388
 

@@ -15,26 +15,24 @@ repair, the clock trees and hold buffers are in (4 x 17,341 and
 
 ## Status
 
-The design is signed off at commit d42125e. From a clean clone of that
-commit (empty `build/`), `make signoff SIGNOFF_ARGS=--record` rebuilt both
-levels from RTL to GDS and gave **SIGNOFF PASS** at both levels (lane run
-s12, top run top-s6), and every one of the project's own checks
-passed. `signoff/pending` is empty, and `runs/signoff.csv` holds the recorded
-figures.
-
-`make pictures` and `make handoff` then ran on the same build, and the
-hand-off check passed. Release 1.0 has not been made yet: `signoff run
---release` at each level was not run on that build, and `runs/release.rst`
-records what was run. The integration notes give the figures of the clean
-build of 2d10160 (lane s11, top-s5), which differs only in two lane budgets,
-apart from the lane budget table, which is of this build.
+**Release 1.0** is built from commit 899685e, whose design, constraints and
+flows are those of the signed-off commit d42125e. From a clean clone of
+899685e (empty `build/`), `make signoff SIGNOFF_ARGS=--release` rebuilt both
+levels from RTL to GDS and gave **SIGNOFF PASS** with `--release` at both
+levels (lane run s13, top run top-s7), reproduced every figure recorded in
+`runs/signoff.csv` by the d42125e build, and every one of the project's own
+checks passed. `signoff/pending` is empty. `make handoff` and its open check
+(`make check-handoff`) passed on the same build, and `make density-report`
+measured the density of the hand-off GDS (the block carries no fill).
+`runs/release.rst` is the release record, and the integration notes
+(`doc/integration.rst`) give the release build's figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` period, func | 8.70 ns | setup +0.625 ns (lane), +0.435 ns (top), slow corner | sign-off s12, top-s6 |
-| `clk_cfg` period, func | 17.40 ns | met within the top's setup figure | sign-off top-s6 |
-| scan shift period, shift | 40.0 ns | setup +20.425 ns (lane), +18.335 ns (top) | sign-off s12, top-s6 |
-| hold, every mode and corner | 0 | +0.109 ns (lane), +0.111 ns (top), fast corner | sign-off s12, top-s6 |
+| `clk` period, func | 8.70 ns | setup +0.625 ns (lane), +0.435 ns (top), slow corner | release s13, top-s7 |
+| `clk_cfg` period, func | 17.40 ns | met within the top's setup figure | release top-s7 |
+| scan shift period, shift | 40.0 ns | setup +20.425 ns (lane), +18.335 ns (top) | release s13, top-s7 |
+| hold, every mode and corner | 0 | +0.109 ns (lane), +0.111 ns (top), fast corner | release s13, top-s7 |
 | flat timing across both levels, func and shift, slow, typical and fast | 0 | worst setup +0.206 ns (func, slow), worst hold +0.099 ns (fast); every mode and corner in `runs/checks.rst` | `make check-flat-timing` |
 | flat insertion, `clk` | at most 5.1 ns | 2.060 ns (slow), 1.307 (typical), 0.905 (fast) | `make check-clock-report` |
 | skew per clock across both levels, SRAM pins included | at most 0.6 ns | `clk` 0.366 ns (slow), 0.220 (typical), 0.160 (fast); `clk_cfg` 0.014 ns (slow) | `make check-clock-report` |
@@ -49,11 +47,13 @@ apart from the lane budget table, which is of this build.
 | coverage, mutants | 90%; 85% and 70% | lines and branches 100% (lane), 99.7% and 99.7% (top); mutants 100% and 100% (lane), 96.7% and 95.0% (top) | sign-off `coverage`, `mutants` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | die area goals | lane at most 891,200 um2, top at most 5,000,700 um2 | 891,106 and 4,935,179 um2 | sign-off `goals` |
-| sign-off | SIGNOFF PASS at every level | PASS, PASS | sign-off s12, top-s6 |
+| sign-off | SIGNOFF PASS at every level | PASS, PASS, with `--release` | release s13, top-s7 |
 
-Every figure comes from the build of commit d42125e and the runs named,
-which `runs/release.rst` records with the report lines. The picture is of
-that build. Flat timing, the flat
+Every figure comes from the release build of commit 899685e and the runs
+named (lane s13, top-s7), which gave the same figures as the signed-off
+build of d42125e (lane s12, top-s6); `runs/release.rst` records both with
+the report lines. The picture is of the d42125e build, which the release build
+reproduced pixel for pixel. Flat timing, the flat
 clock report, the lane budgets, hold area, utilization, scan shift and the
 reset simulation are the project's own checks (`make checks`), run on both
 levels' netlists with the parasitics that the sign-off command extracted. The
@@ -62,8 +62,11 @@ sign-off command times the top with the lane's Liberty view.
 Known limits, each written down where it is measured:
 
 - The top's DRC leaves out the kit's extra rules, which had not finished after
-  80 minutes on this die (a release over 10,000 cells leaves them out too),
-  and density rules were not checked. The SRAMs and the lanes are black boxes
+  80 minutes on this die (a release over 10,000 cells leaves them out too).
+  The block carries no fill, and the sign-off command checked density at
+  neither level: by the kit's density deck (`make density-report`) every
+  metal layer is below its minimum (Metal1 to Metal5 between 7.4% and 30.9%
+  against 35%), so the chip's fill must cover the block. The SRAMs and the lanes are black boxes
   in the top's DRC and LVS; the lane passed its own.
 - The IR figures feed each level at every one of its top-layer strap pins, so
   they leave out the chip's grid and bumps.
@@ -99,7 +102,9 @@ GDS (the top assembled with the lanes and SRAMs), LEF, Liberty at the slow,
 typical and fast corners, netlists, SPEF at each corner, each mode's
 constraints with the budget reference named, the flat clock report and the
 lane budget table, and opens them as an integrator would (`make
-check-handoff`). The integration notes describe them.
+check-handoff`). `make density-report` runs the kit's density deck on the
+hand-off GDS of both levels and reports each layer's global density, for the
+chip's fill. The integration notes describe them.
 
 ## Documents
 
@@ -139,5 +144,6 @@ Other targets: `make signoff` (both levels from RTL to GDS, the sign-off
 command at each level, then `make checks`; `SIGNOFF_ARGS=--record` records
 the figures), `make final-lane final-top gds-top` (both levels to GDS),
 `make checks` (the project's own checks on the routed design), `make
-handoff` (the hand-off views), `make check-selftest` (each own check on a bad
+handoff` (the hand-off views), `make density-report` (density of the
+hand-off GDS), `make check-selftest` (each own check on a bad
 input), `make model` (Murphi, outside CI), `make pictures`.
