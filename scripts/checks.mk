@@ -24,6 +24,8 @@ CHECK_LANE_SPEF ?= build/signoff/gc_lane/parasitics/{corner}.spef
 CHECK_TOP_SPEF ?= build/signoff/sequim_gc/parasitics/{corner}.spef
 CHECK_RTL_DIR ?= rtl
 CHECK_HANDOFF ?= build/handoff
+CHECK_ANTENNA_GDS ?= build/sequim_gc/final.gds
+CHECK_ANTENNA_TOP ?= sequim_gc
 
 # limits
 CHECK_UTILIZATION ?= 56
@@ -77,6 +79,12 @@ check-lane-budgets:
 # the hand-off views opened as chip integration opens them
 check-handoff:
 	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) CHECK_HANDOFF=$(CHECK_HANDOFF) scripts/handoff_check.sh
+
+# antennas across the lane boundary in the top's GDS, by the kit's deck with
+# no diode counted; about 20 minutes, so not part of make checks
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	@CHECK_OUT=$(CHECK_OUT) CHECK_GDS=$(CHECK_ANTENNA_GDS) CHECK_TOPCELL=$(CHECK_ANTENNA_TOP) scripts/antenna_strict.sh
 
 # global density of the hand-off GDS by the kit's density deck: figures for
 # integration, not a check of the limits, and not part of make checks
@@ -163,6 +171,7 @@ case_lane_budgets := check-lane-budgets CHECK_DATA=placed $(placed_views) CHECK_
 case_lane_budgets_final := check-lane-budgets CHECK_DATA=final $(placed_views)
 case_handoff := check-handoff CHECK_HANDOFF=$(case_out)/empty_handoff
 case_density := density-report CHECK_HANDOFF=$(case_out)/empty_handoff
+case_antenna := check-antenna-strict CHECK_ANTENNA_GDS=$(case_out)/antenna_case.gds CHECK_ANTENNA_TOP=antenna_case
 case_hold_area := check-hold-area CHECK_DATA=placed CHECK_LANE_ODB=$(case_out)/lane_hold_cells.odb
 case_scan_shift := check-scan-shift-lane CHECK_LANE_NETLIST=$(case_out)/lane_crossed_chains.v
 case_x_reset := check-x-reset CHECK_RTL_DIR=$(case_out)/rtl
@@ -179,6 +188,8 @@ check-selftest: check-placed-views
 	@mkdir -p $(case_out)/empty_handoff
 	@cp -r rtl $(case_out)/rtl
 	@patch -s -d $(case_out)/rtl -p1 < tests/cases/x_reset/rvalid_without_reset.patch
+	@klayout -b -r tests/cases/antenna/long_gate_wire.py -rd cells=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd out=$(case_out)/antenna_case.gds > $(case_out)/make_antenna.log 2>&1
 	$(call expect_failure,floorplan,$(case_floorplan),'u_bitmap_hi.*orientation MX.*expected R0' 'desc_valid .north' 'nets on TopMetal1. such as desc_valid')
 	$(call expect_failure,floorplan_final,$(case_floorplan_final),'placed data cannot pass as final')
 	$(call expect_failure,flat_timing,$(case_flat_timing),'FAIL  func +slow +setup +-[1-9][0-9]*\.')
@@ -188,6 +199,7 @@ check-selftest: check-placed-views
 	$(call expect_failure,lane_budgets,$(case_lane_budgets),'FAIL  setup: slack -[0-9.]+ ns at the (input|output) pins')
 	$(call expect_failure,lane_budgets_final,$(case_lane_budgets_final),'no clock tree is built')
 	$(call expect_failure,handoff,$(case_handoff),'slow +func: the views did not open' 'FAIL  sequim_gc.gds')
+	$(call expect_failure,antenna_strict,$(case_antenna),'FAIL  Ant\.b_Metal1: [0-9]+ markers')
 	$(call expect_failure,density,$(case_density),'FAIL  gc_lane: no .*gc_lane.gds' 'density report failed')
 	$(call expect_failure,hold_area,$(case_hold_area),'FAIL  gc_lane: [0-9]+ hold cells')
 	$(call expect_failure,scan_shift,$(case_scan_shift),'chain 0 crossed' 'chain 1 crossed')
