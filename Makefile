@@ -139,3 +139,16 @@ signoff: signoff-lane
 	$(MAKE) --no-print-directory final-top gds-top
 	signoff run signoff/sequim_gc.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -k checks
+
+# The top's DRC with the kit's extra rules, which the top's configuration and
+# a release of over 10,000 cells leave out. The variant configuration is made
+# from the top's in build/ and differs in those two lines alone; it runs the
+# sign-off command's drc check only, on the routed top and lane in build/.
+.PHONY: drc-extra-top
+drc-extra-top:
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = [0-9]*$$/patience = 16/' \
+	  signoff/sequim_gc.toml > build/sequim_gc_extra.toml
+	[ "$$(diff signoff/sequim_gc.toml build/sequim_gc_extra.toml | grep -c '^>')" -eq 2 ] \
+	  || { echo "drc-extra-top: the variant configuration does not differ in exactly two lines"; exit 1; }
+	signoff run build/sequim_gc_extra.toml --only drc -j 4 --out build/signoff/sequim_gc_extra
