@@ -14,6 +14,8 @@ top=${CHECK_TOPCELL:-sequim_gc}
 out=${CHECK_OUT:-build/checks}/antenna_strict
 decks=${PDK_ROOT:?PDK_ROOT must name the kit}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
+# the deck resolves a relative report path against the GDS's folder
+out=$(cd "$out" && pwd)
 rm -f "$out"/*.drc "$out"/*.lyrdb "$out"/*.log "$out"/summary.txt
 summary=$out/summary.txt
 
@@ -25,6 +27,7 @@ fail() {
 
 [ -f "$decks/antenna.drc" ] || fail "no antenna deck at $decks/antenna.drc"
 [ -s "$gds" ] || fail "no GDS at $gds"
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 
 # the three edits: no diode counts in the ratios or in the diode flag, and
 # the deck's own folder is named, since the copy lives elsewhere
@@ -39,6 +42,8 @@ timeout "${CHECK_ANTENNA_TIMEOUT:-5400}" klayout -b -r "$deck" -rd input="$gds" 
   -rd report="$report" > "$out/antenna.log" 2>&1
 result=$?
 [ $result -eq 0 ] || fail "the deck ended with exit $result (see $out/antenna.log)"
+# KLayout can end with exit 0 after an error in the deck
+! grep -q 'ERROR' "$out/antenna.log" || fail "the deck reported an error (see $out/antenna.log)"
 [ -s "$report" ] || fail "the deck wrote no report"
 
 # count the markers of each rule; every rule of the deck must be in the report

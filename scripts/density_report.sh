@@ -13,6 +13,8 @@ threads=${DENSITY_THREADS:-4}
 # every layer that the deck's table prints; a missing row fails the report
 layers="Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
 mkdir -p "$out"
+# the deck resolves a relative report path against the GDS's folder
+out=$(cd "$out" && pwd)
 rm -f "$out"/*.txt "$out"/*.log "$out"/*.lyrdb
 status=0
 
@@ -30,8 +32,9 @@ for level in gc_lane sequim_gc; do
   timeout "${DENSITY_TIMEOUT:-3600}" klayout -b -r "$deck" -rd input="$gds" -rd topcell=$level \
     -rd report="$out/$level.lyrdb" -rd log="$out/$level.deck.log" -rd threads=$threads > "$log" 2>&1
   result=$?
-  if [ $result -ne 0 ]; then
-    echo "FAIL  $level: the deck ended with exit $result (see $log)" | tee -a "$summary"
+  # KLayout can end with exit 0 after an error in the deck
+  if [ $result -ne 0 ] || grep -q 'ERROR' "$log" || [ ! -s "$out/$level.lyrdb" ]; then
+    echo "FAIL  $level: the deck ended with exit $result, an error or no report (see $log)" | tee -a "$summary"
     status=1
     continue
   fi
