@@ -618,12 +618,13 @@ folder). The known limits are these.
        extraction) and 5.159 ns (sign-off parasitics), against 6.5 ns
      - lane budget check, top-s5; hand-off and lane budget check of the
        release run
-   * - The top's DRC leaves out the kit's extra rules, which run on one core
-       each; a release of over 10,000 cells leaves them out as well. In
-       top-r7, on the layout of top-r6, three of them had not finished after
-       80 minutes.
-     - not run
-     - top sign-off top-s7
+   * - The top's sign-off DRC leaves out the kit's extra rules, as a release
+       of over 10,000 cells does. They were run apart, by the sign-off
+       command's drc check alone with the extra rules on (``make
+       drc-extra-top``), on the release layout, and found nothing. The lane's
+       sign-off ran them in s12.
+     - 862 rules, 0 markers, 27 minutes at ``-j 4``
+     - top-x1 on the layout of top-s7
    * - The block carries no fill. The density rules were not checked by the
        sign-off command at either level. The kit's density deck, run on the
        hand-off GDS by ``make density-report``, finds Activ and GatPoly above
@@ -634,9 +635,18 @@ folder). The known limits are these.
        GatPoly 20.15% / 19.80% (at least 15%), Metal1 30.91% / 30.76%,
        Metal2 21.52% / 21.11%, Metal3 26.12% / 25.26%, Metal4 23.28% /
        23.65%, Metal5 8.07% / 7.39% (35 to 60%), TopMetal1 5.75% / 8.80%,
-       TopMetal2 0.00% / 16.74% (25 to 70%); the deck's window checks
-       were not summarized
+       TopMetal2 0.00% / 16.74% (25 to 70%); the deck's local window rule
+       marks 25, 13, 19 and 25 windows on Metal2 to Metal5 of the top and
+       none in the lane
      - density report of the release build
+   * - The lane's abstract has no antenna values, so neither the router's
+       antenna check nor the sign-off command's judges a top net by the lane
+       gates that it ends on. The top places a diode beside each lane input,
+       and the project's strict antenna check (``make
+       check-antenna-strict``) runs the kit's antenna deck, with no diode
+       counted, on the top's merged GDS.
+     - no marker (31 rules)
+     - strict antenna check of the release build
    * - The kit's SRAMs are black boxes in the DRC and LVS of both levels, and
        the lanes in the top's. The lane passed its own DRC and LVS.
      - not checked inside

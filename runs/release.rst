@@ -23,9 +23,19 @@ At both levels the ``record`` check compared the figures with
 ``runs/signoff.csv`` (recorded by the d42125e build) and passed: 15 of 15
 figures at the lane and 16 of 16 at the top. As a release of over 10,000
 cells, the DRC of both levels left out the kit's extra rules. The lane's
-extra rules had run and passed in the recorded run s12; the top's had not
-(see the integration notes, section Open items and known limits). The
-sign-off command checked density at neither level.
+extra rules had run and passed in the recorded run s12. The top's ran apart
+on the release layout, in run top-x1: the sign-off command's drc check
+alone, from the variant configuration that ``make drc-extra-top`` writes
+(written by hand, with the same content, before the target was committed)::
+
+  PASS  drc          3 of 3 items passed, 1612 s
+          note: black boxes, not checked inside: gc_lane (passed in .../signoff/gc_lane/report.json)
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
+  SIGNOFF PARTIAL sequim_gc_extra (not signed off): 1 passed; not run: lock, design, ...
+
+Its deck item reads "ran 862 KLayout rules", with no marker. The sign-off
+command checked density at neither level.
 
 The project's own checks, all passed (figures in the project checks record)::
 
@@ -60,12 +70,20 @@ the flow's extraction and the Liberty views, not the sign-off figures. The
 hand-off's lane budget table is the same, figure for figure, as that of the
 d42125e build.
 
+``make check-antenna-strict`` (commit 5cd76b1, building nothing) then ran
+the kit's antenna deck, with no diode counted, on the top's merged GDS of
+the same build, in 21 minutes::
+
+  strict antenna check of .../build/checks/antenna_strict/antenna.lyrdb: 31 rules, 0 markers
+  strict antenna check passed: no marker in .../build/sequim_gc/final.gds with no diode counted
+
 ``make pictures`` on the same build gave the same lane and top pictures as
 the d42125e build (the small top picture differs in its file bytes but in no
-pixel, by ImageMagick's compare, and was not replaced). ``make density-report``, added at commit 6de0424 and
-building nothing, then ran the kit's density deck on the hand-off GDS of
-both levels; its figures are in the integration notes, section Open items
-and known limits.
+pixel, by ImageMagick's compare, and was not replaced). ``make
+density-report`` (commit 5cd76b1, building nothing) ran the kit's density
+deck on the hand-off GDS of both levels in 23 minutes; its figures are in
+the integration notes, section Open items and known limits. Every metal
+layer is below its minimum global density; the block carries no fill.
 
 Hand-off views
 --------------

@@ -66,8 +66,8 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 # The kit's extra rules run on one core each and had not finished after 80
-# minutes on this die; a release of over 10,000 cells leaves them out too.
-# Those that finished on the previous layout (LU.a, LU.c and LU.c1) found
-# nothing.
+# minutes on an early layout of this die (top-r7); a release of over 10,000
+# cells leaves them out too. make drc-extra-top runs them from a variant of
+# this file; on the release 1.0 layout they found nothing (run top-x1).
 [decks]
 extra_rules = false

@@ -197,4 +197,14 @@ diodes and clock cells included, fill excluded.
      - 14
      - 0
      - 513,388
+   * - top-x1
+     - the sign-off command's drc check alone, with the kit's extra rules,
+       on the layout of top-s7 (``make drc-extra-top``): PASS, 862 rules,
+       no marker, in 27 minutes at ``-j 4``
+     -
+     -
+     -
+     -
+     - 0
+     -
 

@@ -61,9 +61,11 @@ sign-off command times the top with the lane's Liberty view.
 
 Known limits, each written down where it is measured:
 
-- The top's DRC leaves out the kit's extra rules, which had not finished after
-  80 minutes on this die (a release over 10,000 cells leaves them out too).
-  The block carries no fill, and the sign-off command checked density at
+- The top's sign-off DRC leaves out the kit's extra rules, as a release of
+  over 10,000 cells does; run apart by `make drc-extra-top` on the release
+  layout (run top-x1), its 862 rules found no marker. The strict antenna
+  check (`make check-antenna-strict`, the kit's deck with no diode counted,
+  on the merged GDS) found no marker across the lane boundary. The block carries no fill, and the sign-off command checked density at
   neither level: by the kit's density deck (`make density-report`) every
   metal layer is below its minimum (Metal1 to Metal5 between 7.4% and 30.9%
   against 35%), so the chip's fill must cover the block. The SRAMs and the lanes are black boxes
@@ -145,5 +147,7 @@ command at each level, then `make checks`; `SIGNOFF_ARGS=--record` records
 the figures), `make final-lane final-top gds-top` (both levels to GDS),
 `make checks` (the project's own checks on the routed design), `make
 handoff` (the hand-off views), `make density-report` (density of the
-hand-off GDS), `make check-selftest` (each own check on a bad
+hand-off GDS), `make check-antenna-strict` (antennas of the merged top GDS
+with no diode counted), `make drc-extra-top` (the top's DRC with the kit's
+extra rules), `make check-selftest` (each own check on a bad
 input), `make model` (Murphi, outside CI), `make pictures`.
