@@ -272,8 +272,11 @@ block's ports. Every path between the two clocks is timed as a synchronous
 path with no synchronizer, and the clock uncertainty is its only allowance
 for skew between the ports. The chip's tree must therefore deliver both ports
 with equal latency. Inside the block the ``clk_cfg`` tree, which covers the
-register file alone, is balanced to the ``clk`` arrival at the top's
-registers.
+register file alone, is balanced by the top's clock ECO to the same
+reference as the ``clk`` branches, the latest lane's register mean: at slow
+its registers average 1.989 ns, against 1.982 ns for the registers of
+``u_lane1`` and ``u_lane3`` and 1.942 ns for the top's ``clk`` registers
+(flat clock report of the release run).
 
 The block's own trees were measured by the flat clock report of the
 project's checks of the release run, on the layout of top-s7 with lane s13

@@ -85,6 +85,30 @@ deck on the hand-off GDS of both levels in 23 minutes; its figures are in
 the integration notes, section Open items and known limits. Every metal
 layer is below its minimum global density; the block carries no fill.
 
+Release run again on the documented commit
+-------------------------------------------
+
+Commit 3b3d0c3, which holds this record up to this section, the integration
+notes and the scripts of ``make density-report``, ``make
+check-antenna-strict`` and ``make drc-extra-top``, was cloned into an empty
+folder in the same way, and ``make signoff SIGNOFF_ARGS=--release`` ran
+there in 35 minutes 14 seconds::
+
+  SIGNOFF PASS gc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sequim_gc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure line and every ``record`` line of both levels equals that of
+the run of 899685e, and every own check passed with the same lines. The
+routed databases, DEF files and netlists of both levels are byte for byte
+those of the 899685e build; the sign-off parasitics differ only in their
+date line, and the top's GDS differs in its bytes but not in its layout (KLayout's layout
+comparison finds no difference). ``make handoff`` passed its check with the
+slacks above. On the same build, side by side, ``make
+drc-extra-top`` passed (``PASS  drc  3 of 3 items passed, 1504 s``, 862
+KLayout rules, no marker), ``make check-antenna-strict`` passed (31 rules,
+0 markers) and ``make density-report`` gave the same table as on the
+899685e build.
+
 Hand-off views
 --------------
 

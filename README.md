@@ -24,7 +24,9 @@ levels (lane run s13, top run top-s7), reproduced every figure recorded in
 checks passed. `signoff/pending` is empty. `make handoff` and its open check
 (`make check-handoff`) passed on the same build, and `make density-report`
 measured the density of the hand-off GDS (the block carries no fill).
-`runs/release.rst` is the release record, and the integration notes
+The same release run, repeated from a clean clone of 3b3d0c3 (which adds
+the notes and three measurement scripts), gave the same verdicts, figures and
+layouts. `runs/release.rst` is the release record, and the integration notes
 (`doc/integration.rst`) give the release build's figures.
 
 | Target | Limit | Measured | Run |
@@ -140,7 +142,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the layout flow of both levels through placement, the
 equivalence proof of the placed lane netlist, the early constraint checks and
 the floorplan and scan target check, and ends with a count of passed and
-failed steps. It took about 18 minutes on commit 445ee91 while a sign-off ran beside it.
+failed steps. It took about 14 minutes on commit 3b3d0c3 while a sign-off ran beside it.
 
 Other targets: `make signoff` (both levels from RTL to GDS, the sign-off
 command at each level, then `make checks`; `SIGNOFF_ARGS=--record` records
