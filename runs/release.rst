@@ -107,7 +107,10 @@ slacks above. On the same build, side by side, ``make
 drc-extra-top`` passed (``PASS  drc  3 of 3 items passed, 1504 s``, 862
 KLayout rules, no marker), ``make check-antenna-strict`` passed (31 rules,
 0 markers) and ``make density-report`` gave the same table as on the
-899685e build.
+899685e build. ``make check-selftest`` of commit f232034 then ran on that
+build's placed databases in 3 minutes 49 seconds: every check, the strict
+antenna check and the density report included, failed on its bad input as
+planted.
 
 Hand-off views
 --------------
