@@ -351,8 +351,8 @@ the clock domain that holds the register.
      - ``ID``
      - RO
      - cfg
-     - 0x5347_4301
-     - block identifier
+     - 0x5347_4302
+     - block identifier, revision 2 (release 1.0 reads 0x5347_4301)
    * - 0x004
      - ``DST_BASE``
      - RW
@@ -432,6 +432,13 @@ the clock domain that holds the register.
      - clk
      - 0
      - destination ranges used up
+   * - 0x03C
+     - ``ERR_FLAGS``
+     - RW1C
+     - clk
+     - 0
+     - bit 0 ``BEAT``, bit 1 ``CPL``, bit 2 ``RSP``, bit 3 ``RANGE``; bits
+       31:4 read 0
    * - 0x040 + 4k
      - ``SB_DONE_k``
      - RO
@@ -452,6 +459,33 @@ Counters are 32 bits, wrap, and count every event in the cycle in which it
 happens. A value read over AXI4-Lite is the one held at the ``clk`` edge that
 precedes the read's ``clk_cfg`` edge by one ``clk`` period.
 
+Error flags
+~~~~~~~~~~~
+
+``ERR_FLAGS`` tells software with one read whether any error has been counted
+since it last cleared the flags. Each flag belongs to one counter: ``BEAT`` to
+``ERR_BEAT``, ``CPL`` to ``ERR_CPL``, ``RSP`` to ``ERR_RSP`` and ``RANGE`` to
+``ERR_RANGE``. Every event that the counter counts sets the flag, whatever the
+counter's value, a wrap included. The flag rises at the ``clk`` edge after the
+one at which its counter counts the event, and stays 1 until software clears
+it or ``rst_n`` resets the ``clk`` domain. It is read like the counters.
+
+Software clears flags by writing 1 to their bits with ``axil_wstrb[0]`` set.
+A write accepted at the ``clk_cfg`` edge at time *t* (which is also a ``clk``
+edge) clears at exactly one edge, the ``clk`` edge at *t* + 1 cycle, and at no
+other. The write response is valid from *t* and can be taken at the
+``clk_cfg`` edge at *t* + 2 cycles at the earliest, so the clear has acted
+before the response is seen. A read taken at that edge or any later one
+returns 0 in each cleared bit unless a new event has set it again. A read
+taken at the same ``clk_cfg`` edge as the write returns the flags from before
+the clear.
+
+A flag that is set at the same edge as the clear stays 1, so no event is lost
+to a clear. An event counted at the ``clk`` edge at *t* or later is therefore
+still flagged after the clear, and one counted at *t* - 1 cycle or earlier is
+cleared. Writing 0 to a bit, or writing with ``axil_wstrb[0]`` at 0, changes
+nothing, and bits 31:4 ignore what is written.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -464,11 +498,18 @@ Access rules
      - OKAY with its value, except as below
    * - write to ``DST_BASE`` or ``DST_COUNT``
      - OKAY; the bytes that ``axil_wstrb`` selects are written
-   * - write to ``ID``, ``STATUS`` or a ``clk`` side register
+   * - write to ``ID``, ``STATUS`` or a ``clk`` side register other than
+       ``ERR_FLAGS``
      - OKAY, no effect
-   * - read of a ``clk`` side register, or a write of 1 to ``COMMIT``, while
-       ``CLK_IN_RESET`` is 1
+   * - write to ``ERR_FLAGS``
+     - OKAY; each flag whose bit is 1, with ``axil_wstrb[0]`` 1, is cleared
+       (`Error flags`_)
+   * - read of a ``clk`` side register, a write of 1 to ``COMMIT``, or a
+       write of 1 to any of ``ERR_FLAGS`` bits 3:0 with ``axil_wstrb[0]`` 1,
+       while ``CLK_IN_RESET`` is 1
      - SLVERR, no effect, read data 0
+   * - any other write to ``ERR_FLAGS`` while ``CLK_IN_RESET`` is 1
+     - OKAY, no effect
    * - write of 1 to ``COMMIT`` while ``COMMIT_PENDING`` is 1 or
        ``RANGE_WRITTEN`` is 0
      - SLVERR, no effect
@@ -498,9 +539,11 @@ the second edge of its own clock after the port changes.
      - Outcome
    * - ``rst_n`` asserted alone
      - every move and swap in flight is abandoned. Tags, swap slots, lanes,
-       superblocks, counters, ``DST_NEXT`` and ``DST_LEFT`` are cleared, so
-       the range is empty and moves wait for a new commit. Configuration
-       registers keep their values. ``load_tready``, ``cpl_ready`` and
+       superblocks, counters, ``ERR_FLAGS``, ``DST_NEXT`` and ``DST_LEFT``
+       are cleared, so the range is empty and moves wait for a new commit.
+       Configuration registers keep their values. A clear of ``ERR_FLAGS``
+       whose ``clk`` edge falls while the ``clk`` domain is in reset is lost,
+       and none acts after the reset. ``load_tready``, ``cpl_ready`` and
        ``swap_rsp_ready`` are 0, and no move or swap request is valid.
    * - ``rst_n`` released
      - ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` rise only once
@@ -512,7 +555,10 @@ the second edge of its own clock after the port changes.
        return to 0, and no AXI4-Lite channel accepts a transfer. Traffic goes
        on with the committed range. A commit is either applied whole, with the
        values written before it, or not at all; the ``clk`` side never takes a
-       mix of old and reset values.
+       mix of old and reset values. ``ERR_FLAGS`` keeps its value. A clear of
+       ``ERR_FLAGS`` accepted before the reset takes effect has acted whole;
+       one accepted at the edge at which it takes effect gets no response and
+       clears nothing.
    * - ``rst_cfg_n`` released
      - the AXI4-Lite channels accept transfers from the next ``clk_cfg``
        edge on.
