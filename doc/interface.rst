@@ -231,6 +231,9 @@ superblock.
    * - no ``load_tlast`` on the superblock's last beat
      - the superblock ends at that beat as if ``load_tlast`` had been set
 
+A header with ``load_tlast`` 1 that arrives while a superblock is open is
+both a missing end and an early end, and adds two.
+
 The last beat of a superblock is known from its bitmap, so an error in one
 superblock never shifts the units or base of the next.
 
@@ -470,6 +473,29 @@ counter's value, a wrap included. The flag rises at the ``clk`` edge after the
 one at which its counter counts the event, and stays 1 until software clears
 it or ``rst_n`` resets the ``clk`` domain. It is read like the counters.
 
+The edge at which each counter counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counted at
+     - Most added at one edge
+   * - ``ERR_CPL``
+     - the edge of the completion's transfer
+     - 1
+   * - ``ERR_RSP``
+     - the edge of the response's transfer
+     - 1
+   * - ``ERR_BEAT``
+     - an edge at least two cycles after the beat's transfer, once the beat
+       has left the input stage
+     - 2
+   * - ``ERR_RANGE``
+     - the edge at which the move that takes the last destination is formed,
+       at or before its transfer on the move port
+     - 1
+
 Software clears flags by writing 1 to their bits with ``axil_wstrb[0]`` set.
 A write accepted at the ``clk_cfg`` edge at time *t* (which is also a ``clk``
 edge) clears at exactly one edge, the ``clk`` edge at *t* + 1 cycle, and at no
@@ -483,7 +509,10 @@ the clear.
 A flag that is set at the same edge as the clear stays 1, so no event is lost
 to a clear. An event counted at the ``clk`` edge at *t* or later is therefore
 still flagged after the clear, and one counted at *t* - 1 cycle or earlier is
-cleared. Writing 0 to a bit, or writing with ``axil_wstrb[0]`` at 0, changes
+cleared. For ``CPL`` and ``RSP`` that edge is the error's transfer on its
+port. A beat order error of a beat transferred at *t* or later always stays
+flagged. For other beat and range errors close to a clear, the edge at which
+the counter counts decides, and the counter always holds the event. Writing 0 to a bit, or writing with ``axil_wstrb[0]`` at 0, changes
 nothing, and bits 31:4 ignore what is written.
 
 Access rules
@@ -517,6 +546,9 @@ Access rules
      - OKAY, no effect
    * - read or write at an offset outside the map
      - SLVERR, no effect, read data 0
+
+An access taken at a ``clk_cfg`` edge sees ``CLK_IN_RESET`` as it was held at
+the ``clk`` edge one ``clk`` period before, as a read of a counter does.
 
 The slave takes one write (address and data together) and one read at a time.
 A write and a read that are taken at the same ``clk_cfg`` edge are independent,
@@ -558,7 +590,9 @@ the second edge of its own clock after the port changes.
        mix of old and reset values. ``ERR_FLAGS`` keeps its value. A clear of
        ``ERR_FLAGS`` accepted before the reset takes effect has acted whole;
        one accepted at the edge at which it takes effect gets no response and
-       clears nothing.
+       clears nothing. Transfers at that edge are taken on the state before
+       it, and every response not yet taken is dropped, so the AXI4-Lite
+       master must be reset with ``rst_cfg_n``.
    * - ``rst_cfg_n`` released
      - the AXI4-Lite channels accept transfers from the next ``clk_cfg``
        edge on.
