@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/lane.mk
 include flow/top.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 .PHONY: help model trial signoff-lane signoff-top
 
@@ -60,8 +61,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# hand-off views of both levels
+# hand-off views of both levels: the top's from the release 1.1 ECO, the
+# lane's from release 1.0, which the ECO leaves as it is
 HANDOFF := build/handoff
+HANDOFF_TOP_BUILD ?= $(ECO_BUILD)
 handoff_corners := slow typ fast
 handoff_corner_slow := slow_1p08V_125C
 handoff_corner_typ := typ_1p20V_25C
@@ -70,7 +73,7 @@ handoff_corner_fast := fast_1p32V_m40C
 # Each level's parasitics at each corner. A path names the corner as % (slow)
 # or, as the checks do, as {corner} (slow_1p08V_125C).
 HANDOFF_LANE_SPEF ?= $(LANE_BUILD)/final_%.spef
-HANDOFF_TOP_SPEF ?= $(TOP_BUILD)/final_%.spef
+HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP_BUILD)/final_%.spef
 handoff_spef = $(subst {corner},$(handoff_corner_$(2)),$(subst %,$(2),$(1)))
 handoff_parasitics := $(foreach corner,$(handoff_corners), \
   $(call handoff_spef,$(HANDOFF_LANE_SPEF),$(corner)) $(call handoff_spef,$(HANDOFF_TOP_SPEF),$(corner)))
@@ -89,15 +92,15 @@ $(TOP_BUILD)/sequim_gc_%.lib: flow/top/abstract.tcl $(TOP_BUILD)/final.def $(TOP
 $(TOP_BUILD)/sequim_gc.lef: $(TOP_BUILD)/sequim_gc_slow.lib
 
 .PHONY: handoff
-handoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/sequim_gc.lef \
-          $(foreach corner,$(handoff_corners),$(TOP_BUILD)/sequim_gc_$(corner).lib) \
+handoff: $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BUILD)/sequim_gc.lef \
+          $(foreach corner,$(handoff_corners),$(HANDOFF_TOP_BUILD)/sequim_gc_$(corner).lib) \
           $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.v $(LANE_BUILD)/gc_lane.lef \
           $(foreach corner,$(handoff_corners),$(LANE_BUILD)/gc_lane_$(corner).lib) $(handoff_parasitics)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/sequim_gc.gds
-	cp $(TOP_BUILD)/sequim_gc.lef $(foreach corner,$(handoff_corners),$(TOP_BUILD)/sequim_gc_$(corner).lib) $(HANDOFF)/
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/sequim_gc.v
+	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF)/sequim_gc.gds
+	cp $(HANDOFF_TOP_BUILD)/sequim_gc.lef $(foreach corner,$(handoff_corners),$(HANDOFF_TOP_BUILD)/sequim_gc_$(corner).lib) $(HANDOFF)/
+	cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF)/sequim_gc.v
 	cp $(LANE_BUILD)/final.gds $(HANDOFF)/gc_lane.gds
 	cp $(LANE_BUILD)/gc_lane.lef $(foreach corner,$(handoff_corners),$(LANE_BUILD)/gc_lane_$(corner).lib) $(HANDOFF)/
 	cp $(LANE_BUILD)/final.v $(HANDOFF)/gc_lane.v
@@ -105,6 +108,7 @@ handoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/sequim_gc.lef 
 	mkdir -p $(CHECK_OUT)
 	set -e; $(foreach level,gc_lane sequim_gc,$(foreach mode,func shift, \
 	  HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) HANDOFF_OUT=$(HANDOFF)/$(level).$(mode).sdc \
+	  HANDOFF_BUILD=$(if $(filter sequim_gc,$(level)),$(HANDOFF_TOP_BUILD),$(LANE_BUILD)) \
 	    $(PNR) -no_init scripts/handoff_sdc.tcl > $(CHECK_OUT)/handoff_sdc_$(level)_$(mode).log 2>&1 \
 	    || { tail -n 20 $(CHECK_OUT)/handoff_sdc_$(level)_$(mode).log; exit 1; };))
 	set -e; $(foreach corner,$(handoff_corners), \
@@ -127,18 +131,22 @@ handoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/sequim_gc.lef 
 	$(MAKE) --no-print-directory check-handoff CHECK_HANDOFF=$(HANDOFF)
 	ls -l $(HANDOFF)
 
-# sign-off of both levels from a clean checkout: the lane to GDS and its
-# sign-off, then the top, then the project's own checks on the routed design
-# (SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv)
+# sign-off from a clean checkout (SIGNOFF_ARGS=--record writes the figures
+# into runs/signoff.csv)
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-lane
 signoff-lane: final-lane
 	signoff run signoff/gc_lane.toml -j 8 $(SIGNOFF_ARGS)
 
+# Release 1.1: the lane and the release 1.0 top are rebuilt, the ECO is
+# made on that top, and the lane and the ECO'd top are signed off, with the
+# project's own checks on the ECO'd top. The release 1.0 top keeps its own
+# sign-off, make signoff-top.
 signoff: signoff-lane
 	$(MAKE) --no-print-directory final-top gds-top
-	signoff run signoff/sequim_gc.toml -j 8 $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory -k checks
+	$(MAKE) --no-print-directory eco-top
+	signoff run signoff/sequim_gc_eco.toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -k eco-checks
 
 # The top's DRC with the kit's extra rules, which the top's configuration and
 # a release of over 10,000 cells leave out. The variant configuration is made

@@ -37,6 +37,8 @@ CHECK_INSERTION_LIMIT ?= 5.1
 CHECK_SKEW_LIMIT ?= 0.6
 CHECK_HOLD_LIMIT ?= 10
 CHECK_HOLD_PATTERN ?= hold*
+# empty: the top splits its scan flops evenly over its two chains
+CHECK_TOP_CHAINS ?=
 
 flat_inputs = CHECK_DATA=$(CHECK_DATA) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
   CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_SPEF='$(CHECK_LANE_SPEF)' CHECK_TOP_SPEF='$(CHECK_TOP_SPEF)'
@@ -109,7 +111,7 @@ check-hold-area:
 check-scan-shift: check-scan-shift-lane check-scan-shift-top
 
 check-scan-shift-lane check-scan-shift-top: check-scan-shift-%:
-	@CHECK_OUT=$(CHECK_OUT) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	@CHECK_OUT=$(CHECK_OUT) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_CHAINS="$(CHECK_TOP_CHAINS)" \
 	  scripts/scan_shift.sh $*
 
 # four-state simulation of the RTL through both resets

@@ -13,9 +13,10 @@ read_kit_libraries slow $macros
 if {$level eq "sequim_gc"} {
   read_liberty build/gc_lane/gc_lane_slow.lib
 }
-read_db build/$level/final.odb
+set level_build [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD) : "build/$level"}]
+read_db $level_build/final.odb
 read_constraints $source_sdc
-read_wires build/$level/final slow
+read_wires $level_build/final slow
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $source_sdc

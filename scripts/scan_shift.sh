@@ -5,6 +5,8 @@ level=${1:?level: lane or top}
 out=${CHECK_OUT:-build/checks}/scan_shift/$level
 lane_netlist=${CHECK_LANE_NETLIST:?}
 top_netlist=${CHECK_TOP_NETLIST:-}
+# two lengths for the top's chains where an ECO has added flops to one chain
+top_chains=${CHECK_TOP_CHAINS:-}
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 rm -rf "$out/obj"
@@ -82,11 +84,25 @@ for flops in "${expected[@]}"; do
   done
   low=$(( flops / 2 ))
   high=$(( flops - low ))
+  given=()
+  if [ "$pair" -eq 0 ] && [ "$level" = top ] && [ -n "$top_chains" ]; then
+    read -r -a given <<< "$top_chains"
+    [ "${#given[@]}" -eq 2 ] || fail "CHECK_TOP_CHAINS must give two lengths, not '$top_chains'"
+    [ $(( given[0] + given[1] )) -eq "$flops" ] \
+      || fail "the top's chain lengths ${given[*]} do not add up to its $flops scan flops"
+  fi
   for index in 0 1; do
     chain=$(( first + index ))
     length=${lengths[$index]}
     [ "$length" -eq 0 ] && continue
-    if [ $(( lengths[0] + lengths[1] )) -ne "$flops" ] || { [ "$length" -ne $low ] && [ "$length" -ne $high ]; }; then
+    if [ "${#given[@]}" -eq 2 ]; then
+      if [ "$length" -ne "${given[$index]}" ]; then
+        echo "FAIL  chain $chain shifts through $length flops, where it holds ${given[$index]}"
+        status=1
+      else
+        echo "      chain $chain shifts through $length flops"
+      fi
+    elif [ $(( lengths[0] + lengths[1] )) -ne "$flops" ] || { [ "$length" -ne $low ] && [ "$length" -ne $high ]; }; then
       echo "FAIL  chain $chain shifts through $length flops, where its pair of chains holds $flops ($low and $high)"
       status=1
     else
