@@ -195,3 +195,125 @@ not run.
        superblock is complete. ``load_tready`` is registered, so the port
        cannot refuse a beat by its own destination.
      - bench run ``boundaries``
+
+Release 1.1: error flags by functional ECO
+------------------------------------------
+
+The release 1.1 change (``ERR_FLAGS`` and the ``ID`` revision, added by a
+functional ECO on the routed 1.0 top) was reviewed in two readings. Rows E1 to
+E5 come from a reading of the changed plan against the requirements, the
+released interface specification and the sign-off command's help. Rows E6 to
+E11 come from a reading of the changed interface specification, before the RTL
+patch was written, by a reviewer who had no part in it and was given only the
+requirements, the plan and that specification. It worked the ``clk`` and
+``clk_cfg`` phases, a clear and an event in neighbouring cycles, each reset
+alone in the middle of a clear, the first access after each reset, and byte
+strobes, cycle by cycle. The specification was changed for each finding that
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ``CPL`` flag sets when ``ERR_CPL`` counts. Copied as the new
+       flop's fan-in cone, its set term is a second 512:1 in-flight select on
+       the tag and busy flops, which drive the worst path of release 1.0.
+     - serious
+     - Each flag is set from its counter's own low bits, one cycle after the
+       count: bit 0 for ``ERR_CPL``, ``ERR_RSP`` and ``ERR_RANGE``, which add
+       at most one a cycle, and bits 1:0 for ``ERR_BEAT``, which adds at most
+       two. The cones of the new registers reach no tag or busy flop.
+     - flat timing in every mode and corner on the ECO'd top, worst path
+       before and after in the ECO record; ``equiv`` with the resynthesized
+       netlist
+   * - E2
+     - The frozen table kept placement with exceptions for the added flops
+       only, but the ECO sweeps the old cones of the read data and response
+       bits. Goals sized from the patch alone ignore the neighbouring wires
+       that the router also touches.
+     - serious
+     - Every exception is named with its reason, the swept cells included.
+       The goals are set from a trial ECO on the rebuilt 1.0 database. Repair
+       may resize and buffer only new cells.
+     - ``frozen`` and ``goals`` of the ECO configuration in the release 1.1
+       run
+   * - E3
+     - A decode built from the wording "any access to ``ERR_FLAGS`` while the
+       ``clk`` side is in reset gets SLVERR" would change the outcome of
+       writes to the counters, which are OKAY with no effect.
+     - minor
+     - A read of ``ERR_FLAGS`` and a write of 1 to one of its bits 3:0 with
+       ``axil_wstrb[0]`` get SLVERR while ``CLK_IN_RESET`` is 1. Every other
+       outcome is unchanged.
+     - bench run ``err_flags``
+   * - E4
+     - The only fault was the 1.0 RTL, which fails the patched bench at its
+       first ``ID`` read and so never tests the one-edge clear.
+     - minor
+     - A second fault: an RTL patch whose clear acts at both ``clk`` edges of
+       the ``clk_cfg`` period, caught by an event counted at the accepting
+       edge.
+     - the two faults of the ECO configuration
+   * - E5
+     - The ECO configuration, under a name of its own, was said to fail
+       ``lock`` without a locked limits file of that name.
+     - not a fault
+     - None. A configuration under another name that includes the locked
+       limits passes ``lock``.
+     - ``lock`` of the ECO configuration in CI
+   * - E6
+     - The clear boundary was stated against the edge at which a counter
+       counts, which no port event fixed. Two readers could place a
+       completion error at its transfer edge or one edge later and expect
+       opposite flags after a clear one cycle later.
+     - serious
+     - The specification gives the edge at which each counter counts:
+       ``ERR_CPL`` and ``ERR_RSP`` at the transfer, ``ERR_BEAT`` at least two
+       cycles after the beat, ``ERR_RANGE`` when the move that takes the last
+       destination is formed. Outcomes near a clear are exact for ``CPL`` and
+       ``RSP`` and free for the others, whose counters always hold the event.
+     - bench run ``err_flags``
+   * - E7
+     - A header with ``load_tlast`` 1 while a superblock is open adds two to
+       ``ERR_BEAT``, so a set term taken from a change of bit 0 misses it.
+     - serious
+     - The specification states that case and that ``ERR_BEAT`` adds at most
+       two at one edge. ``BEAT`` is set from a change of bits 1:0.
+     - bench run ``err_flags``
+   * - E8
+     - The edge at which a reset takes effect did not say whether an access
+       at that ``clk_cfg`` edge sees ``CLK_IN_RESET`` before or after it, so a
+       write of 1 to ``ERR_FLAGS`` there could get SLVERR or OKAY.
+     - minor
+     - An access at a ``clk_cfg`` edge sees ``CLK_IN_RESET`` as held one
+       ``clk`` period before, as a counter read does.
+     - bench runs ``err_flags``, ``reset_clk``
+   * - E9
+     - A write response waiting when ``rst_cfg_n`` takes effect was not said
+       to be dropped, and a master not reset with it would wait for ever.
+     - minor
+     - Responses not yet taken are dropped, and the AXI4-Lite master must be
+       reset with ``rst_cfg_n``.
+     - bench run ``reset_cfg``
+   * - E10
+     - The plan gives SLVERR to a write of 1 to any bit of ``ERR_FLAGS``
+       during ``rst_n``; the specification only to a write that would clear a
+       flag.
+     - minor
+     - The specification stands: SLVERR goes to exactly the writes that
+       would clear a flag. A 1 in bits 31:4, or with ``axil_wstrb[0]`` 0, is
+       OKAY with no effect.
+     - bench run ``err_flags``
+   * - E11
+     - A set term taken straight from the count-enable net would raise the
+       flag at the count edge, one edge earlier than the specification.
+     - not a fault
+     - None. The flags are set from the counters' registers, one edge after
+       the count.
+     - bench run ``err_flags``

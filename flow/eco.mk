@@ -99,9 +99,9 @@ $(ECO_BUILD)/sequim_gc_%.lib: flow/top/abstract.tcl $(ECO_BUILD)/final.def $(ECO
 $(ECO_BUILD)/sequim_gc.lef: $(ECO_BUILD)/sequim_gc_slow.lib
 
 # The project's own checks on the ECO'd top with sign-off's parasitics. Chain
-# 0 takes the 15 new flops (5 of clk_cfg, 10 of clk) and chain 1 keeps the 739
+# 0 takes the 15 new flops (5 of clk_cfg, 10 of clk) and chain 1 keeps the 2,352
 # of release 1.0.
-ECO_TOP_CHAINS := 754 739
+ECO_TOP_CHAINS := 2367 2352
 eco_checks := CHECK_TOP_ODB=$(ECO_BUILD)/final.odb CHECK_TOP_DEF=$(ECO_BUILD)/final.def \
   CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v CHECK_TOP_SPEF='build/signoff/sequim_gc_eco/parasitics/{corner}.spef' \
   CHECK_RTL_DIR=$(ECO_COPY)/rtl CHECK_TOP_CHAINS="$(ECO_TOP_CHAINS)" CHECK_ANTENNA_GDS=$(ECO_BUILD)/final.gds

@@ -264,27 +264,35 @@ proc eco_hang_on_leaf {inst clock} {
 }
 
 # The next element of a scan chain after a net: a scan input, the lockup
-# latch or the scan output, through the buffers and delay cells that repair
-# put on the way. Returns the element and the load pin on this net that
+# latch or the scan output, through the buffers, inverters and delay cells
+# that repair put on the way. Returns the element and the load pin on this net that
 # leads to it.
 proc eco_chain_step {net} {
+  set buffers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
     if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
       return [list $inst $iterm]
     }
-    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        set found [eco_chain_step $output]
-        if {[lindex $found 0] ne ""} {
-          return [list [lindex $found 0] $iterm]
-        }
+    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+      lappend buffers $iterm
+    }
+  }
+  foreach iterm $buffers {
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    set output [$output getNet]
+    if {$output ne "NULL"} {
+      set found [lindex [eco_chain_step $output] 0]
+      if {$found ne "" && ![string match port:* $found]} {
+        return [list $found $iterm]
       }
     }
   }
@@ -437,6 +445,17 @@ proc eco_driver_center {net} {
   return ""
 }
 
+proc eco_fanout {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A copy that already drives the kit's fanout limit of 8 takes no more.
 proc eco_nearest_copies {insts} {
   set moved 0
   foreach inst $insts {
@@ -454,7 +473,7 @@ proc eco_nearest_copies {insts} {
       set best_distance ""
       foreach copy $copies {
         set center [eco_driver_center $copy]
-        if {$center eq ""} {
+        if {$center eq "" || ($copy ne $net && [eco_fanout $copy] >= 8)} {
           continue
         }
         set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]

@@ -5,8 +5,8 @@ open_top_built eco_3_routed extracted $top_build/reports/eco_routed
 
 set block [ord::get_db_block]
 
-# Repair may resize and buffer only the cells and nets that the ECO made,
-# so that every start cell keeps its size and place.
+# Repair may resize only the cells that the ECO made, and buffer only the
+# nets on them, so that every start cell keeps its size and place.
 set source [open $top_build/reports/eco_changes.txt]
 set new_cells [dict create]
 set section ""
@@ -25,10 +25,12 @@ foreach inst [$block getInsts] {
     incr held
   }
 }
+# A start net that gained a new load may be buffered, since the new load can
+# take it over the fanout limit. Its driver keeps its size.
 foreach net [$block getNets] {
   set fresh 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} {
+    if {[dict exists $new_cells [[$iterm getInst] getName]]} {
       set fresh 1
     }
   }
