@@ -42,6 +42,7 @@ $(LANE_BUILD)/placed.v: flow/lane/placed_netlist.tcl $(LANE_BUILD)/7_detail_plac
 CI_STEPS := \
   "lane function:signoff run signoff/gc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_gc_lane" \
   "top function:signoff run signoff/sequim_gc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_sequim_gc" \
+  "release 1.1 top function:$(MAKE) --no-print-directory eco-copy && signoff run signoff/sequim_gc_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_eco" \
   "lane through global placement:$(MAKE) --no-print-directory gpl-lane" \
   "lane and top placed:$(MAKE) --no-print-directory place-lane abstract-lane place-top" \
   "placed lane equivalence:$(MAKE) --no-print-directory eq-lane-placed" \
