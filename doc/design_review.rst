@@ -251,7 +251,8 @@ held.
      - A read of ``ERR_FLAGS`` and a write of 1 to one of its bits 3:0 with
        ``axil_wstrb[0]`` get SLVERR while ``CLK_IN_RESET`` is 1. Every other
        outcome is unchanged.
-     - bench run ``err_flags``
+     - bench runs ``registers``, ``reset_clk`` and ``reset_cfg`` (accesses in
+       the first cycle after each reset and during ``rst_n``)
    * - E4
      - The only fault was the 1.0 RTL, which fails the patched bench at its
        first ``ID`` read and so never tests the one-edge clear.
@@ -278,14 +279,15 @@ held.
        cycles after the beat, ``ERR_RANGE`` when the move that takes the last
        destination is formed. Outcomes near a clear are exact for ``CPL`` and
        ``RSP`` and free for the others, whose counters always hold the event.
-     - bench run ``err_flags``
+     - bench run ``registers`` (errors at t - 1 to t + 2 around a clear)
    * - E7
      - A header with ``load_tlast`` 1 while a superblock is open adds two to
        ``ERR_BEAT``, so a set term taken from a change of bit 0 misses it.
      - serious
      - The specification states that case and that ``ERR_BEAT`` adds at most
        two at one edge. ``BEAT`` is set from a change of bits 1:0.
-     - bench run ``err_flags``
+     - bench run ``registers`` (a header with ``load_tlast`` in an open
+       superblock adds two)
    * - E8
      - The edge at which a reset takes effect did not say whether an access
        at that ``clk_cfg`` edge sees ``CLK_IN_RESET`` before or after it, so a
@@ -293,7 +295,7 @@ held.
      - minor
      - An access at a ``clk_cfg`` edge sees ``CLK_IN_RESET`` as held one
        ``clk`` period before, as a counter read does.
-     - bench runs ``err_flags``, ``reset_clk``
+     - bench runs ``registers``, ``reset_clk``
    * - E9
      - A write response waiting when ``rst_cfg_n`` takes effect was not said
        to be dropped, and a master not reset with it would wait for ever.
@@ -309,11 +311,12 @@ held.
      - The specification stands: SLVERR goes to exactly the writes that
        would clear a flag. A 1 in bits 31:4, or with ``axil_wstrb[0]`` 0, is
        OKAY with no effect.
-     - bench run ``err_flags``
+     - bench run ``registers`` (writes of zeros, ``axil_wstrb[0]`` 0, bits
+       31:4) and ``reset_clk``
    * - E11
      - A set term taken straight from the count-enable net would raise the
        flag at the count edge, one edge earlier than the specification.
      - not a fault
      - None. The flags are set from the counters' registers, one edge after
        the count.
-     - bench run ``err_flags``
+     - bench run ``registers`` (flags one edge after the count)
