@@ -26,3 +26,17 @@ sequim_gc,setup_slack_ns,0.435233
 sequim_gc,synth_cells,21997
 sequim_gc,timed_endpoints,23222
 sequim_gc,wire_length_um,1.83456e+06
+sequim_gc_eco,bench_retired_per_kcycle,500
+sequim_gc_eco,cell_area_um2,515074
+sequim_gc_eco,core_area_um2,4.93518e+06
+sequim_gc_eco,die_area_um2,4.93518e+06
+sequim_gc_eco,excepted_endpoints,4
+sequim_gc_eco,exceptions,8
+sequim_gc_eco,hold_slack_ns,0.110973
+sequim_gc_eco,max_delays_ns,26.1
+sequim_gc_eco,period_ns,8.7
+sequim_gc_eco,power_mw,83.3615
+sequim_gc_eco,setup_slack_ns,0.433718
+sequim_gc_eco,synth_cells,22038
+sequim_gc_eco,timed_endpoints,23302
+sequim_gc_eco,wire_length_um,1.84856e+06
