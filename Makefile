@@ -25,13 +25,14 @@ trial: place-lane abstract-lane picture-lane place-top picture-top
 
 # pictures for the documents, made from the flows' own pictures
 .PHONY: pictures
-pictures: $(LANE_BUILD)/placed.png $(LANE_BUILD)/routed.png $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png
+# (the routed top is release 1.1's, which the ECO left placed as 1.0's)
+pictures: $(LANE_BUILD)/placed.png $(LANE_BUILD)/routed.png $(TOP_BUILD)/placed.png $(ECO_BUILD)/final.png
 	mkdir -p doc/images
 	cp $(LANE_BUILD)/placed.png doc/images/gc_lane_placed.png
 	cp $(LANE_BUILD)/routed.png doc/images/gc_lane_routed.png
 	cp $(TOP_BUILD)/placed.png doc/images/sequim_gc_placed.png
-	cp $(TOP_BUILD)/final.png doc/images/sequim_gc_routed.png
-	convert $(TOP_BUILD)/final.png -resize 400x -colors 64 doc/images/sequim_gc_small.png
+	cp $(ECO_BUILD)/final.png doc/images/sequim_gc_routed.png
+	convert $(ECO_BUILD)/final.png -resize 400x -colors 64 doc/images/sequim_gc_small.png
 
 # placed lane netlist, for the equivalence check in CI
 $(LANE_BUILD)/placed.v: flow/lane/placed_netlist.tcl $(LANE_BUILD)/7_detail_place.odb
@@ -153,11 +154,13 @@ signoff: signoff-lane
 # a release of over 10,000 cells leave out. The variant configuration is made
 # from the top's in build/ and differs in those two lines alone; it runs the
 # sign-off command's drc check only, on the routed top and lane in build/.
+# EXTRA_DRC_CONFIG=sequim_gc runs it on the release 1.0 top.
+EXTRA_DRC_CONFIG ?= sequim_gc_eco
 .PHONY: drc-extra-top
 drc-extra-top:
 	mkdir -p build
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = [0-9]*$$/patience = 16/' \
-	  signoff/sequim_gc.toml > build/sequim_gc_extra.toml
-	[ "$$(diff signoff/sequim_gc.toml build/sequim_gc_extra.toml | grep -c '^>')" -eq 2 ] \
+	  signoff/$(EXTRA_DRC_CONFIG).toml > build/$(EXTRA_DRC_CONFIG)_extra.toml
+	[ "$$(diff signoff/$(EXTRA_DRC_CONFIG).toml build/$(EXTRA_DRC_CONFIG)_extra.toml | grep -c '^>')" -eq 2 ] \
 	  || { echo "drc-extra-top: the variant configuration does not differ in exactly two lines"; exit 1; }
-	signoff run build/sequim_gc_extra.toml --only drc -j 4 --out build/signoff/sequim_gc_extra
+	signoff run build/$(EXTRA_DRC_CONFIG)_extra.toml --only drc -j 4 --out build/signoff/$(EXTRA_DRC_CONFIG)_extra
