@@ -176,9 +176,10 @@ case_density := density-report CHECK_HANDOFF=$(case_out)/empty_handoff
 case_antenna := check-antenna-strict CHECK_ANTENNA_GDS=$(case_out)/antenna_case.gds CHECK_ANTENNA_TOP=antenna_case
 case_hold_area := check-hold-area CHECK_DATA=placed CHECK_LANE_ODB=$(case_out)/lane_hold_cells.odb
 case_scan_shift := check-scan-shift-lane CHECK_LANE_NETLIST=$(case_out)/lane_crossed_chains.v
+case_scan_lengths := check-scan-shift-top CHECK_TOP_NETLIST=build/sequim_gc_eco/final.v CHECK_TOP_CHAINS="2366 2353"
 case_x_reset := check-x-reset CHECK_RTL_DIR=$(case_out)/rtl
 
-check-selftest: check-placed-views
+check-selftest: check-placed-views build/sequim_gc_eco/final.v
 	@rm -rf $(case_out) && mkdir -p $(case_out)
 	@CASE_ODB=build/gc_lane/7_detail_place.odb CASE_DEF=build/gc_lane/placed.def CASE_OUT=$(case_out) \
 	  $(PNR) -no_init tests/cases/floorplan/lane_faults.tcl > $(case_out)/make_floorplan.log 2>&1
@@ -205,5 +206,6 @@ check-selftest: check-placed-views
 	$(call expect_failure,density,$(case_density),'FAIL  gc_lane: no .*gc_lane.gds' 'density report failed')
 	$(call expect_failure,hold_area,$(case_hold_area),'FAIL  gc_lane: [0-9]+ hold cells')
 	$(call expect_failure,scan_shift,$(case_scan_shift),'chain 0 crossed' 'chain 1 crossed')
+	$(call expect_failure,scan_lengths,$(case_scan_lengths),'FAIL  chain 0 shifts through 2367 flops. where it holds 2366')
 	$(call expect_failure,x_reset,$(case_x_reset),'X_RESET unknown axil_rvalid')
 	@echo "check-selftest: every check failed on its bad input"
