@@ -9,18 +9,38 @@ spine, and three staging SRAMs in the spine. Each lane holds three SRAMs, so
 the block holds 15. The chip places the top block alone. The lane's views are
 delivered as well, because the top's GDS, netlist and parasitics refer to it.
 
-The figures in these notes come from the release 1.0 build: ``make signoff
-SIGNOFF_ARGS=--release`` in a clean clone of commit 899685e, with lane
-sign-off run s13, top sign-off run top-s7 and the project's checks of that
-same run, followed by ``make handoff`` and ``make density-report`` on the
-same build. The release record in the runs folder gives the verdicts. The
-design, constraints and flow of 899685e are those of the signed-off commit
-d42125e, and the release run reproduced every recorded figure of that
-build. A figure from another run names that run.
+The figures in these notes come from the release 1.1 build: ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of commit 11a78ac, with lane
+sign-off run s14, sign-off run eco-s2 of the ECO'd top and the project's
+checks of that same run, followed by ``make handoff`` and ``make
+density-report`` on the same build. The release record in the runs folder
+gives the verdicts. The lane of release 1.1 is that of release 1.0 (commit
+899685e, lane run s13, top run top-s7), and a figure that still comes from
+the release 1.0 build names that run or says so.
 
 The behaviour at the ports and registers is defined in the interface
 specification. The floorplan, clocks, power and budgets are derived in the
 implementation plan.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top's register file by a functional ECO on the
+routed release 1.0 top. Software sees two changes. ``ID`` reads 0x5347_4302
+(release 1.0 reads 0x5347_4301), and ``ERR_FLAGS`` at 0x03C holds one
+sticky flag for each error counter (``BEAT``, ``CPL``, ``RSP``, ``RANGE``),
+cleared by writing 1 with ``axil_wstrb[0]`` set. An access to 0x03C no
+longer gets SLVERR. The interface specification, section Error flags, gives
+the edges at which a flag rises and a clear acts.
+
+Integration sees no other change. The top's ports, pins, pin order, outline
+and placement are those of release 1.0, and so is its clock tree apart from
+the 15 new flops on nearby leaves. The lane is not touched, so its GDS,
+LEF, Liberty, netlist, parasitics and budgets are those of release 1.0. The
+top's GDS, netlist, parasitics and Liberty views are rebuilt from the ECO'd
+layout, and its scan chain 0 is 15 flops longer (`Scan shift`_). The ECO
+record in the runs folder lists the cells added and removed and the timing
+before and after.
 
 Hand-off views
 --------------
@@ -148,7 +168,7 @@ resets and scan enter at the north end of the spine, between x = 790.40 and
 and completions leave at its south end between x = 790.40 and 1,088.79 um,
 clear of the SRAM column. The map cache pins are on the west edge between
 y = 1,157.68 and 1,193.48 um, in the mouth of the channel between ``u_lane0``
-and ``u_lane2``. The counts per layer are those of the layout of top-s7.
+and ``u_lane2``. The counts per layer are those of the layout of top-s7, which the ECO kept.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +230,9 @@ Interfaces
 
 Each budget is the delay that a path may spend outside the block. It is
 counted from the rising edge at the mean clock arrival of the top's
-registers, which lies 1.942 ns after the ``clk`` port at the slow corner
-(1.989 ns after the ``clk_cfg`` port for the AXI4-Lite pins, see `Clocks`_;
-top sign-off top-s7).
+registers, which lies 1.947 ns after the ``clk`` port at the slow corner
+(1.992 ns after the ``clk_cfg`` port for the AXI4-Lite pins, see `Clocks`_;
+top sign-off eco-s2).
 For an input the budget is its latest arrival after that edge, and for an
 output the time that the outside needs before the next one. Every minimum is
 0.0 ns, so inputs must be held up to that edge and outputs hold their value
@@ -274,13 +294,15 @@ for skew between the ports. The chip's tree must therefore deliver both ports
 with equal latency. Inside the block the ``clk_cfg`` tree, which covers the
 register file alone, is balanced by the top's clock ECO to the same
 reference as the ``clk`` branches, the latest lane's register mean: at slow
-its registers average 1.989 ns, against 1.982 ns for the registers of
-``u_lane1`` and ``u_lane3`` and 1.942 ns for the top's ``clk`` registers
-(flat clock report of the release run).
+its registers average 1.992 ns, against 1.986 ns for the registers of
+``u_lane1`` and ``u_lane3`` and 1.947 ns for the top's ``clk`` registers
+(flat clock report of the release 1.1 run).
 
 The block's own trees were measured by the flat clock report of the
-project's checks of the release run, on the layout of top-s7 with lane s13
-and with the sign-off command's parasitics. An arrival is the mean of the early and
+project's checks of the release 1.1 run, on the layout of eco-s2 with lane
+s14 and with the sign-off command's parasitics. The ECO's new flops hang on
+existing leaves, and every arrival moved by at most 0.005 ns from release
+1.0. An arrival is the mean of the early and
 late arrival from the clock port. The insertion is the latest arrival at any
 register or SRAM clock pin, and the skew the spread of those arrivals across
 both levels, SRAM pins included. The targets are 5.1 ns of insertion and
@@ -297,49 +319,49 @@ both levels, SRAM pins included. The targets are 5.1 ns of insertion and
      - Skew (ns)
    * - ``clk``
      - slow
-     - 0.894 to 0.913
-     - 1.942
-     - 2.060
+     - 0.898 to 0.918
+     - 1.947
+     - 2.064
      - 0.366
    * - ``clk``
      - typ
-     - 0.583 to 0.600
-     - 1.236
-     - 1.307
+     - 0.586 to 0.602
+     - 1.239
+     - 1.309
      - 0.220
    * - ``clk``
      - fast
-     - 0.405 to 0.419
-     - 0.833
-     - 0.905
+     - 0.406 to 0.421
+     - 0.835
+     - 0.906
      - 0.160
    * - ``clk_cfg``
      - slow
      - does not enter the lanes
-     - 1.989
-     - 1.996
-     - 0.014
+     - 1.992
+     - 2.001
+     - 0.017
    * - ``clk_cfg``
      - typ
      - does not enter the lanes
-     - 1.259
-     - 1.264
-     - 0.011
+     - 1.260
+     - 1.266
+     - 0.010
    * - ``clk_cfg``
      - fast
      - does not enter the lanes
-     - 0.850
+     - 0.851
      - 0.856
-     - 0.010
+     - 0.009
 
 Each SRAM clock pin is clocked ahead of its level's register mean by what its
 worst read path needs, as derived in the implementation plan, section Clock
 plan. The table gives the setting of the flow and the measured advance at the
-slow corner (top-s7, lane s13). For a lane SRAM it is the lane's register
+slow corner (eco-s2, lane s14). For a lane SRAM it is the lane's register
 mean less the SRAM's clock arrival, the same in all four instances. The
 top's clock ECO sets each branch against the latest lane's register mean,
-and the top's own registers came out 0.040 ns before it (1.942 against
-1.982 ns), so a top SRAM is given against both.
+and the top's own registers came out 0.039 ns before it (1.947 against
+1.986 ns), so a top SRAM is given against both.
 
 .. list-table::
    :header-rows: 1
@@ -363,22 +385,22 @@ and the top's own registers came out 0.040 ns before it (1.942 against
    * - ``u_stage_src``
      - top
      - 0.20
-     - 0.133 against the top's registers, 0.173 against the latest lane
+     - 0.133 against the top's registers, 0.172 against the latest lane
    * - ``u_stage_lba``
      - top
      - 0.15
-     - 0.091 against the top's registers, 0.131 against the latest lane
+     - 0.091 against the top's registers, 0.130 against the latest lane
    * - ``u_stage_dst``
      - top
      - 0.20
-     - 0.182 to 0.183 against the top's registers, 0.222 to 0.223
+     - 0.183 to 0.184 against the top's registers, 0.222 to 0.223
        against the latest lane
 
 The read paths of all fifteen SRAMs meet setup at these advances (top
-sign-off top-s7 and lane sign-off s13). The earliest clock pins are those of
-``u_bitmap_lo`` in ``u_lane0`` and ``u_lane2`` (1.694 ns at slow) and the
+sign-off eco-s2 and lane sign-off s14). The earliest clock pins are those of
+``u_bitmap_lo`` in ``u_lane0`` and ``u_lane2`` (1.699 ns at slow) and the
 latest are the 36 gated registers of swap slot 3 in the top (up to
-2.060 ns), which together set the skew.
+2.064 ns), which together set the skew.
 
 Power
 -----
@@ -415,12 +437,12 @@ sign-off command.
      - 1.2% (14.4 mV)
      - 0.0518% (0.621 mV)
      - 0.0778% (0.933 mV)
-     - lane sign-off s13
+     - lane sign-off s14
    * - top
      - 1.8% (21.6 mV)
      - 0.0569% (0.683 mV)
      - 0.0557% (0.668 mV)
-     - top sign-off top-s7
+     - top sign-off eco-s2
    * - both levels
      - 3% (36 mV)
      - 0.1087% (1.304 mV)
@@ -434,9 +456,10 @@ The figures therefore leave out the chip's grid and bumps, and the drop along
 the top's straps from wherever the chip feeds them. The chip's grid must hold
 its own drop beyond the block's 3%.
 
-The sign-off command estimates the block's power at 83.27 mW at the typical
+The sign-off command estimates the block's power at 83.36 mW at the typical
 corner over the bench's ``workload`` run, in which each lane counts with the
-9.966 mW of its own run (top sign-off top-s7, lane sign-off s13). The
+9.966 mW of its own run (top sign-off eco-s2, lane sign-off s14; 83.27 mW
+for release 1.0). The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -460,7 +483,8 @@ and summarized here.
      - Outcome
    * - ``rst_n`` asserted alone
      - Every move and swap in flight is abandoned. Tags, swap slots, lanes,
-       superblocks, counters, ``DST_NEXT`` and ``DST_LEFT`` are cleared, and
+       superblocks, counters, ``ERR_FLAGS``, ``DST_NEXT`` and ``DST_LEFT``
+       are cleared, and
        moves wait for a new commit. The configuration registers keep their
        values. ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` are 0,
        and no move or swap request is valid.
@@ -480,7 +504,8 @@ No port accepts a transfer while the logic behind it is in reset. The load,
 completion and swap response ports are not ready while the ``clk`` domain or
 a lane is in reset, and the AXI4-Lite channels accept nothing while the
 ``clk_cfg`` domain is in reset. While ``CLK_IN_RESET`` is 1, a read of a
-``clk`` side register or a commit returns SLVERR. The flash back end and the
+``clk`` side register, a commit or a write that would clear a flag of
+``ERR_FLAGS`` returns SLVERR. A ``clk_cfg`` reset alone keeps the flags. The flash back end and the
 map cache must take ``rst_n`` with the block and drop their own work in
 flight with it, because the block cannot tell a completion or response sent
 before a reset from one sent after it.
@@ -497,7 +522,7 @@ The tester shifts the chains under these conditions:
   every functional pin that it drives or samples
 
 The block has ten chains, each from ``scan_in[i]`` to ``scan_out[i]``. The
-lengths are those of the layouts of top-s7 and lane s13, as traced by the
+lengths are those of the layouts of eco-s2 and lane s14, as traced by the
 project's floorplan and scan shift checks of the release run.
 
 .. list-table::
@@ -509,8 +534,8 @@ project's floorplan and scan shift checks of the release run.
      - Clock
    * - 0
      - top chain 0
-     - 2,352
-     - 216 on ``clk_cfg``, then ``clk``
+     - 2,367
+     - 221 on ``clk_cfg``, then ``clk``
    * - 1
      - top chain 1
      - 2,352
@@ -538,9 +563,12 @@ lane, counted from the mean clock arrival at the lane's registers. The table
 gives the budgets of mode ``func`` and, for each placement, the worst flat
 setup slack at the slow corner and hold slack at the fast corner through the
 group's lane pins. The slacks are those of the hand-off's lane budget table,
-made by ``make handoff`` on the release build (lane run s13, top run top-s7)
-with the flow's own extraction; the table is the same, figure for figure, as
-that of the signed-off build of d42125e (lane s12, top-s6). Every input minimum is
+made by ``make handoff`` on the release 1.1 build (lane run s14, top run
+eco-s2) with the flow's own extraction. Against release 1.0 only the scan
+pins moved by more than 0.002 ns (``scan_out*`` of ``u_lane2`` by 0.046 ns
+of setup, of ``u_lane0`` by 0.029 ns of hold). The router rerouted 525 nets
+in the ECO, not only the changed ones, and which of them moved these paths
+was not traced. Every input minimum is
 -0.1 ns, for the reason given in the implementation plan, section Timing
 budgets.
 
@@ -555,22 +583,22 @@ budgets.
    * - ``rst_n``
      - input
      - -0.1 to 1.0
-     - 6.763 / 6.550 / 6.784 / 6.644
+     - 6.762 / 6.549 / 6.784 / 6.644
      - 0.334 / 0.374 / 0.323 / 0.343
    * - ``fill_*``
      - input
      - -0.1 to 1.5
-     - 3.833 / 3.635 / 3.856 / 3.724
+     - 3.832 / 3.634 / 3.856 / 3.724
      - 0.355 / 0.397 / 0.342 / 0.367
    * - ``fill_ready``
      - output
      - 0.0 to 6.5
-     - 3.620 / 2.704 / 2.490 / 3.863
+     - 3.621 / 2.705 / 2.490 / 3.863
      - 0.290 / 0.328 / 0.341 / 0.337
    * - ``desc_ready``
      - input
      - -0.1 to 3.5
-     - 3.739 / 4.019 / 4.383 / 4.362
+     - 3.738 / 4.017 / 4.383 / 4.362
      - 0.871 / 0.741 / 0.638 / 0.628
    * - ``desc_*``
      - output
@@ -580,13 +608,13 @@ budgets.
    * - ``scan_in*``
      - input
      - -0.1 to 6.5
-     - 2.127 / 1.978 / 1.555 / 1.187
-     - 0.287 / 0.260 / 0.448 / 0.432
+     - 2.127 / 1.978 / 1.554 / 1.186
+     - 0.288 / 0.262 / 0.449 / 0.433
    * - ``scan_out*``
      - output
      - 0.0 to 6.5
-     - 2.877 / 2.625 / 2.056 / 1.937
-     - 0.185 / 0.169 / 0.322 / 0.346
+     - 2.878 / 2.625 / 2.010 / 1.938
+     - 0.156 / 0.170 / 0.323 / 0.347
 
 Every slack is positive, and the delay outside the lane held its budget at
 every group in every placement, at the maximum (``fill_ready`` of ``u_lane2``
@@ -603,10 +631,11 @@ In ``shift`` the lane's scan pins get 18.0 ns, the tester's 16.0 ns and
 Open items and known limits
 ---------------------------
 
-No item is open in the sign-off pending list. Release 1.0 passed
-``signoff run --release`` at both levels (lane s13, top-s7), and every one of
-the project's checks of the same run passed (the release record in the runs
-folder). The known limits are these.
+No item is open in the sign-off pending list. Release 1.1 passed
+``signoff run --release`` for the lane (s14) and the ECO'd top (eco-s2), and
+every one of the project's checks of the same run passed on the ECO'd top;
+release 1.0 passed at both levels (lane s13, top-s7). The release record in
+the runs folder gives both. The known limits are these.
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +646,8 @@ folder). The known limits are these.
    * - The spine's share outside ``fill_ready`` moves with placement. On the
        build of 2d10160 it broke the budget of 5.0 ns then in force, which
        was raised to 6.5 ns.
-     - 5.454 ns (``u_lane2``) on top-s5; 5.197 ns on top-s7 (flow
-       extraction) and 5.159 ns (sign-off parasitics), against 6.5 ns
+     - 5.454 ns (``u_lane2``) on top-s5; 5.197 ns on top-s7 and eco-s2
+       (flow extraction) and 5.159 ns (sign-off parasitics), against 6.5 ns
      - lane budget check, top-s5; hand-off and lane budget check of the
        release run
    * - The top's sign-off DRC leaves out the kit's extra rules, as a release
@@ -660,33 +689,35 @@ folder). The known limits are these.
      - lane sign-off s13, top sign-off top-s7
    * - The power estimate leaves out glitch power, because its activity
        comes from a simulation without cell delays.
-     - 83.27 mW at typ, see `Power`_
-     - top sign-off top-s7
+     - 83.36 mW at typ, see `Power`_
+     - top sign-off eco-s2
    * - The latest registers of the top are the 36 gated registers of swap
        slot 3. The clock balance acts on branches, not on the tree below a
        single clock gate, so this spread stays.
-     - up to 0.118 ns after the top's register mean (2.060 against
-       1.942 ns at slow)
-     - flat clock report of the release run
+     - up to 0.117 ns after the top's register mean (2.064 against
+       1.947 ns at slow)
+     - flat clock report of the release 1.1 run
    * - The clock ECO balances each branch against the latest lane's register
        mean on the flow's extraction and leaves each within a few tens of
        picoseconds of it. The lanes are not trimmed against each other, and
        the mirrored lanes come out later.
      - branches -0.048 to +0.031 ns about the reference (flow extraction,
-       slow); lane register means 1.959 ns (``u_lane0``, ``u_lane2``) and
-       1.982 ns (``u_lane1``, ``u_lane3``) against the top's 1.942 ns
+       slow); lane register means 1.964 ns (``u_lane0``, ``u_lane2``) and
+       1.986 ns (``u_lane1``, ``u_lane3``) against the top's 1.947 ns
        (sign-off parasitics, slow)
-     - clock ECO of top-s7 and flat clock report of the release run
+     - clock ECO of top-s7 and flat clock report of the release 1.1 run
    * - The worst setup path of the top runs from ``cpl_tag`` into the
        ``ERR_CPL`` counter, so the completion tag has the least room over
-       its 3.9 ns budget.
-     - +0.206 ns flat (``func``, slow)
-     - flat timing of the release run
+       its 3.9 ns budget. The release 1.1 ECO sets its flags from the
+       counters' own bits, so this path did not change.
+     - +0.206 ns flat (``func``, slow), before and after the ECO
+     - flat timing of both release runs
    * - The sign-off command times the top with the lane's Liberty views.
        Flat timing across both levels is one of the project's checks.
-     - worst flat setup +0.206 ns (``func``, slow), hold +0.099 ns (fast),
-       against +0.435 and +0.111 ns by the Liberty views
-     - flat timing of the release run, top sign-off top-s7
+     - worst flat setup +0.206 ns (``func``, slow), hold +0.083 ns (fast,
+       the ECO's ``clk_cfg`` to ``clk`` step of the clear request), against
+       +0.434 and +0.111 ns by the Liberty views
+     - flat timing of the release 1.1 run, top sign-off eco-s2
    * - The extraction rules hold one nominal model. The corners scale its
        capacitance and keep its resistance.
      - x 1.12 and x 0.88
@@ -703,19 +734,31 @@ folder). The known limits are these.
    * - The equivalence proof of each level compares only with ``scan_en`` =
        0 and leaves the scan outputs out, and some compare points rest on
        random simulation.
-     - 5 of 8,813 points (lane), 56 of 15,582 points (top), on 20,000
-       random cycles
-     - lane sign-off s13, top sign-off top-s7
-   * - Two of the top sign-off's mutants survive. Each changes the logic
-       only in a state that no input sequence reaches, as argued in the
-       testbench document, section Checks inside the block.
-     - 29 of 30 caught (all, survivor 17), 19 of 20 (control, survivor 103)
-     - top sign-off top-s7
+     - 5 of 8,813 points (lane), 56 of 15,627 points (top), on 20,000
+       random cycles; the ECO'd netlist against the resynthesized one,
+       every one of 4,727 registers proved
+     - lane sign-off s14, top sign-off eco-s2
+   * - One of the top sign-off's mutants survives. It changes the logic only
+       in a state that no input sequence reaches, as argued in the testbench
+       document, section Checks inside the block. A draw with another seed,
+       run apart on the patched design, left three survivors in
+       ``gc_sb_tracker.sv`` and ``gc_lane_fifo.sv``, outside the change,
+       which got no new test.
+     - 30 of 30 caught (all; mutant 17, a survivor of release 1.0, proved
+       equivalent), 19 of 20 (control, survivor 103)
+     - top sign-off eco-s2
+   * - The bench holds ``BEAT`` and ``RANGE`` of ``ERR_FLAGS`` to windows,
+       because their counters count at internal edges, and accepts either
+       value of them for a clear close to such an event, as the
+       specification allows. No counter wrap is simulated, so the flag on a
+       wrap rests on the design (a change of the counter's low bits).
+     - exact at every read for ``CPL`` and ``RSP``
+     - testbench document, section Error flag cases
    * - The bench never reaches the superblock tracker's case in which all
        four entries of a lane are passed at once without an end marker.
-     - lines 776 of 778, branches 341 of 342 (top), every line and branch
+     - lines 800 of 802, branches 348 of 349 (top), every line and branch
        (lane)
-     - top sign-off top-s7, lane sign-off s13
+     - top sign-off eco-s2, lane sign-off s14
    * - The hand-off constraints name the budget reference register found at
        the slow corner. At the typical and fast corners it need not be the
        register nearest the mean.
@@ -730,4 +773,4 @@ folder). The known limits are these.
        ``u_stage_src``, in the lane port A of ``u_revmap``), which a timing
        tool reports as unannotated.
      - 110 drivers in the top's SPEF, 32 in the lane's
-     - hand-off of the release run
+     - hand-off of the release 1.0 run

@@ -1,6 +1,99 @@
 Project checks on the routed design
 ===================================
 
+Release 1.1
+-----------
+
+The project's own checks (``make eco-checks``) ran as the last step of
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit
+11a78ac (release 1.1), on the routed lane of sign-off run s14 and the ECO'd
+top of sign-off run eco-s2, with the sign-off command's parasitics of those
+runs. The top's scan check took the chain lengths 2,367 and 2,352, and the
+four-state reset simulation the patched RTL. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - floorplan and scan targets, lane
+     - pass
+     - utilization 55.6%, two chains of 1,305 and 1,306 flops
+   * - floorplan and scan targets, top
+     - pass
+     - utilization 56.1% (28,332 cells), ten chains, one lockup latch
+   * - flat timing, func and shift at slow, typical and fast
+     - pass
+     - worst setup +0.206 ns (func, slow), worst hold +0.083 ns (fast)
+   * - flat clock report
+     - pass
+     - ``clk`` insertion 2.064 ns and skew 0.366 ns at slow; ``clk_cfg``
+       2.001 ns and 0.017 ns
+   * - lane budgets in all four placements
+     - pass
+     - every group held its maximum and minimum
+   * - hold-buffer area
+     - pass
+     - lane 411 cells, 1.61%; top 619 cells, 1.16% of cell area (limit 10%)
+   * - scan shift
+     - pass
+     - top chains of 2,367 and 2,352 flops; every chain of both levels
+       shifts its pattern through in order
+   * - control outputs after reset
+     - pass
+     - none unknown from 8 cycles into reset to 32 cycles after it
+
+Flat timing across both levels, worst slack in ns (release 1.0 in
+brackets where it differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow
+     - +0.206
+     - +0.257
+   * - func
+     - typical
+     - +1.842 (+1.831)
+     - +0.168
+   * - func
+     - fast
+     - +2.615 (+2.604)
+     - +0.083 (+0.099)
+   * - shift
+     - slow
+     - +17.733 (+18.261)
+     - +0.257
+   * - shift
+     - typical
+     - +18.835 (+18.834)
+     - +0.168
+   * - shift
+     - fast
+     - +19.153 (+19.152)
+     - +0.083 (+0.099)
+
+The worst hold path at fast is new: ``u_regfile.flag_clear_request`` into
+``u_event_counters.clear_seen``, the ``clk_cfg`` to ``clk`` step of the
+clear request. The worst setup path in ``shift`` at slow lost 0.528 ns and
+keeps over 17 ns.
+
+Flat clock report, ``clk`` at slow, typical and fast: insertion 2.064,
+1.309 and 0.906 ns, skew 0.366, 0.220 and 0.160 ns over 14,982 pins;
+``clk_cfg``: insertion 2.001, 1.266 and 0.856 ns, skew 0.017, 0.010 and
+0.009 ns over 223 pins. The lane budgets moved by at most 0.002 ns against
+release 1.0, except the scan pins (up to 0.053 ns of the minimum delay
+outside ``scan_out*`` of ``u_lane0``), all still held.
+
+Release 1.0
+-----------
+
 The project's own checks (``make checks``, see the project checks document)
 ran as the last step of ``make signoff SIGNOFF_ARGS=--release`` from a clean
 clone of commit 899685e (release 1.0), on the routed lane of sign-off run s13

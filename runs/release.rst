@@ -1,5 +1,118 @@
+Releases
+========
+
+Release 1.1 (lane run s14, ECO'd top run eco-s2)
+------------------------------------------------
+
+Release 1.1 is built from commit 11a78ac. It adds ``ERR_FLAGS`` and the
+``ID`` revision 2 by a functional ECO on the routed release 1.0 top (the ECO
+record, ``sequim_gc/eco.rst``). ``rtl/``, ``tb/`` and ``model/`` are those of
+release 1.0 (899685e); the change is in ``eco/err_flags/``. The commits after
+11a78ac change only documents, run records and the checks' self-test.
+
+Commit 11a78ac was cloned into an empty folder with ``build/`` linked to an
+empty directory, and ``make signoff SIGNOFF_ARGS=--release`` ran there. It
+synthesized and laid out the lane and the release 1.0 top to GDS, ran
+``signoff run --release`` on the lane, made the patched copy, synthesized
+the patched top, made the ECO on the 1.0 top's routed database, ran
+``signoff run --release`` on the ECO'd top (configuration
+``signoff/sequim_gc_eco.toml``), then ``make eco-checks``. It took 37
+minutes 34 seconds of wall time at the flows' default thread count (4) and
+``-j 8`` for the sign-off command. ``signoff/pending`` is empty.
+
+Verdicts (each group of checks is listed in ``gc_lane/signoff_excerpt_s14.txt``
+and ``sequim_gc/eco_signoff_excerpt.txt``)::
+
+  SIGNOFF PASS gc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sequim_gc_eco: 33 passed; not applicable: rebuilt
+
+The ``record`` check passed at both levels: 15 of 15 figures of the lane
+against the release 1.0 record, and 16 of 16 of the ECO'd top against the
+figures recorded by run eco-s1 (``--record`` on the same layout, in the
+working build). The ECO configuration's own checks, from the excerpt::
+
+  PASS  equiv        6 of 6 items passed, 211 s
+  PASS  frozen       7 of 7 items passed, 269 s
+          note: placement: frozen.except allows 75 changes
+          note: clock_tree: frozen.except allows 15 changes
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 157 s
+
+Their items in the run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Report text
+   * - ``equiv`` registers
+     - 4727 of 4727 registers' next states proved equal to the synthesised
+       netlist
+   * - ``goals`` of the ECO
+     - cells_added 174 (at most 174), cells_removed 75 (at most 75),
+       cells_resized 0 (at most 0), cells_moved 0 (at most 0),
+       nets_rerouted 525 (at most 525)
+   * - fault ``clear_at_both_edges``
+     - caught by bench:run/test=reset_clk,seed=1: BENCH FAIL ... read of
+       0x03c taken at edge 17165 returned 0x00000000, expected 0x00000002,
+       after: ERR_FLAGS cleared 0 cycles after a completion taken at the
+       first edge after t
+   * - fault ``release_1p0_rtl``
+     - caught by bench:run/test=workload,seed=1: BENCH FAIL ... read of 0x000
+       taken at edge 35099 returned 0x53474301, expected 0x53474302
+
+As a release of over 10,000 cells, the DRC of the ECO'd top left out the
+kit's extra rules; they ran apart on the same build (below).
+
+The project's own checks on the ECO'd top, all passed (figures in the
+project checks record)::
+
+  lane floorplan check passed
+  top floorplan check passed
+  flat timing check passed: no negative setup or hold slack in any mode or corner
+  clock report check passed (report in build/checks/clock_report/clock_report.txt)
+  lane budget check passed (table in build/checks/lane_budgets/lane_budgets.txt)
+  PASS  gc_lane: 411 hold cells, 4763 um2 of 295506 um2 of standard cells, 1.61% (limit 10.0%)
+  PASS  sequim_gc: 619 hold cells, 5968 um2 of 515074 um2 of standard cells, 1.16% (limit 10.0%)
+  scan shift check of the lane passed: every chain shifts its pattern through in order
+  scan shift check of the top passed: every chain shifts its pattern through in order
+  X_RESET PASS: no control output unknown from 8 cycles into reset to 32 cycles after it
+
+The top's scan check took the chain lengths 2,367 and 2,352 (``make
+eco-checks``), and the four-state reset simulation ran on the patched RTL.
+
+``make handoff`` then ran on the same build, with the top's views from the
+ECO'd layout and the lane's of release 1.0, and its check passed::
+
+        slow  func  setup    0.128  hold    0.284  unconstrained 4
+        slow  shift setup   17.710  hold    0.284  unconstrained 0
+        typ   func  setup    1.822  hold    0.169  unconstrained 4
+        typ   shift setup   18.834  hold    0.169  unconstrained 0
+        fast  func  setup    2.617  hold    0.084  unconstrained 4
+        fast  shift setup   19.153  hold    0.084  unconstrained 0
+        top cells   sequim_gc
+        gc_lane instances in the top: 4 (expected 4)
+        SRAMs in all: 15 (expected 15)
+  hand-off check passed: every view opens at every corner and mode (reports in build/checks/handoff)
+
+``make pictures`` on the same build made the routed top's picture of the
+README and the integration notes.
+
+EXTRAS_1P1
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The README's table of targets is that of this run. Against release 1.0 the
+top's setup by the lane's views moved from +0.435 to +0.434 ns, the worst
+flat hold from +0.099 to +0.083 ns (the new ``clk_cfg`` to ``clk`` step of
+the clear request), the ``clk`` insertion from 2.060 to 2.064 ns with the
+skew at 0.366 ns, the power from 83.27 to 83.36 mW, and the top's placed
+cells from 28,233 to 28,332. The worst flat setup path is the same
+(``u_event_counters.err_cpl[8]``, +0.206 ns).
+
 Release 1.0 (lane run s13, top run top-s7)
-==========================================
+------------------------------------------
 
 Release 1.0 is built from commit 899685e. Its design, constraints, flows and
 sign-off configuration are those of commit d42125e, which was signed off
@@ -113,7 +226,7 @@ antenna check and the density report included, failed on its bad input as
 planted.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` wrote, into ``build/handoff``: both levels' GDS (the top
 with the four lanes and fifteen SRAMs merged in), LEF, Liberty at slow,
@@ -124,7 +237,7 @@ flat clock report and the lane budget table. None is committed; each is
 rebuilt by ``make handoff`` from the repository.
 
 Targets of the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

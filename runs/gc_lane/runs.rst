@@ -228,3 +228,15 @@ fill.
      - 295,506
      - ``../release.rst``
 
+   * - s14
+     - none (release 1.1, which leaves the lane as it is); ``make signoff
+       SIGNOFF_ARGS=--release`` from a clean clone of 11a78ac, every
+       recorded figure reproduced
+     - release, PASS
+     - +0.625
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 295,506
+     - ``../release.rst``, ``signoff_excerpt_s14.txt``

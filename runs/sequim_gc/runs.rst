@@ -208,3 +208,53 @@ diodes and clock cells included, fill excluded.
      - 0
      -
 
+   * - eco-t1
+     - release 1.1 ECO on the routed top of the release 1.0 build (eco
+       record); sign-off without the bench failed ``electrical`` (9 pins over
+       the fanout limit of 8)
+     - sign-off +0.433
+     - 0
+     - sign-off +0.111
+     -
+     - 0
+     - 515,052
+   * - eco-t2
+     - the ECO with new loads kept off full nets and the chain walked through
+       repair's buffers; ``frozen`` and ``electrical`` passed, figures for
+       the goals (174 cells added, 75 removed, 525 nets rerouted)
+     -
+     -
+     -
+     -
+     - 0
+     - 515,074
+   * - eco-t3
+     - whole sign-off of the eco-t2 layout before the bench patch: 24 checks
+       passed (DRC and LVS among them); the bench checks failed on the 1.0
+       bench's ``ID``
+     - sign-off +0.434
+     - 0
+     - sign-off +0.111
+     -
+     - 0
+     - 515,074
+   * - eco-s1
+     - the same layout rebuilt with the bench patch, ``signoff run
+       --record``: SIGNOFF PASS, 32 passed, both faults caught
+     - sign-off +0.434
+     - 0
+     - sign-off +0.111
+     -
+     - 0
+     - 515,074
+   * - eco-s2
+     - release 1.1: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       clone of 11a78ac on lane s14, the 1.0 top rebuilt and the ECO made
+       on it; release PASS, 33 passed, every recorded figure reproduced,
+       every own check passed (``release.rst``, ``eco_signoff_excerpt.txt``)
+     - sign-off +0.434
+     - 0
+     - sign-off +0.111
+     -
+     - 0
+     - 515,074

@@ -15,51 +15,67 @@ repair, the clock trees and hold buffers are in (4 x 17,341 and
 
 ## Status
 
-**Release 1.0** is built from commit 899685e, whose design, constraints and
-flows are those of the signed-off commit d42125e. From a clean clone of
-899685e (empty `build/`), `make signoff SIGNOFF_ARGS=--release` rebuilt both
-levels from RTL to GDS and gave **SIGNOFF PASS** with `--release` at both
-levels (lane run s13, top run top-s7), reproduced every figure recorded in
-`runs/signoff.csv` by the d42125e build, and every one of the project's own
-checks passed. `signoff/pending` is empty. `make handoff` and its open check
-(`make check-handoff`) passed on the same build, and `make density-report`
-measured the density of the hand-off GDS (the block carries no fill).
-The same release run, repeated from a clean clone of 3b3d0c3 (which adds
-the notes and three measurement scripts), gave the same verdicts, figures and
-layouts. `runs/release.rst` is the release record, and the integration notes
-(`doc/integration.rst`) give the release build's figures.
+**Release 1.1** is built from commit 11a78ac. It adds the sticky error
+summary register `ERR_FLAGS` (0x03C) and raises the `ID` revision to
+0x5347_4302, by a functional ECO on the routed release 1.0 top (the ECO
+record, `runs/sequim_gc/eco.rst`). The frozen `rtl/`, `tb/` and `model/` are
+those of release 1.0 (commit 899685e); the change is held as patches in
+`eco/err_flags/`, which make applies to a copy in `build/`. The lane is not
+touched. The top's ports, pins, outline, placement and clock tree are 1.0's,
+with 15 new flops on nearby clock leaves, 156 copied cone cells and 3 repair
+buffers added and 75 cells of the replaced cones swept.
+
+From a clean clone of 11a78ac (empty `build/`), `make signoff
+SIGNOFF_ARGS=--release` rebuilt the lane and the release 1.0 top, made the
+ECO, and gave **SIGNOFF PASS** with `--release` for the lane (run s14) and
+the ECO'd top (run eco-s2, configuration `signoff/sequim_gc_eco.toml`), with
+every recorded figure reproduced, both faults of the change caught, and
+every one of the project's own checks passing on the ECO'd top.
+`signoff/pending` is empty. `runs/release.rst` is the release record, and
+the integration notes (`doc/integration.rst`) give the release build's
+figures. Release 1.0 stays buildable and signed off by its own
+configuration (`make signoff-top`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` period, func | 8.70 ns | setup +0.625 ns (lane), +0.435 ns (top), slow corner | release s13, top-s7 |
-| `clk_cfg` period, func | 17.40 ns | met within the top's setup figure | release top-s7 |
-| scan shift period, shift | 40.0 ns | setup +20.425 ns (lane), +18.335 ns (top) | release s13, top-s7 |
-| hold, every mode and corner | 0 | +0.109 ns (lane), +0.111 ns (top), fast corner | release s13, top-s7 |
-| flat timing across both levels, func and shift, slow, typical and fast | 0 | worst setup +0.206 ns (func, slow), worst hold +0.099 ns (fast); every mode and corner in `runs/checks.rst` | `make check-flat-timing` |
-| flat insertion, `clk` | at most 5.1 ns | 2.060 ns (slow), 1.307 (typical), 0.905 (fast) | `make check-clock-report` |
-| skew per clock across both levels, SRAM pins included | at most 0.6 ns | `clk` 0.366 ns (slow), 0.220 (typical), 0.160 (fast); `clk_cfg` 0.014 ns (slow) | `make check-clock-report` |
-| hold buffers | under 10% of cell area | lane 1.61%, top 1.16% | `make check-hold-area` |
-| utilization | 56% at both levels | lane 55.6%, top 55.9% | `make check-floorplan` |
-| lane port budgets | one set for all four placements | held in all four, setup and hold | `make check-lane-budgets` |
+| `clk` period, func | 8.70 ns | setup +0.625 ns (lane), +0.434 ns (top), slow corner | release s14, eco-s2 |
+| `clk_cfg` period, func | 17.40 ns | met within the top's setup figure | release eco-s2 |
+| scan shift period, shift | 40.0 ns | setup +20.425 ns (lane), +17.914 ns (top) | release s14, eco-s2 |
+| hold, every mode and corner | 0 | +0.109 ns (lane), +0.111 ns (top), fast corner | release s14, eco-s2 |
+| flat timing across both levels, func and shift, slow, typical and fast | 0 | worst setup +0.206 ns (func, slow, the same path as in 1.0), worst hold +0.083 ns (fast) | `make eco-checks` |
+| flat insertion, `clk` | at most 5.1 ns | 2.064 ns (slow), 1.309 (typical), 0.906 (fast) | `make eco-checks` |
+| skew per clock across both levels, SRAM pins included | at most 0.6 ns | `clk` 0.366 ns (slow), 0.220 (typical), 0.160 (fast); `clk_cfg` 0.017 ns (slow) | `make eco-checks` |
+| hold buffers | under 10% of cell area | lane 1.61%, top 1.16% | `make eco-checks` |
+| utilization | 56% at both levels | lane 55.6%, top 56.1% | `make eco-checks` |
+| lane port budgets | one set for all four placements | held in all four, setup and hold | `make eco-checks` |
 | static IR drop | lane 1.2%, top 1.8%, 3% in all | lane 0.078%, top 0.057%, sum 0.135% (worst net of each level, ideal supplies at the strap pins) | sign-off `ir` |
-| placed cells | about 77,000 | 97,597 (4 x 17,341 + 28,233), 74,864 logic cells | sign-off `placement`, `size` |
+| placed cells | about 77,000 | 97,696 (4 x 17,341 + 28,332), 74,860 logic cells | sign-off `placement`, `size` |
 | SRAMs | 15 | 15 (3 in each lane, 3 in the top) | sign-off `macros` |
 | throughput at a quarter live | at least 450 per 1,000 cycles | 500 in every run that prints it | sign-off `bench` |
 | completion to swap request without contention | at most 6 cycles | at most 5 cycles over 128 completions (run `hazards`) | sign-off `bench` |
-| coverage, mutants | 90%; 85% and 70% | lines and branches 100% (lane), 99.7% and 99.7% (top); mutants 100% and 100% (lane), 96.7% and 95.0% (top) | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90%; 85% and 70% | lines and branches 100% (lane), 99.75% and 99.71% (top); mutants 100% and 100% (lane), 100% and 95.0% (top) | sign-off `coverage`, `mutants` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | die area goals | lane at most 891,200 um2, top at most 5,000,700 um2 | 891,106 and 4,935,179 um2 | sign-off `goals` |
-| sign-off | SIGNOFF PASS at every level | PASS, PASS, with `--release` | release s13, top-s7 |
+| ECO goals (the ECO's own targets) | cells added at most 174, removed at most 75, none resized or moved, nets rerouted at most 525 | 174, 75, 0, 0, 525 | sign-off `goals`, `frozen` |
+| faults of the change | the patched bench fails on the 1.0 RTL and on a clear at both `clk` edges | both caught | sign-off `faults` |
+| sign-off | SIGNOFF PASS at every level | PASS, PASS, with `--release` | release s14, eco-s2 |
 
-Every figure comes from the release build of commit 899685e and the runs
-named (lane s13, top-s7), which gave the same figures as the signed-off
-build of d42125e (lane s12, top-s6); `runs/release.rst` records both with
-the report lines. The picture is of the d42125e build, which the release build
-reproduced pixel for pixel. Flat timing, the flat
+Every figure comes from the release 1.1 build of commit 11a78ac and the runs
+named (lane s14, ECO'd top eco-s2), which gave the same figures as the
+recorded run eco-s1. The picture is of that build. Flat timing, the flat
 clock report, the lane budgets, hold area, utilization, scan shift and the
-reset simulation are the project's own checks (`make checks`), run on both
-levels' netlists with the parasitics that the sign-off command extracted. The
-sign-off command times the top with the lane's Liberty view.
+reset simulation are the project's own checks (`make eco-checks`), run on
+both levels' netlists with the parasitics that the sign-off command
+extracted. The sign-off command times the top with the lane's Liberty view.
+
+Changes from release 1.0, for software and integration:
+
+- `ID` reads 0x5347_4302, `ERR_FLAGS` holds one sticky flag per error
+  counter, cleared by writing 1, and an access to 0x03C no longer gets
+  SLVERR (the interface specification, section Error flags).
+- No pin, port, outline or timing view of the lane changes. The top's
+  netlist, GDS, parasitics and Liberty views are rebuilt from the ECO'd
+  layout; its scan chain 0 holds 15 more flops (2,367).
 
 Known limits, each written down where it is measured:
 
@@ -83,13 +99,23 @@ Known limits, each written down where it is measured:
   clock gates.
 - The worst top setup path is `cpl_tag` into the `ERR_CPL` counter: the
   in-flight check of a completion selects one of 512 busy bits in the cycle
-  the tag arrives.
-- Two mutants survive in the top's draw, both argued unreachable from the
-  ports in the testbench document and watched by checks bound into the
-  block, which the sign-off command's bench leaves out.
+  the tag arrives. The ECO left it as it was (+0.206 ns flat before and
+  after), because the flags are set from the counters' own bits.
+- One mutant survives in the release 1.1 top's draw (`gc_lane_fill.sv:96`,
+  argued unreachable from the ports in the testbench document). A second
+  draw with another seed, run apart while the bench patch was written, left
+  three survivors in `gc_sb_tracker.sv` and `gc_lane_fifo.sv`, outside the
+  change, which got no new test.
+- Near a clear, the bench accepts either value of `BEAT` and `RANGE`, whose
+  counters count at internal edges (the specification leaves that outcome
+  free), and holds those two flags to windows in traffic. No counter wrap is
+  simulated, so the flag's set on a wrap rests on the design's argument (a
+  change of the counter's low bits).
 
-The RTL was frozen at commit 6b91284; the specification and the testbench
-have changed since (review row B1), the RTL has not. The outline fixed then
+The RTL was frozen at commit 6b91284 and released as 1.0 at 899685e; `rtl/`,
+`tb/` and `model/` are unchanged since, and release 1.1 is held as patches
+in `eco/err_flags/`. Before 1.0 the specification and the testbench
+changed after the RTL freeze (review row B1), the RTL did not. The outline fixed then
 is now an upper bound in the locked limits, and the top's die came out
 27.84 um narrower once hold repair no longer padded every path (the plan's
 floorplan section).
@@ -139,16 +165,21 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels, the layout flow of both levels through placement, the
-equivalence proof of the placed lane netlist, the early constraint checks and
-the floorplan and scan target check, and ends with a count of passed and
-failed steps. It took about 14 minutes on commit 3b3d0c3 while a sign-off ran beside it.
+at both levels, the lock, design and bench checks of the release 1.1
+configuration on the patched copy, the layout flow of both levels through
+placement, the equivalence proof of the placed lane netlist, the early
+constraint checks and the floorplan and scan target check, and ends with a
+count of passed and failed steps. It took 15 minutes 32 seconds (9 passed, 0
+failed) on commit a12db9c while a sign-off ran beside it.
 
-Other targets: `make signoff` (both levels from RTL to GDS, the sign-off
-command at each level, then `make checks`; `SIGNOFF_ARGS=--record` records
-the figures), `make final-lane final-top gds-top` (both levels to GDS),
-`make checks` (the project's own checks on the routed design), `make
-handoff` (the hand-off views), `make density-report` (density of the
+Other targets: `make signoff` (release 1.1: the lane and the 1.0 top from
+RTL to GDS, the ECO on that top, the sign-off command on the lane and on the
+ECO'd top, then `make eco-checks`; `SIGNOFF_ARGS=--record` records the
+figures), `make signoff-top` (the release 1.0 top's sign-off), `make
+final-lane final-top gds-top` (both levels of release 1.0 to GDS), `make
+eco-top` (the release 1.1 ECO and its GDS), `make checks` and `make
+eco-checks` (the project's own checks on the 1.0 top or the ECO'd top), `make
+handoff` (the hand-off views, the top's from the ECO), `make density-report` (density of the
 hand-off GDS), `make check-antenna-strict` (antennas of the merged top GDS
 with no diode counted), `make drc-extra-top` (the top's DRC with the kit's
 extra rules), `make check-selftest` (each own check on a bad
