@@ -209,7 +209,10 @@ requirements, the plan and that specification. It worked the ``clk`` and
 ``clk_cfg`` phases, a clear and an event in neighbouring cycles, each reset
 alone in the middle of a clear, the first access after each reset, and byte
 strobes, cycle by cycle. The specification was changed for each finding that
-held.
+held. In the release 1.1 build (top sign-off eco-s2, ``--release``, from
+commit 11a78ac) every bench run named below passed, and so did the
+configuration's ``frozen``, ``goals``, ``faults`` and ``lock`` checks and the
+flat timing of the ECO'd top.
 
 .. list-table::
    :header-rows: 1
