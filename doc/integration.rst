@@ -653,10 +653,10 @@ the runs folder gives both. The known limits are these.
    * - The top's sign-off DRC leaves out the kit's extra rules, as a release
        of over 10,000 cells does. They were run apart, by the sign-off
        command's drc check alone with the extra rules on (``make
-       drc-extra-top``), on the release layout, and found nothing. The lane's
-       sign-off ran them in s12.
-     - 862 rules, 0 markers, 27 minutes at ``-j 4``
-     - top-x1 on the layout of top-s7
+       drc-extra-top``), on the release layouts, and found nothing. The
+       lane's sign-off ran them in s12.
+     - 862 rules, 0 markers, 22 minutes at ``-j 4`` (27 on release 1.0)
+     - top-x2 on the layout of eco-s2, top-x1 on that of top-s7
    * - The block carries no fill. The density rules were not checked by the
        sign-off command at either level. The kit's density deck, run on the
        hand-off GDS by ``make density-report``, finds Activ and GatPoly above
@@ -664,9 +664,9 @@ the runs folder gives both. The known limits are these.
        must cover the block. Fill also adds capacitance that no timing view
        here holds.
      - global density, lane / top: Activ 35.95% / 35.59% (35 to 55%),
-       GatPoly 20.15% / 19.80% (at least 15%), Metal1 30.91% / 30.76%,
-       Metal2 21.52% / 21.11%, Metal3 26.12% / 25.26%, Metal4 23.28% /
-       23.65%, Metal5 8.07% / 7.39% (35 to 60%), TopMetal1 5.75% / 8.80%,
+       GatPoly 20.15% / 19.79% (at least 15%), Metal1 30.91% / 30.77%,
+       Metal2 21.52% / 21.12%, Metal3 26.12% / 25.28%, Metal4 23.28% /
+       23.67%, Metal5 8.07% / 7.40% (35 to 60%), TopMetal1 5.75% / 8.80%,
        TopMetal2 0.00% / 16.74% (25 to 70%); the deck's local window rule
        marks 25, 13, 19 and 25 windows on Metal2 to Metal5 of the top and
        none in the lane

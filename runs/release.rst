@@ -98,7 +98,31 @@ ECO'd layout and the lane's of release 1.0, and its check passed::
 ``make pictures`` on the same build made the routed top's picture of the
 README and the integration notes.
 
-EXTRAS_1P1
+On the same build, side by side, the three measurements that ``make
+signoff`` leaves out ran on the ECO'd top's layout:
+
+- ``make drc-extra-top`` (run top-x2): the sign-off command's drc check alone
+  with the kit's extra rules, from the two-line variant of the ECO
+  configuration::
+
+    PASS  drc          3 of 3 items passed, 1341 s
+            note: density was not checked
+    SIGNOFF PARTIAL sequim_gc_eco_extra (not signed off): 1 passed; not run: lock, ...
+
+  Its deck item reads "ran 862 KLayout rules", with no marker.
+- ``make check-antenna-strict`` on the ECO'd top's GDS::
+
+    strict antenna check of .../build/checks/antenna_strict/antenna.lyrdb: 31 rules, 0 markers
+
+- ``make density-report`` on the hand-off GDS: the lane's figures are those
+  of release 1.0, and the top's move by at most 0.02 points (Metal1 to
+  Metal5 30.77%, 21.12%, 25.28%, 23.67% and 7.40%, against 35%), with the
+  same window markers (25, 13, 19 and 25 on Metal2 to Metal5). The block
+  carries no fill.
+
+``make check-selftest`` of commit 7739d17, with a new case for given chain
+lengths on the ECO'd top, passed in the working build: every check failed
+on its bad input as planted.
 
 Targets of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -6,10 +6,10 @@ superblock's bitmap, compact its live units in order and look up their LBAs in
 a reverse-map window. A shared top merges the four descriptor streams, assigns
 destination addresses, issues move commands to the flash back end and, on each
 program completion, updates the forward map with a compare-and-swap at the map
-cache. The block synthesizes to 74,864 logic cells (4 x 13,534 in the
-lanes and 20,728 in the top) and holds 97,597 placed cells once scan,
-repair, the clock trees and hold buffers are in (4 x 17,341 and
-28,233), with 15 SRAMs, on a die of 2,099.04 x 2,351.16 um.
+cache. The block synthesizes to 74,860 logic cells (4 x 13,534 in the
+lanes and 20,724 in the top of release 1.1) and holds 97,696 placed cells
+once scan, repair, the clock trees and hold buffers are in (4 x 17,341 and
+28,332), with 15 SRAMs, on a die of 2,099.04 x 2,351.16 um.
 
 ![routed top](doc/images/sequim_gc_small.png)
 
@@ -81,7 +81,8 @@ Known limits, each written down where it is measured:
 
 - The top's sign-off DRC leaves out the kit's extra rules, as a release of
   over 10,000 cells does; run apart by `make drc-extra-top` on the release
-  layout (run top-x1), its 862 rules found no marker. The strict antenna
+  1.1 layout (run top-x2, and top-x1 on release 1.0), its 862 rules found no
+  marker. The strict antenna
   check (`make check-antenna-strict`, the kit's deck with no diode counted,
   on the merged GDS) found no marker across the lane boundary. The block carries no fill, and the sign-off command checked density at
   neither level: by the kit's density deck (`make density-report`) every
@@ -127,7 +128,8 @@ floorplan section).
 
 ## Hand-off
 
-`make handoff` builds the hand-off views into `build/handoff`: both levels'
+`make handoff` builds the hand-off views into `build/handoff`, the top's
+from the release 1.1 ECO and the lane's from release 1.0: both levels'
 GDS (the top assembled with the lanes and SRAMs), LEF, Liberty at the slow,
 typical and fast corners, netlists, SPEF at each corner, each mode's
 constraints with the budget reference named, the flat clock report and the
