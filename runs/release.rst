@@ -18,7 +18,10 @@ the patched top, made the ECO on the 1.0 top's routed database, ran
 ``signoff run --release`` on the ECO'd top (configuration
 ``signoff/sequim_gc_eco.toml``), then ``make eco-checks``. It took 37
 minutes 34 seconds of wall time at the flows' default thread count (4) and
-``-j 8`` for the sign-off command. ``signoff/pending`` is empty.
+``-j 8`` for the sign-off command. ``signoff/pending`` is empty. The lane's
+and the 1.0 top's routed databases, DEF files and netlists of this build are
+byte for byte those of the release 1.0 builds, so the ECO started from the
+signed-off 1.0 top.
 
 Verdicts (each group of checks is listed in ``gc_lane/signoff_excerpt_s14.txt``
 and ``sequim_gc/eco_signoff_excerpt.txt``)::

@@ -33,8 +33,11 @@ every recorded figure reproduced, both faults of the change caught, and
 every one of the project's own checks passing on the ECO'd top.
 `signoff/pending` is empty. `runs/release.rst` is the release record, and
 the integration notes (`doc/integration.rst`) give the release build's
-figures. Release 1.0 stays buildable and signed off by its own
-configuration (`make signoff-top`).
+figures. The release 1.1 run rebuilt the lane and the 1.0 top byte for
+byte as the release 1.0 build made them (routed databases, DEF and
+netlists), so the ECO started from the signed-off 1.0 top (top-s7). Release
+1.0 keeps its own targets and configuration (`make final-top`, `make
+signoff-top`), which this session did not run again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
