@@ -37,7 +37,7 @@ figures. The release 1.1 run rebuilt the lane and the 1.0 top byte for
 byte as the release 1.0 build made them (routed databases, DEF and
 netlists), so the ECO started from the signed-off 1.0 top (top-s7). Release
 1.0 keeps its own targets and configuration (`make final-top`, `make
-signoff-top`), which this session did not run again.
+signoff-top`); its sign-off was not run again for release 1.1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
