@@ -174,8 +174,8 @@ at both levels, the lock, design and bench checks of the release 1.1
 configuration on the patched copy, the layout flow of both levels through
 placement, the equivalence proof of the placed lane netlist, the early
 constraint checks and the floorplan and scan target check, and ends with a
-count of passed and failed steps. It took 15 minutes 32 seconds (9 passed, 0
-failed) on commit a12db9c while a sign-off ran beside it.
+count of passed and failed steps. It took 14 minutes 18 seconds (9 passed, 0
+failed) on commit 4318581, with an empty HOME in a fresh clone.
 
 Other targets: `make signoff` (release 1.1: the lane and the 1.0 top from
 RTL to GDS, the ECO on that top, the sign-off command on the lane and on the
