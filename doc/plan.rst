@@ -400,6 +400,181 @@ for 4,096 units, so the load stream is not the limit. With 512 tags the block
 keeps 0.5 a cycle while the flash answers within about 1,000 cycles on
 average.
 
+Spare cells
+-----------
+
+Release 1.2 places clusters of spare cells in both levels, so that a later
+function fix can be made in the wiring and via layers alone. The spares are
+added to the routed databases of the last release of each level (the lane of
+release 1.0 and the ECO'd top of release 1.1), into free sites, with every
+start cell and every start net kept as it is. Each level's spares are placed
+once in its own database, so the four lane instances carry the same spared
+lane.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+The gates follow the cells that the release 1.1 cone used. The flops are the
+design's own scan flop with asynchronous reset, and the delay cell is the one
+that hold repair uses most (88 of the lane's and 78 of the top's hold cells).
+Diodes and delay cells are base-layer cells, so a metal-only fix can only
+take them from what is placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+     - Inputs tied high
+     - Inputs tied low
+     - Width (um)
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 2 (``RESET_B``)
+     - 8 (``D``, ``SCD``, ``SCE``, ``CLK``)
+     - 33.60
+   * - 2:1 mux
+     - ``sg13g2_mux2_1``
+     - 1
+     -
+     - 3
+     - 4.80
+   * - NAND2, NOR2, inverter
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - 4 (NAND2)
+     - 6
+     - 10.56
+   * - AOI21, OAI21, XOR2
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``
+     - 1 each
+     -
+     - 8
+     - 8.64
+   * - AND2, OR2
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - 2 (AND2)
+     - 2
+     - 4.80
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+     -
+     - 1
+     - 3.84
+   * - delay
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     -
+     - 2
+     - 8.64
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 2
+     -
+     -
+     - 2.88
+   * - tie high, tie low
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 4
+     -
+     -
+     - 9.60
+
+The 19 gates, flops and diodes have 38 inputs besides the diodes' own pins:
+8 tied high and 30 tied low. With the fanout limit of 8 that the slow
+Liberty gives, one tie-high cell and four tie-low cells (8, 8, 8 and 6 loads)
+carry them, and every tie net stays far below the 32 loads at which the
+project's flat checks take a clock net for an unbuilt tree. A cluster
+therefore holds 24 cells in 87.36 um of row, 330.2 um2. Each input is tied
+to a tie cell of its own cluster, so a fix lifts a pin off a short local
+net. Outputs and diode pins stay open. A spare flop has ``D``, ``SCD``,
+``SCE`` and ``CLK`` tied low and ``RESET_B`` tied high, so it is on no
+clock tree and no scan chain.
+
+Every spare is named ``spare_<cluster>_<function>_<index>`` and each tie
+net ``spare_<cluster>_<tie>_<index>_net``. The spares are marked against
+repair, sizing and buffering only after their supply pins are joined and
+checked, because the global connection skips a marked cell.
+
+Spread
+~~~~~~
+
+Every placed logic cell must lie within 200 um (Manhattan) of a spare of
+each function. A cluster reaches a diamond of that radius, and diamonds tile
+the plane on a square lattice turned by 45 degrees, with one cluster for
+every 2 p\ :sup:`2` of area at pitch p. A square grid of pitch p reaches
+only p\ :sup:`2` a cluster for the same worst distance and needs twice the
+clusters, and removing one of its clusters leaves the worst distance as it
+was. On the turned lattice the nearest other clusters lie 2p from a removed
+one, so its loss breaks the rule.
+
+The pitch is 170 um. The other 30 um are for the cluster's own footprint
+and for legalization: the cells of a cluster land up to about 40 um from its
+centre, a flop further where held wires cover its pins and the next wide gap
+is further out. The plan is derived from the start database by query
+(``flow/spares/cells.tcl``, ``flow/spares/plan.py``, ``make spares-plan``):
+
+- Every placed standard cell of class CORE counts as logic, fillers, decaps
+  and diodes aside. In the top this includes the ``swap_*`` port buffers in
+  the channel rows by the west edge.
+- The lattice origin is taken from 64 offsets as the one that needs the
+  fewest clusters. A lattice point is kept when it is the nearest to some
+  logic cell, and moves to the nearest point of a row that lies 15 um or
+  more from the row's end and off the hard and density blockages, so never
+  into an SRAM halo or a lane keep-out, where no row lies.
+- A cluster is added at any logic cell still out of reach. At pitch 170 um
+  none was needed.
+- Along the channels between the lanes the lattice puts clusters side by
+  side. A cluster is dropped where the others still reach every logic cell,
+  those that serve the fewest cells first.
+
+The committed plans are ``flow/spares/gc_lane.plan.csv`` and
+``flow/spares/sequim_gc.plan.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - clusters
+     - 20
+     - 30
+   * - spare cells
+     - 480
+     - 720
+   * - share of the start's placed cells
+     - 2.77% of 17,341
+     - 2.54% of 28,332
+   * - spare area
+     - 6,604 um2
+     - 9,907 um2
+   * - utilization, start and spared
+     - 55.6% and 56.9%
+     - 56.1% and 57.1%
+
+Both utilizations stay within 56 +/- 2%. Over the block the spares add 2,640
+cells (4 x 480 + 720) to the 97,696 of release 1.1.
+
+Insertion
+~~~~~~~~~
+
+The fillers are taken out, the spares placed into free sites with every
+start cell locked (the flops first, since only the wider gaps take them), the
+ties connected, the supplies joined and checked, and the spares marked. The
+router would move neighbouring wires and clock trunks to reach new pins, so
+the tie nets are routed in a scratch database in which every routed start
+net is a special net, held as it is (``flow/spares/hold.py``). A spare whose
+pin no held wire leaves a way into moves to the next free spot outward from
+its cluster's centre until the router reaches every pin. The routed ties and
+the spares' final places are spliced into the placed layout, and the fillers
+go back. A comparison with the start then requires every start net's
+connections and wiring, every start cell, pin and row to be unchanged.
+
 Verification
 ------------
 

@@ -64,7 +64,7 @@ $(ECO_BUILD)/15_eco.odb: flow/eco/repair.tcl $(ECO_BUILD)/eco_3_routed.odb
 	@cat $(ECO_BUILD)/reports/eco_repair.rpt
 
 # views, layout and reports by the top's own final stages
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef \
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef \
   $(foreach corner,slow typ fast,$(ECO_BUILD)/final_$(corner).spef) &: flow/top/final.tcl $(ECO_BUILD)/15_eco.odb
 	$(run_eco_stage)
 	@cat $(ECO_BUILD)/reports/final.rpt

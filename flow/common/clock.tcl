@@ -9,11 +9,14 @@ proc macro_clock_pins {clock_net} {
 }
 
 # registers only: macros and clock gates are no sinks of the tree
+# The spare flops' clock pins are tied low, off the trees, so they are left
+# out by name.
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     lappend pins $pin
