@@ -40,12 +40,24 @@ CHECK_HOLD_PATTERN ?= hold*
 # empty: the top splits its scan flops evenly over its two chains
 CHECK_TOP_CHAINS ?=
 
+# spare cells of release 1.2
+CHECK_LANE_SPARES_DEF ?= build/gc_lane_spares/final.def
+CHECK_TOP_SPARES_DEF ?= build/sequim_gc_spares/final.def
+CHECK_LANE_SPARES_ODB ?= build/gc_lane_spares/final.odb
+CHECK_LANE_SPARES_PLAN ?= flow/spares/gc_lane.plan.csv
+CHECK_TOP_SPARES_PLAN ?= flow/spares/sequim_gc.plan.csv
+CHECK_SPARES_MIX ?= flow/spares/cluster.csv
+CHECK_SPARES_LANE_LEF ?= build/gc_lane_spares/gc_lane.lef
+CHECK_SPARES_DISTANCE ?= 200
+CHECK_SPARES_FANOUT ?= 8
+
 flat_inputs = CHECK_DATA=$(CHECK_DATA) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
   CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_SPEF='$(CHECK_LANE_SPEF)' CHECK_TOP_SPEF='$(CHECK_TOP_SPEF)'
 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-flat-timing \
   check-clock-report check-lane-budgets check-hold-area check-scan-shift check-scan-shift-lane check-scan-shift-top \
-  check-x-reset check-handoff check-placed-views check-selftest
+  check-x-reset check-handoff check-placed-views check-selftest check-spares check-spares-lane check-spares-top \
+  check-spares-fault check-selftest-spares
 
 checks: check-floorplan check-flat-timing check-clock-report check-lane-budgets check-hold-area check-scan-shift \
   check-x-reset
@@ -113,6 +125,40 @@ check-scan-shift: check-scan-shift-lane check-scan-shift-top
 check-scan-shift-lane check-scan-shift-top: check-scan-shift-%:
 	@CHECK_OUT=$(CHECK_OUT) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_CHAINS="$(CHECK_TOP_CHAINS)" \
 	  scripts/scan_shift.sh $*
+
+# spare clusters of each level against their plan, on the placed layout
+check-spares: check-spares-lane check-spares-top
+
+spare_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
+  $(if $(filter top,$(1)),$(CHECK_SPARES_LANE_LEF))
+
+check-spares-lane check-spares-top: check-spares-%:
+	@mkdir -p $(CHECK_OUT)/spares
+	@python3 scripts/spare_check.py --def $(if $(filter lane,$*),$(CHECK_LANE_SPARES_DEF),$(CHECK_TOP_SPARES_DEF)) \
+	  --plan $(if $(filter lane,$*),$(CHECK_LANE_SPARES_PLAN),$(CHECK_TOP_SPARES_PLAN)) --mix $(CHECK_SPARES_MIX) \
+	  $(addprefix --lef ,$(call spare_lefs,$*)) --distance $(CHECK_SPARES_DISTANCE) --fanout $(CHECK_SPARES_FANOUT) \
+	  > $(CHECK_OUT)/spares/$*.txt 2>&1; \
+	  status=$$?; \
+	  cat $(CHECK_OUT)/spares/$*.txt; \
+	  [ $$status -eq 0 ] || { echo "check-spares-$*: failed (report $(CHECK_OUT)/spares/$*.txt)"; exit 1; }
+
+# Each level's spared layout without one interior cluster, whose loss puts
+# logic cells out of reach. The sign-off configurations run these as planted
+# faults.
+CHECK_LANE_SPARES_REMOVED ?= c09
+CHECK_TOP_SPARES_REMOVED ?= c12
+.PHONY: check-spares-fault-lane check-spares-fault-top
+check-spares-fault: check-spares-fault-lane check-spares-fault-top
+
+check-spares-fault-lane check-spares-fault-top: check-spares-fault-%:
+	@mkdir -p $(CHECK_OUT)/spares_fault
+	@removed=$(if $(filter lane,$*),$(CHECK_LANE_SPARES_REMOVED),$(CHECK_TOP_SPARES_REMOVED)); \
+	  python3 tests/cases/spares/spare_faults.py $(if $(filter lane,$*),$(CHECK_LANE_SPARES_DEF),$(CHECK_TOP_SPARES_DEF)) \
+	  $(CHECK_OUT)/spares_fault/$*_without_$$removed.def --remove-cluster $$removed > $(CHECK_OUT)/spares_fault/$*.log 2>&1 \
+	  || { cat $(CHECK_OUT)/spares_fault/$*.log; exit 1; }
+	@$(MAKE) --no-print-directory check-spares-$* CHECK_OUT=$(CHECK_OUT)/spares_fault \
+	  CHECK_$(if $(filter lane,$*),LANE,TOP)_SPARES_DEF=$(CHECK_OUT)/spares_fault/$*_without_$(if $(filter lane,$*),$(CHECK_LANE_SPARES_REMOVED),$(CHECK_TOP_SPARES_REMOVED)).def
 
 # four-state simulation of the RTL through both resets
 check-x-reset:
@@ -208,4 +254,44 @@ check-selftest: check-placed-views build/sequim_gc_eco/final.v
 	$(call expect_failure,scan_shift,$(case_scan_shift),'chain 0 crossed' 'chain 1 crossed')
 	$(call expect_failure,scan_lengths,$(case_scan_lengths),'FAIL  chain 0 shifts through 2367 flops. where it holds 2366')
 	$(call expect_failure,x_reset,$(case_x_reset),'X_RESET unknown axil_rvalid')
+	@$(MAKE) --no-print-directory check-selftest-spares
 	@echo "check-selftest: every check failed on its bad input"
+
+# the spare check, the scan checks and the hand-off check on bad inputs made
+# from the spared lane and the hand-off views
+spare_case_out := $(case_out)/spares
+
+case_spares_cluster := check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)/without_c09.def
+case_spares_untied := check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)/untied.def
+case_spares_output := check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)/output.def
+case_scan_off_chain := check-scan-shift-lane CHECK_LANE_NETLIST=$(spare_case_out)/lane_flop_off_chain.v
+case_floorplan_off_chain := check-floorplan-lane CHECK_DATA=final \
+  CHECK_LANE_ODB=$(spare_case_out)/lane_flop_off_chain.odb CHECK_LANE_DEF=$(spare_case_out)/lane_flop_off_chain.def
+case_handoff_unclocked := check-handoff CHECK_HANDOFF=$(spare_case_out)/handoff_unclocked
+case_handoff_open_input := check-handoff CHECK_HANDOFF=$(spare_case_out)/handoff_open_input
+
+check-selftest-spares:
+	@rm -rf $(spare_case_out) && mkdir -p $(spare_case_out)
+	@{ python3 tests/cases/spares/spare_faults.py $(CHECK_LANE_SPARES_DEF) $(spare_case_out)/without_c09.def --remove-cluster c09 \
+	  && python3 tests/cases/spares/spare_faults.py $(CHECK_LANE_SPARES_DEF) $(spare_case_out)/untied.def --untie spare_c05_nand2_0/B \
+	  && python3 tests/cases/spares/spare_faults.py $(CHECK_LANE_SPARES_DEF) $(spare_case_out)/output.def --connect spare_c05_inv_0/Y \
+	  && CASE_ODB=$(CHECK_LANE_SPARES_ODB) CASE_OUT=$(spare_case_out) $(PNR) -no_init tests/cases/scan_shift/flop_off_chain.tcl \
+	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_spares spare_c99 --diode \
+	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_unclocked extra \
+	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_open_input extra --diode; } \
+	  > $(spare_case_out)/make_cases.log 2>&1 || { tail -n 20 $(spare_case_out)/make_cases.log; exit 1; }
+	$(call expect_failure,spares_cluster,$(case_spares_cluster),'FAIL  cluster c09 is missing' \
+	  'FAIL  distance to [a-z0-9]+: (2[0-9]{2}|[3-9][0-9]{2})\.[0-9] um at most')
+	$(call expect_failure,spares_untied,$(case_spares_untied),'FAIL  spare inputs: 1 not tied as the mix gives: spare_c05_nand2_0/B on no net')
+	$(call expect_failure,spares_output,$(case_spares_output),'FAIL  spare outputs: 1 connected: spare_c05_inv_0/Y on ')
+	$(call expect_failure,scan_off_chain,$(case_scan_off_chain),'spare flops off the chains: [1-9][0-9]* in the lane netlist' \
+	  'FAIL  chain 0 shifts through [0-9]+ flops. where its pair of chains holds')
+	$(call expect_failure,floorplan_off_chain,$(case_floorplan_off_chain),'scan chain 0 from scan_in.0. splits' \
+	  'FAIL  [0-9]+ of [0-9]+ scan flops are on a chain' '[1-9][0-9]* spare flops .spare_.. off the chains')
+	$(call expect_failure,handoff_unclocked,$(case_handoff_unclocked),'FAIL  slow func: unclocked register pins other than spare flop clocks: 1. such as extra_dff_0/CLK')
+	$(call expect_failure,handoff_open_input,$(case_handoff_open_input),'inputs on no net. such as extra_diode_0/A')
+	@echo "== handoff_spares"
+	@$(MAKE) --no-print-directory check-handoff CHECK_OUT=$(spare_case_out) CHECK_HANDOFF=$(spare_case_out)/handoff_spares \
+	  > $(spare_case_out)/handoff_spares.log 2>&1 && grep -q 'slow  func .*unclocked spares 1$$' $(spare_case_out)/handoff_spares.log \
+	  || { echo "FAIL  handoff_spares: the check did not pass a spare flop and diode (log $(spare_case_out)/handoff_spares.log)"; exit 1; }
+	@echo "      passed with a spare flop and diode added"

@@ -500,10 +500,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare flops stay off the chains, so they are counted apart by name
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_flop $inst] && [$inst findITerm SCD] ne "NULL"} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set on_chain [dict create]
@@ -613,8 +619,14 @@ for {set index 0} {$index < $scan_chains_expected} {incr index} {
   }
 }
 set latches [llength [lmap {name chain} $on_chain {if {![is_latch [$block findInst $name]]} continue; set name}]]
-if {[dict size $on_chain] - $latches != $scan_flops} {
-  fault "[expr {[dict size $on_chain] - $latches}] of $scan_flops scan flops are on a chain"
+set spares_on_chain [lmap {name chain} $on_chain {if {![string match spare_* $name]} continue; set name}]
+if {[dict size $on_chain] - $latches - [llength $spares_on_chain] != $scan_flops} {
+  fault "[expr {[dict size $on_chain] - $latches - [llength $spares_on_chain]}] of $scan_flops scan flops are on a chain"
+}
+if {[llength $spares_on_chain] > 0} {
+  fault "spare flops on a scan chain: [join [lrange $spares_on_chain 0 4] {, }]"
+} else {
+  note "$spare_flops spare flops (spare_*) off the chains"
 }
 if {[llength $reset_on_chain] > 0} {
   fault "reset registers on a scan chain, where shifting would reset the logic behind them: [join $reset_on_chain {, }]"

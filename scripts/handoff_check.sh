@@ -24,8 +24,12 @@ for corner in slow typ fast; do
     result=$?
     line=$(grep -E "^$corner +$mode +setup" "$log" | tail -1)
     if [ $result -ne 0 ] || [ -z "$line" ]; then
-      echo "FAIL  $corner $mode: the views did not open, exit $result (see $log)" | tee -a "$summary"
-      grep -E '^(Error|\[ERROR)' "$log" | head -5
+      if grep -q '^FAIL  ' "$log"; then
+        grep '^FAIL  ' "$log" | tee -a "$summary"
+      else
+        echo "FAIL  $corner $mode: the views did not open, exit $result (see $log)" | tee -a "$summary"
+        grep -E '^(Error|\[ERROR)' "$log" | head -5
+      fi
       status=1
       continue
     fi

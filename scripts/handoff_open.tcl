@@ -16,10 +16,16 @@ proc view {name} {
   return $path
 }
 
-# a view that reads with a warning is not taken as read
-proc read_view {command} {
+# a view that reads with a warning is not taken as read, unless it is the
+# warning given, which the caller then judges itself
+proc read_view {command {accepted {}}} {
   tee -variable messages $command
-  set misses [regexp -all -inline -line {^.*(?:ERROR|WARNING|Error|Warning).*$} $messages]
+  set misses {}
+  foreach miss [regexp -all -inline -line {^.*(?:ERROR|WARNING|Error|Warning).*$} $messages] {
+    if {$accepted eq "" || [string first "\[WARNING $accepted\]" $miss] < 0} {
+      lappend misses $miss
+    }
+  }
   if {[llength $misses] > 0} {
     error "[lrange $command 0 end-1] [file tail [lindex $command end]] gave:\n[join [lrange $misses 0 9] \n]"
   }
@@ -36,8 +42,22 @@ read_view [list read_lef [view sequim_gc.lef]]
 read_kit_libraries $corner $macros
 read_view [list read_liberty [view gc_lane_$corner.lib]]
 read_view [list read_liberty [view sequim_gc_$corner.lib]]
-read_view [list read_verilog [view sequim_gc.v]]
-read_view [list link_design sequim_gc]
+read_view [list read_verilog [view sequim_gc.v]] STA-9701
+read_view [list link_design sequim_gc] STA-9701
+
+# The spare diodes' pins are open by design, so the warning on inputs on no
+# net is taken only when each such input is a spare's.
+set open_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && ![string match spare_* [$inst getName]]} {
+      lappend open_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_inputs] > 0} {
+  error "[llength $open_inputs] inputs on no net, such as [join [lrange $open_inputs 0 4] {, }]"
+}
 
 # the lanes and SRAMs are Liberty cells, not modules of the netlist
 set lane_cells [get_cells -quiet $lanes]
@@ -130,10 +150,30 @@ set_propagated_clock [all_clocks]
 tee -quiet -variable setup_check {check_setup -verbose}
 set unconstrained 0
 regexp {There are (\d+) unconstrained endpoints} $setup_check -> unconstrained
+
+# the spare flops' clock pins are tied, and no other register may be unclocked
+set unclocked_count 0
+set unclocked {}
+set listing 0
+foreach line [split $setup_check \n] {
+  if {[regexp {There (?:is|are) (\d+) unclocked register/latch pins?\.} $line -> unclocked_count]} {
+    set listing 1
+  } elseif {$listing && [regexp {^  (\S+)$} $line -> pin]} {
+    lappend unclocked $pin
+  } else {
+    set listing 0
+  }
+}
+if {[llength $unclocked] != $unclocked_count} {
+  error "check_setup gives $unclocked_count unclocked register pins and lists [llength $unclocked]"
+}
+set spare_clocks [lsearch -all -inline -regexp $unclocked {^spare_[^/]+/CLK$}]
+set other_clocks [lsearch -all -inline -not -regexp $unclocked {^spare_[^/]+/CLK$}]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 lappend lines "clocks         [join [lmap clock [all_clocks] {format "%s %.2f ns" [get_name $clock] [get_property $clock period]}] ", "]" \
   "unconstrained  $unconstrained endpoints" \
+  "unclocked      [llength $spare_clocks] spare flop clock pins (spare_*/CLK), [llength $other_clocks] other register pins" \
   [format "worst slack    setup %.3f ns, hold %.3f ns" $setup $hold] \
   "" "check_setup -verbose:" [expr {[string trim $setup_check] eq "" ? "  clean" : [string trimright $setup_check]}]
 
@@ -146,4 +186,9 @@ close $out
 report_checks -path_delay max -format end -group_path_count 3 -digits 3 >> $report_path
 report_checks -path_delay min -format end -group_path_count 3 -digits 3 >> $report_path
 puts [join $lines \n]
-puts [format "%-5s %-5s setup %8.3f  hold %8.3f  unconstrained %d" $corner $mode $setup $hold $unconstrained]
+if {[llength $other_clocks] > 0} {
+  puts "FAIL  $corner $mode: unclocked register pins other than spare flop clocks: [llength $other_clocks], such as [join [lrange $other_clocks 0 4] {, }]"
+  error "unclocked register pins at $corner, mode $mode"
+}
+puts [format "%-5s %-5s setup %8.3f  hold %8.3f  unconstrained %d  unclocked spares %d" \
+  $corner $mode $setup $hold $unconstrained [llength $spare_clocks]]

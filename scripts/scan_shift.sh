@@ -38,14 +38,20 @@ TMPDIR=/tmp yosys -q -l "$out/models.log" -p "
   write_verilog -blackboxes -noattr $out/srams.v" > /dev/null 2>&1 \
   || fail "no cell models (see $out/models.log)"
 
-# expected lengths: each level splits its own scan flops evenly over its two chains
+# expected lengths: each level splits its own scan flops evenly over its two
+# chains, and its spare flops (spare_*) stay off them
 count_scan_flops() {
-  grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s' "$1"
+  grep -E '^\s*sg13g2_sdf[a-z0-9_]+\s' "$1" | grep -cvE '^\s*\S+\s+spare_'
+}
+count_spare_flops() {
+  grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s+spare_' "$1"
 }
 lane_flops=$(count_scan_flops "$lane_netlist")
 expected=("$lane_flops")
+echo "      spare flops off the chains: $(count_spare_flops "$lane_netlist") in the lane netlist"
 if [ "$level" = top ]; then
   expected=("$(count_scan_flops "$top_netlist")" "$lane_flops" "$lane_flops" "$lane_flops" "$lane_flops")
+  echo "      spare flops off the chains: $(count_spare_flops "$top_netlist") in the top netlist"
 fi
 longest=0
 for flops in "${expected[@]}"; do
