@@ -6,6 +6,7 @@ include flow/lane.mk
 include flow/top.mk
 include scripts/checks.mk
 include flow/eco.mk
+include flow/spares.mk
 
 .PHONY: help model trial signoff-lane signoff-top
 
@@ -26,13 +27,16 @@ trial: place-lane abstract-lane picture-lane place-top picture-top
 # pictures for the documents, made from the flows' own pictures
 .PHONY: pictures
 # (the routed top is release 1.1's, which the ECO left placed as 1.0's)
-pictures: $(LANE_BUILD)/placed.png $(LANE_BUILD)/routed.png $(TOP_BUILD)/placed.png $(ECO_BUILD)/final.png
+pictures: $(LANE_BUILD)/placed.png $(LANE_BUILD)/routed.png $(TOP_BUILD)/placed.png $(ECO_BUILD)/final.png \
+  $(SPARE_LANE)/spares.png $(SPARE_TOP)/spares.png
 	mkdir -p doc/images
 	cp $(LANE_BUILD)/placed.png doc/images/gc_lane_placed.png
 	cp $(LANE_BUILD)/routed.png doc/images/gc_lane_routed.png
 	cp $(TOP_BUILD)/placed.png doc/images/sequim_gc_placed.png
 	cp $(ECO_BUILD)/final.png doc/images/sequim_gc_routed.png
 	convert $(ECO_BUILD)/final.png -resize 400x -colors 64 doc/images/sequim_gc_small.png
+	convert $(SPARE_LANE)/spares.png -colors 64 doc/images/gc_lane_spares.png
+	convert $(SPARE_TOP)/spares.png -colors 64 doc/images/sequim_gc_spares.png
 
 # placed lane netlist, for the equivalence check in CI
 $(LANE_BUILD)/placed.v: flow/lane/placed_netlist.tcl $(LANE_BUILD)/7_detail_place.odb
@@ -44,6 +48,8 @@ CI_STEPS := \
   "lane function:signoff run signoff/gc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_gc_lane" \
   "top function:signoff run signoff/sequim_gc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_sequim_gc" \
   "release 1.1 top function:$(MAKE) --no-print-directory eco-copy && signoff run signoff/sequim_gc_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_eco" \
+  "release 1.2 lane configuration:signoff run signoff/gc_lane_spares.toml --only lock,design --out build/signoff/ci_gc_lane_spares" \
+  "release 1.2 top configuration:$(MAKE) --no-print-directory eco-copy && signoff run signoff/sequim_gc_spares.toml --only lock,design --out build/signoff/ci_sequim_gc_spares" \
   "lane through global placement:$(MAKE) --no-print-directory gpl-lane" \
   "lane and top placed:$(MAKE) --no-print-directory place-lane abstract-lane place-top" \
   "placed lane equivalence:$(MAKE) --no-print-directory eq-lane-placed" \
@@ -63,10 +69,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# hand-off views of both levels: the top's from the release 1.1 ECO, the
-# lane's from release 1.0, which the ECO leaves as it is
+# hand-off views of both levels, release 1.2's: the spared lane and top
 HANDOFF := build/handoff
-HANDOFF_TOP_BUILD ?= $(ECO_BUILD)
+HANDOFF_TOP_BUILD ?= $(SPARE_TOP)
+HANDOFF_LANE_BUILD ?= $(SPARE_LANE)
 handoff_corners := slow typ fast
 handoff_corner_slow := slow_1p08V_125C
 handoff_corner_typ := typ_1p20V_25C
@@ -74,7 +80,7 @@ handoff_corner_fast := fast_1p32V_m40C
 
 # Each level's parasitics at each corner. A path names the corner as % (slow)
 # or, as the checks do, as {corner} (slow_1p08V_125C).
-HANDOFF_LANE_SPEF ?= $(LANE_BUILD)/final_%.spef
+HANDOFF_LANE_SPEF ?= $(HANDOFF_LANE_BUILD)/final_%.spef
 HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP_BUILD)/final_%.spef
 handoff_spef = $(subst {corner},$(handoff_corner_$(2)),$(subst %,$(2),$(1)))
 handoff_parasitics := $(foreach corner,$(handoff_corners), \
@@ -96,21 +102,21 @@ $(TOP_BUILD)/sequim_gc.lef: $(TOP_BUILD)/sequim_gc_slow.lib
 .PHONY: handoff
 handoff: $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BUILD)/sequim_gc.lef \
           $(foreach corner,$(handoff_corners),$(HANDOFF_TOP_BUILD)/sequim_gc_$(corner).lib) \
-          $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.v $(LANE_BUILD)/gc_lane.lef \
-          $(foreach corner,$(handoff_corners),$(LANE_BUILD)/gc_lane_$(corner).lib) $(handoff_parasitics)
+          $(HANDOFF_LANE_BUILD)/final.gds $(HANDOFF_LANE_BUILD)/final.v $(HANDOFF_LANE_BUILD)/gc_lane.lef \
+          $(foreach corner,$(handoff_corners),$(HANDOFF_LANE_BUILD)/gc_lane_$(corner).lib) $(handoff_parasitics)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF)/sequim_gc.gds
 	cp $(HANDOFF_TOP_BUILD)/sequim_gc.lef $(foreach corner,$(handoff_corners),$(HANDOFF_TOP_BUILD)/sequim_gc_$(corner).lib) $(HANDOFF)/
 	cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF)/sequim_gc.v
-	cp $(LANE_BUILD)/final.gds $(HANDOFF)/gc_lane.gds
-	cp $(LANE_BUILD)/gc_lane.lef $(foreach corner,$(handoff_corners),$(LANE_BUILD)/gc_lane_$(corner).lib) $(HANDOFF)/
-	cp $(LANE_BUILD)/final.v $(HANDOFF)/gc_lane.v
+	cp $(HANDOFF_LANE_BUILD)/final.gds $(HANDOFF)/gc_lane.gds
+	cp $(HANDOFF_LANE_BUILD)/gc_lane.lef $(foreach corner,$(handoff_corners),$(HANDOFF_LANE_BUILD)/gc_lane_$(corner).lib) $(HANDOFF)/
+	cp $(HANDOFF_LANE_BUILD)/final.v $(HANDOFF)/gc_lane.v
 	@# each mode's constraints with the budget references named, so that they read without the sign-off helper
 	mkdir -p $(CHECK_OUT)
 	set -e; $(foreach level,gc_lane sequim_gc,$(foreach mode,func shift, \
 	  HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) HANDOFF_OUT=$(HANDOFF)/$(level).$(mode).sdc \
-	  HANDOFF_BUILD=$(if $(filter sequim_gc,$(level)),$(HANDOFF_TOP_BUILD),$(LANE_BUILD)) \
+	  HANDOFF_BUILD=$(if $(filter sequim_gc,$(level)),$(HANDOFF_TOP_BUILD),$(HANDOFF_LANE_BUILD)) \
 	    $(PNR) -no_init scripts/handoff_sdc.tcl > $(CHECK_OUT)/handoff_sdc_$(level)_$(mode).log 2>&1 \
 	    || { tail -n 20 $(CHECK_OUT)/handoff_sdc_$(level)_$(mode).log; exit 1; };))
 	set -e; $(foreach corner,$(handoff_corners), \
@@ -140,11 +146,22 @@ SIGNOFF_ARGS ?=
 signoff-lane: final-lane
 	signoff run signoff/gc_lane.toml -j 8 $(SIGNOFF_ARGS)
 
-# Release 1.1: the lane and the release 1.0 top are rebuilt, the ECO is
-# made on that top, and the lane and the ECO'd top are signed off, with the
-# project's own checks on the ECO'd top. The release 1.0 top keeps its own
-# sign-off, make signoff-top.
-signoff: signoff-lane
+# Release 1.2: every level is built through its releases (the lane of 1.0
+# and its spares, the top of 1.0, its 1.1 ECO and its spares), the spared
+# lane and top are signed off, and the project's own checks run on them.
+# Releases 1.0 and 1.1 keep their own sign-offs: make signoff-lane,
+# signoff-top and signoff-eco.
+.PHONY: signoff-eco
+signoff: final-lane
+	$(MAKE) --no-print-directory spares-lane
+	$(MAKE) --no-print-directory final-top gds-top
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory spares-top
+	signoff run signoff/gc_lane_spares.toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_spares.toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -k spare-checks
+
+signoff-eco: final-lane
 	$(MAKE) --no-print-directory final-top gds-top
 	$(MAKE) --no-print-directory eco-top
 	signoff run signoff/sequim_gc_eco.toml -j 8 $(SIGNOFF_ARGS)
@@ -155,7 +172,7 @@ signoff: signoff-lane
 # from the top's in build/ and differs in those two lines alone; it runs the
 # sign-off command's drc check only, on the routed top and lane in build/.
 # EXTRA_DRC_CONFIG=sequim_gc runs it on the release 1.0 top.
-EXTRA_DRC_CONFIG ?= sequim_gc_eco
+EXTRA_DRC_CONFIG ?= sequim_gc_spares
 .PHONY: drc-extra-top
 drc-extra-top:
 	mkdir -p build

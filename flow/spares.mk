@@ -112,6 +112,18 @@ $(SPARE_TOP)/sequim_gc.lef: $(SPARE_TOP)/sequim_gc_slow.lib
 	@grep -q 'Number of violations = 0\.' $@ || { grep 'violations' $@ | tail -n 3; echo "router rule check failed: $@"; exit 1; }
 	@echo "$*: no router rule violation"
 
+# the comparisons on any pair of layouts or view folders, for the self-test
+SPARE_COMPARE_START ?= $(LANE_BUILD)/final.def
+SPARE_COMPARE_SPARED ?= $(SPARE_LANE)/final.def
+SPARE_VIEWS_START ?= $(LANE_BUILD)
+SPARE_VIEWS_SPARED ?= $(SPARE_LANE)
+.PHONY: check-spares-start check-spares-views
+check-spares-start:
+	python3 flow/spares/compare.py $(SPARE_COMPARE_START) $(SPARE_COMPARE_SPARED) spare_ sg13g2_fill_
+
+check-spares-views:
+	python3 flow/spares/views.py $(SPARE_VIEWS_START) $(SPARE_VIEWS_SPARED)
+
 .PHONY: spares-lane spares-top spares-plan
 spares-lane: $(SPARE_LANE)/final.gds $(SPARE_LANE)/gc_lane.lef $(SPARE_LANE)/reports/compare.rpt \
   $(SPARE_LANE)/reports/views.rpt $(SPARE_LANE)/reports/route_check.rpt \

@@ -278,7 +278,11 @@ check-selftest-spares:
 	  && CASE_ODB=$(CHECK_LANE_SPARES_ODB) CASE_OUT=$(spare_case_out) $(PNR) -no_init tests/cases/scan_shift/flop_off_chain.tcl \
 	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_spares spare_c99 --diode \
 	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_unclocked extra \
-	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_open_input extra --diode; } \
+	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_open_input extra --diode \
+	  && python3 tests/cases/spares/spare_faults.py $(CHECK_LANE_SPARES_DEF) $(spare_case_out)/moved_wire.def --move-wire \
+	  && mkdir -p $(spare_case_out)/views && cp $(dir $(CHECK_LANE_SPARES_DEF))gc_lane_*.lib $(spare_case_out)/views/ \
+	  && sed -e '0,/RECT  [0-9.]* /s//RECT  0.5 /' $(dir $(CHECK_LANE_SPARES_DEF))gc_lane.lef \
+	    > $(spare_case_out)/views/gc_lane.lef; } \
 	  > $(spare_case_out)/make_cases.log 2>&1 || { tail -n 20 $(spare_case_out)/make_cases.log; exit 1; }
 	$(call expect_failure,spares_cluster,$(case_spares_cluster),'FAIL  cluster c09 is missing' \
 	  'FAIL  distance to [a-z0-9]+: (2[0-9]{2}|[3-9][0-9]{2})\.[0-9] um at most')
@@ -290,6 +294,8 @@ check-selftest-spares:
 	  'FAIL  [0-9]+ of [0-9]+ scan flops are on a chain' '[1-9][0-9]* spare flops .spare_.. off the chains')
 	$(call expect_failure,handoff_unclocked,$(case_handoff_unclocked),'FAIL  slow func: unclocked register pins other than spare flop clocks: 1. such as extra_dff_0/CLK')
 	$(call expect_failure,handoff_open_input,$(case_handoff_open_input),'inputs on no net. such as extra_diode_0/A')
+	$(call expect_failure,spares_start,check-spares-start SPARE_COMPARE_SPARED=$(spare_case_out)/moved_wire.def,'FAIL  NETS \S+ changed or missing')
+	$(call expect_failure,spares_views,check-spares-views SPARE_VIEWS_SPARED=$(spare_case_out)/views,'FAIL  abstract: PIN \S+ differs')
 	@echo "== handoff_spares"
 	@$(MAKE) --no-print-directory check-handoff CHECK_OUT=$(spare_case_out) CHECK_HANDOFF=$(spare_case_out)/handoff_spares \
 	  > $(spare_case_out)/handoff_spares.log 2>&1 && grep -q 'slow  func .*unclocked spares 1$$' $(spare_case_out)/handoff_spares.log \

@@ -50,8 +50,10 @@ def main():
         added = [key for key in after if key not in before]
         foreign = [key for key in added
                    if not key.startswith(prefix) and not (name == "COMPONENTS" and after[key].split()[2].startswith(fill))]
-        kept = len(before) - len(changed)
-        print(f"{name}: {kept} of {len(before)} kept unchanged, {len(added)} added")
+        fillers = [key for key, text in before.items() if name == "COMPONENTS" and text.split()[2].startswith(fill)]
+        kept = len(before) - len(fillers) - len(changed)
+        print(f"{name}: {kept} of {len(before) - len(fillers)} kept unchanged, {len(added)} added"
+              + (f" (fillers apart: {len(fillers)} before)" if fillers else ""))
         for key in changed[:10]:
             faults.append(f"{name} {key} changed or missing")
         if len(changed) > 10:

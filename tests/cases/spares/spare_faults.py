@@ -30,6 +30,7 @@ fault = parser.add_mutually_exclusive_group(required=True)
 fault.add_argument("--remove-cluster", metavar="CLUSTER")
 fault.add_argument("--untie", metavar="INSTANCE/PIN")
 fault.add_argument("--connect", metavar="INSTANCE/PIN")
+fault.add_argument("--move-wire", action="store_true")
 arguments = parser.parse_args()
 text = open(arguments.source).read()
 
@@ -79,6 +80,20 @@ if arguments.connect:
         sys.exit("no net of the logic to join")
     if not re.search(rf"^\s*-\s+{re.escape(instance)}\s", text, re.M):
         sys.exit(f"no cell {instance}")
+    text = replace(text, match, entries)
+
+# the first wire of the first routed start net one track over
+if arguments.move_wire:
+    match, entries = statements(text, "NETS")
+    for number, entry in enumerate(entries):
+        point = re.search(r"\+ ROUTED (\S+) \( (\d+) ", entry)
+        if point and not name_of(entry).startswith("spare_"):
+            moved = int(point.group(2)) + 480
+            entries[number] = entry[:point.start(2)] + str(moved) + entry[point.end(2):]
+            print(f"moved the first wire of {name_of(entry)} to x {moved}")
+            break
+    else:
+        sys.exit("no routed start net")
     text = replace(text, match, entries)
 
 open(arguments.target, "w").write(text)
