@@ -50,6 +50,7 @@ CHECK_SPARES_MIX ?= flow/spares/cluster.csv
 CHECK_SPARES_LANE_LEF ?= build/gc_lane_spares/gc_lane.lef
 CHECK_SPARES_DISTANCE ?= 200
 CHECK_SPARES_FANOUT ?= 8
+CHECK_SPARES_HALO ?= 10
 
 flat_inputs = CHECK_DATA=$(CHECK_DATA) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
   CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_SPEF='$(CHECK_LANE_SPEF)' CHECK_TOP_SPEF='$(CHECK_TOP_SPEF)'
@@ -137,7 +138,7 @@ check-spares-lane check-spares-top: check-spares-%:
 	@mkdir -p $(CHECK_OUT)/spares
 	@python3 scripts/spare_check.py --def $(if $(filter lane,$*),$(CHECK_LANE_SPARES_DEF),$(CHECK_TOP_SPARES_DEF)) \
 	  --plan $(if $(filter lane,$*),$(CHECK_LANE_SPARES_PLAN),$(CHECK_TOP_SPARES_PLAN)) --mix $(CHECK_SPARES_MIX) \
-	  $(addprefix --lef ,$(call spare_lefs,$*)) --distance $(CHECK_SPARES_DISTANCE) --fanout $(CHECK_SPARES_FANOUT) \
+	  $(addprefix --lef ,$(call spare_lefs,$*)) --distance $(CHECK_SPARES_DISTANCE) --fanout $(CHECK_SPARES_FANOUT) --halo $(CHECK_SPARES_HALO) \
 	  > $(CHECK_OUT)/spares/$*.txt 2>&1; \
 	  status=$$?; \
 	  cat $(CHECK_OUT)/spares/$*.txt; \
@@ -280,6 +281,8 @@ check-selftest-spares:
 	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_unclocked extra \
 	  && python3 tests/cases/handoff/added_cells.py $(CHECK_HANDOFF) $(spare_case_out)/handoff_open_input extra --diode \
 	  && python3 tests/cases/spares/spare_faults.py $(CHECK_LANE_SPARES_DEF) $(spare_case_out)/moved_wire.def --move-wire \
+	  && python3 tests/cases/spares/spare_faults.py $(CHECK_LANE_SPARES_DEF) $(spare_case_out)/halo.def \
+	    --move-cell spare_c08_inv_0 200160 526000 \
 	  && mkdir -p $(spare_case_out)/views && cp $(dir $(CHECK_LANE_SPARES_DEF))gc_lane_*.lib $(spare_case_out)/views/ \
 	  && sed -e '0,/RECT  [0-9.]* /s//RECT  0.5 /' $(dir $(CHECK_LANE_SPARES_DEF))gc_lane.lef \
 	    > $(spare_case_out)/views/gc_lane.lef; } \
@@ -294,6 +297,7 @@ check-selftest-spares:
 	  'FAIL  [0-9]+ of [0-9]+ scan flops are on a chain' '[1-9][0-9]* spare flops .spare_.. off the chains')
 	$(call expect_failure,handoff_unclocked,$(case_handoff_unclocked),'FAIL  slow func: unclocked register pins other than spare flop clocks: 1. such as extra_dff_0/CLK')
 	$(call expect_failure,handoff_open_input,$(case_handoff_open_input),'inputs on no net. such as extra_diode_0/A')
+	$(call expect_failure,spares_halo,check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)/halo.def,'FAIL  keep-outs: 1 spares within 10 um of a macro: spare_c08_inv_0 by u_bitmap_lo.u_macro')
 	$(call expect_failure,spares_start,check-spares-start SPARE_COMPARE_SPARED=$(spare_case_out)/moved_wire.def,'FAIL  NETS \S+ changed or missing')
 	$(call expect_failure,spares_views,check-spares-views SPARE_VIEWS_SPARED=$(spare_case_out)/views,'FAIL  abstract: PIN \S+ differs')
 	@echo "== handoff_spares"

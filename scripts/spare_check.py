@@ -279,6 +279,31 @@ def check(arguments):
                f"({x:.1f}, {y:.1f}) um to {placed[int(distance[worst].argmin())][0]}, "
                f"limit {arguments.distance:g} um")
 
+    # SRAM halos and lane keep-outs
+    def box(component):
+        width, height = macros[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+    blocks = [(name, box(component)) for name, component in components.items()
+              if macros[component["master"]]["class"].startswith("BLOCK") and component["x"] is not None]
+    intruders = []
+    for name, spare in sorted(spares.items()):
+        if spare["x"] is None:
+            continue
+        left, bottom, right, top = box(spare)
+        for block, (block_left, block_bottom, block_right, block_top) in blocks:
+            if (left < block_right + arguments.halo and right > block_left - arguments.halo
+                    and bottom < block_top + arguments.halo and top > block_bottom - arguments.halo):
+                intruders.append(f"{name} by {block}")
+    if intruders:
+        result(False, f"keep-outs: {len(intruders)} spares within {arguments.halo:g} um of a macro: "
+                      f"{such_as(intruders, 3)}")
+    else:
+        result(True, f"keep-outs: every spare at least {arguments.halo:g} um from each of the "
+                     f"{len(blocks)} macros (SRAM halos and lane keep-outs)")
+
     # connections of each spare pin
     pin_net = {}
     for net, pins in nets.items():
@@ -407,6 +432,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--distance", type=float, default=200.0)
     parser.add_argument("--fanout", type=int, default=8)
+    parser.add_argument("--halo", type=float, default=10.0)
     arguments = parser.parse_args()
     try:
         return check(arguments)

@@ -31,6 +31,7 @@ fault.add_argument("--remove-cluster", metavar="CLUSTER")
 fault.add_argument("--untie", metavar="INSTANCE/PIN")
 fault.add_argument("--connect", metavar="INSTANCE/PIN")
 fault.add_argument("--move-wire", action="store_true")
+fault.add_argument("--move-cell", nargs=3, metavar=("INSTANCE", "X", "Y"))
 arguments = parser.parse_args()
 text = open(arguments.source).read()
 
@@ -95,5 +96,14 @@ if arguments.move_wire:
     else:
         sys.exit("no routed start net")
     text = replace(text, match, entries)
+
+# one spare placed elsewhere, in database units
+if arguments.move_cell:
+    instance, x, y = arguments.move_cell
+    place = re.compile(rf"(^\s*-\s+{re.escape(instance)}\s+\S+\s+\+\s+\w+\s+\(\s*)-?\d+\s+-?\d+", re.M)
+    text, count = place.subn(rf"\g<1>{x} {y}", text)
+    if count != 1:
+        sys.exit(f"no placed cell {instance}")
+    print(f"moved {instance} to ({x}, {y})")
 
 open(arguments.target, "w").write(text)
