@@ -1271,9 +1271,38 @@ module sequim_gc_tb;
 
   // resets
 
+  // A lane reads its queue of superblock records from the entry after the
+  // last record taken. Three superblocks a lane before rst_n leave that entry
+  // at 3, and the superblocks after the release grow in size, each sent once
+  // the one before has completed. A queue that kept its read entry over the
+  // reset would give a superblock the record of an earlier, smaller one and
+  // drop its last units.
+  task automatic record_reset_case();
+    int latency_max;
+    latency_max = flash_latency_max;
+    flash_latency_max = 100;
+    commit_range(32'h3000_0000, 32'h0001_0000);
+    for (int k = 0; k < 3; k++) begin
+      for (int lane = 0; lane < LANES; lane++) queue_plan(spread_plan(lane, 4));
+    end
+    wait_drained();
+    assert_clk_reset();
+    cycles(RESET_WINDOW + 4);
+    release_clk_reset();
+    while (clk_in_reset) @(negedge clk);
+    commit_range(32'h3100_0000, 32'h0001_0000);
+    for (int k = 0; k < 4; k++) begin
+      for (int lane = 0; lane < LANES; lane++) queue_plan(spread_plan(lane, 2 << (2 * k)));
+      wait_drained();
+    end
+    check_quiet();
+    flash_latency_max = latency_max;
+  endtask
+
   task automatic run_reset_clk();
     logic [31:0] data;
     gc_axi_txn   access;
+    record_reset_case();
     commit_range(32'h4000_0000, 32'h0010_0000);
     for (int lane = 0; lane < LANES; lane++) queue_plan(spread_plan(lane, 4096));
     cycles(3000);
@@ -2526,6 +2555,41 @@ module sequim_gc_tb;
     map_descending = 1'b0;
     host_permille = 0;
     poll_list.delete();
+    check_quiet();
+    held_entry_cases();
+  endtask
+
+  // Four superblocks a lane, one after the other, so that each of the 16
+  // superblock entries of the block holds one of them. Each has 512 live
+  // units and takes every tag while completions are held, so that 512 of its
+  // moves wait for a response when its end passes. Completions stay held for
+  // 1,100 cycles more while SB_DONE_k is polled, and are then released.
+  task automatic held_entry_cases();
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        gc_superblock tracked;
+        longint       start;
+        cpl_hold = 1'b1;
+        poll_list.delete();
+        poll_list.push_back(REG_SB_DONE0 + 12'(4 * lane));
+        queue_plan(spread_plan(lane, TAGS));
+        start = edge_count;
+        while (model.lanes[lane].active.size() == 0 || model.lanes[lane].active[0].moves_issued < TAGS) begin
+          @(negedge clk);
+          if (edge_count - start > 10000)
+            bench_fail($sformatf("lane %0d: superblock of %0d units not moved with completions held", lane, TAGS));
+        end
+        tracked = model.lanes[lane].active[0];
+        if (model.tags_in_flight() != TAGS)
+          bench_fail($sformatf("lane %0d: %0d tags in flight, expected all %0d", lane, model.tags_in_flight(), TAGS));
+        cycles(1100);
+        if (tracked.done_edge >= 0) bench_fail($sformatf("lane %0d: superblock complete with completions held", lane));
+        cpl_hold = 1'b0;
+        wait_drained();
+      end
+    end
+    poll_list.delete();
+    $display("superblock entries held with %0d moves waiting: 16", TAGS);
     check_quiet();
   endtask
 
