@@ -23,8 +23,16 @@ module gc_cpl_path_check (
     void'($value$plusargs("seed=%d", seed));
   end
 
+  // a run from a random start holds any value before its first reset
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && cpl_taken_good === 1'b1) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1 && cpl_taken_good === 1'b1) begin
       if (int'(kept_count) >= QUEUE_DEPTH) begin
         $display("BENCH FAIL test=%s seed=%0d at %0.1f ns: %m: a completion written with %0d of %0d queue entries kept",
                  test, seed, $realtime, kept_count, QUEUE_DEPTH);

@@ -22,8 +22,16 @@ module gc_lane_fill_check (
     void'($value$plusargs("seed=%d", seed));
   end
 
+  // a run from a random start holds any value before its first reset
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && bitmap_offered === 1'b1) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1 && bitmap_offered === 1'b1) begin
       if (record_count >= 3'd4) begin
         what = empty_close ? "the last word of an all-dead superblock" : "a bitmap word";
         $display("BENCH FAIL test=%s seed=%0d at %0.1f ns: %m: %s offered to the fill with %0d superblock records outstanding",
