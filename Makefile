@@ -171,7 +171,8 @@ signoff-eco: final-lane
 # a release of over 10,000 cells leave out. The variant configuration is made
 # from the top's in build/ and differs in those two lines alone; it runs the
 # sign-off command's drc check only, on the routed top and lane in build/.
-# EXTRA_DRC_CONFIG=sequim_gc runs it on the release 1.0 top.
+# EXTRA_DRC_CONFIG=sequim_gc or sequim_gc_eco runs it on the release 1.0 or 1.1
+# top.
 EXTRA_DRC_CONFIG ?= sequim_gc_spares
 .PHONY: drc-extra-top
 drc-extra-top:

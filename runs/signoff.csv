@@ -12,6 +12,19 @@ gc_lane,setup_slack_ns,0.624744
 gc_lane,synth_cells,14165
 gc_lane,timed_endpoints,11241
 gc_lane,wire_length_um,1.04794e+06
+gc_lane_spares,bench_retired_per_kcycle,500
+gc_lane_spares,cell_area_um2,302110
+gc_lane_spares,core_area_um2,874250
+gc_lane_spares,die_area_um2,891106
+gc_lane_spares,excepted_endpoints,0
+gc_lane_spares,exceptions,3
+gc_lane_spares,hold_slack_ns,0.110132
+gc_lane_spares,period_ns,8.7
+gc_lane_spares,power_mw,9.96846
+gc_lane_spares,setup_slack_ns,0.624386
+gc_lane_spares,synth_cells,14165
+gc_lane_spares,timed_endpoints,11241
+gc_lane_spares,wire_length_um,1.05469e+06
 sequim_gc,bench_retired_per_kcycle,500
 sequim_gc,cell_area_um2,513388
 sequim_gc,core_area_um2,4.93518e+06
@@ -40,3 +53,17 @@ sequim_gc_eco,setup_slack_ns,0.433718
 sequim_gc_eco,synth_cells,22038
 sequim_gc_eco,timed_endpoints,23302
 sequim_gc_eco,wire_length_um,1.84856e+06
+sequim_gc_spares,bench_retired_per_kcycle,500
+sequim_gc_spares,cell_area_um2,524980
+sequim_gc_spares,core_area_um2,4.93518e+06
+sequim_gc_spares,die_area_um2,4.93518e+06
+sequim_gc_spares,excepted_endpoints,4
+sequim_gc_spares,exceptions,8
+sequim_gc_spares,hold_slack_ns,0.110974
+sequim_gc_spares,max_delays_ns,26.1
+sequim_gc_spares,period_ns,8.7
+sequim_gc_spares,power_mw,83.3798
+sequim_gc_spares,setup_slack_ns,0.433714
+sequim_gc_spares,synth_cells,22038
+sequim_gc_spares,timed_endpoints,23302
+sequim_gc_spares,wire_length_um,1.85897e+06

@@ -24,7 +24,7 @@ CHECK_LANE_SPEF ?= build/signoff/gc_lane/parasitics/{corner}.spef
 CHECK_TOP_SPEF ?= build/signoff/sequim_gc/parasitics/{corner}.spef
 CHECK_RTL_DIR ?= rtl
 CHECK_HANDOFF ?= build/handoff
-CHECK_ANTENNA_GDS ?= build/sequim_gc_eco/final.gds
+CHECK_ANTENNA_GDS ?= build/sequim_gc_spares/final.gds
 CHECK_ANTENNA_TOP ?= sequim_gc
 
 # limits
