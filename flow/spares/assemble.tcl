@@ -12,6 +12,22 @@ foreach lef $::env(SPARE_BLOCK_LEFS) {
 read_def $spare_build/spares_spliced.def
 set block [ord::get_db_block]
 
+# the start's settings that the DEF does not carry
+proc routing_layers {low high} {
+  $::block setMinRoutingLayer $low
+  $::block setMaxRoutingLayer $high
+}
+proc block_property {kind name value} {
+  odb::db${kind}Property_create $::block $name $value
+}
+proc marked_inst {name} {
+  [$::block findInst $name] setDoNotTouch 1
+}
+proc marked_net {name} {
+  [$::block findNet $name] setDoNotTouch 1
+}
+source $spare_build/start_state.tcl
+
 # supplies joined and checked before the spares are marked
 connect_kit_supplies
 check_supply_pins

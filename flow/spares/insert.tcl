@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 source flow/spares/tables.tcl
 
 set spare_build $::env(SPARE_BUILD)
+file mkdir $spare_build
 set tie_limit 8
 ord::set_thread_count 4
 
@@ -15,6 +16,30 @@ set mix_count [dict create]
 foreach item $mix {
   dict set mix_count [dict get $item function] [dict get $item count]
 }
+
+# Settings that the DEF does not carry, for the database that is rebuilt
+# from the spliced DEF: the routing layers, the block's properties and the
+# marks against repair.
+set state [open $spare_build/start_state.tcl w]
+puts $state [list routing_layers [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
+foreach property [odb::dbProperty_getProperties $block] {
+  set kind [lindex {String Bool Int Double} [$property getType]]
+  if {$kind eq ""} {
+    error "property [$property getName] has a type that is not kept"
+  }
+  puts $state [list block_property $kind [$property getName] [$property getValue]]
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $state [list marked_inst [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $state [list marked_net [$net getName]]
+  }
+}
+close $state
 
 # fillers out, every start cell held where it is
 remove_fillers
