@@ -24,7 +24,8 @@ if {$data eq "final" && $widest > 32} {
 }
 
 # synthesis bars the delay cells, so every delay cell counts as hold repair,
-# as does every cell named as hold repair names its buffers
+# as does every cell named as hold repair names its buffers; the spare cells
+# (spare_*) count in the cell area only
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -36,7 +37,8 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match $pattern [$inst getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+  if {![string match spare_* [$inst getName]]
+      && ([string match $pattern [$inst getName]] || [string match sg13g2_dlygate* [$master getName]])} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters [$master getName]
