@@ -163,15 +163,19 @@ sign-off command's parasitics (``make checks`` of the release 1.0 run, and
 The worst flat setup path is the same path with the same slack, so the set
 terms stay off the completion tag select (review row E1). The new worst hold
 path is the ``clk_cfg`` to ``clk`` step of the clear request, 0.083 ns at
-the fast corner. The worst ``shift`` setup path lost 0.528 ns; which new
-scan link or rerouted net took it was not traced, and it keeps over 17 ns.
+the fast corner. The worst ``shift`` setup path lost 0.528 ns and keeps
+over 17 ns. It was not traced for release 1.1; the record Shift setup after
+the release 1.1 ECO traces it since to the ECO's new read cones on three
+reused nets of the read address decode.
 
 Not checked or left open
 ------------------------
 
 - The second mutant draw with another seed, run while the bench patch was
   written, left three survivors outside the change (``gc_sb_tracker.sv``,
-  ``gc_lane_fifo.sv``); they got no new test.
+  ``gc_lane_fifo.sv``); they got no new test in release 1.1. The bench cases
+  that answer them came with release 1.2 (record Second mutant draw of the
+  release 1.1 top).
 - Near a clear the bench accepts either value of ``BEAT`` and ``RANGE``, as
   the specification allows, and no counter wrap is simulated.
 - The ECO's choice of changed registers rests on random values; the
