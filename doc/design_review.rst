@@ -323,3 +323,129 @@ flat timing of the ECO'd top.
      - None. The flags are set from the counters' registers, one edge after
        the count.
      - bench run ``registers`` (flags one edge after the count)
+
+Release 1.2: spare cells by an all-layer ECO
+--------------------------------------------
+
+The plan for the spare cells of release 1.2 was read against the
+requirements, the rest of the plan, the released project and the sign-off
+command's help by a reader who had no part in it, by reading and arithmetic
+only, and the plan was changed for each finding that held. Rows S1 to S12
+are those findings. Each names the check or run of the release 1.2 build
+that covers it: sign-off runs spares-lane-s1 and spares-top-s1 of
+``make signoff SIGNOFF_ARGS=--release`` and the project's checks of the same
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One tie-high and one tie-low cell per cluster would carry its spare
+       inputs, at least 18 loads each, against the slow Liberty's fanout
+       limit of 8. Repair may not touch spares, so sign-off's ``electrical``
+       would fail in every cluster.
+     - serious
+     - The 38 inputs go to one tie-high cell (8 loads) and four tie-low
+       cells (8, 8, 8 and 6), counted in the goals.
+     - ``electrical`` and ``goals`` of both spare configurations; the spare
+       check's tie net item
+   * - S2
+     - The scan shift check and the floorplan and scan target check count
+       every scan flop and require it on a chain, so the spare flops break
+       both, and the lane's count also sets the top's lane chains.
+     - moderate
+     - Both checks count the ``spare_*`` flops apart by name, and still fail
+       on any other flop off its chain.
+     - both checks on the spared levels; self-test cases ``scan_off_chain``
+       and ``floorplan_off_chain``
+   * - S3
+     - On a square grid whose pitch equals the 200 um rule, removing one
+       interior cluster leaves the worst distance at 200 um, so the spare
+       check's bad input would pass.
+     - moderate
+     - The check compares the clusters found with the planned list, and the
+       lattice is turned by 45 degrees, where the loss of a cluster puts
+       cells out of reach.
+     - self-test case ``spares_cluster`` and the configurations' faults
+       (lane without ``c09``: 259 to 308 um; top without ``c12``: 229 to
+       310 um)
+   * - S4
+     - The router moves neighbouring wires and clock trunks, yet the lane's
+       release 1.0 timing views would stand beside a rerouted layout, and
+       sign-off does not compare a block's Liberty with its layout.
+     - moderate
+     - Every start net is held while the ties are routed, and the result is
+       compared with the start net by net. The lane's Liberty views are
+       rebuilt from the spared lane, one corner a session, compared with
+       release 1.0's, and used by the top and the hand-off.
+     - ``frozen`` and ``goals`` of both configurations; the comparison and
+       views reports of the spared levels in the release record
+   * - S5
+     - A metal-only fix that makes a spare gate a load of a lane output or a
+       long net needs an antenna diode, which is a base-layer cell.
+     - moderate
+     - Two open antenna diodes in every cluster.
+     - the spare check's cluster and distance items
+   * - S6
+     - The spare flops' tied clock pins appear as unclocked register pins,
+       on which the hand-off check stops.
+     - minor
+     - The hand-off check accepts exactly the ``spare_*`` clock pins as
+       unclocked and prints their count, which the integration notes give.
+     - ``make check-handoff`` on the release 1.2 views; self-test cases
+       ``handoff_unclocked`` and ``handoff_spares``
+   * - S7
+     - The top's repair buffers every ``swap_*`` port in the channel rows by
+       the west edge, about 780 um from the spine. A grid over the spine
+       alone leaves them out of reach.
+     - serious
+     - The lattice is laid over every placed logic cell found by query, the
+       channel rows included, with a cluster added wherever cells stay out
+       of reach.
+     - the spare check's distance items on the spared top (three clusters in
+       the west channel)
+   * - S8
+     - Marking spares against repair before the last global connection
+       leaves their supply pins on no net, and a marked cell's pins cannot
+       be rewired by the next metal-only ECO.
+     - moderate
+     - Supply pins are joined and checked before the spares are marked, and
+       the metal-only procedure in the integration notes lifts the mark on
+       the spares it uses.
+     - ``grid`` and ``lvs`` of both configurations
+   * - S9
+     - The mix held no delay cell, so a metal-only fix that moves an SRAM
+       input or a scan link could not repair hold.
+     - moderate
+     - Two of the delay cell that hold repair uses most
+       (``sg13g2_dlygate4sd3_1``) in each cluster.
+     - the spare check's cluster and distance items
+   * - S10
+     - A tie-low net with 34 spare inputs, the flops' clock pins among them,
+       passes the 32 loads at which the flat checks take a clock net for an
+       unbuilt tree.
+     - minor
+     - Covered by S1: no tie drives more than 8.
+     - flat timing, clock report and lane budgets on the spared levels
+   * - S11
+     - A regular grid at the bare 200 um rule already needs about 2.2% of the
+       lane's cells, before margin for a cluster's own footprint and
+       legalization.
+     - minor
+     - The count is derived with a 30 um margin in the implementation plan,
+       section Spare cells: 2.77% of the lane's and 2.54% of the top's
+       placed cells.
+     - the plan's derivation; utilization in the floorplan and scan target
+       check of the spared levels
+   * - S12
+     - The spare check's bad inputs tried only a removed cluster.
+     - minor
+     - An untied spare input and a connected spare output are bad inputs
+       too.
+     - self-test cases ``spares_untied`` and ``spares_output``

@@ -9,14 +9,18 @@ spine, and three staging SRAMs in the spine. Each lane holds three SRAMs, so
 the block holds 15. The chip places the top block alone. The lane's views are
 delivered as well, because the top's GDS, netlist and parasitics refer to it.
 
-The figures in these notes come from the release 1.1 build: ``make signoff
-SIGNOFF_ARGS=--release`` in a clean clone of commit 11a78ac, with lane
-sign-off run s14, sign-off run eco-s2 of the ECO'd top and the project's
-checks of that same run, followed by ``make handoff`` and ``make
-density-report`` on the same build. The release record in the runs folder
-gives the verdicts. The lane of release 1.1 is that of release 1.0 (commit
-899685e, lane run s13, top run top-s7), and a figure that still comes from
-the release 1.0 build names that run or says so.
+The figures in these notes come from the release 1.1 build (``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of commit 11a78ac, lane sign-off
+run s14, sign-off run eco-s2 of the ECO'd top and the project's checks of
+that run, then ``make handoff`` and ``make density-report``), unless they
+name the release 1.2 build. That build is the same command in a clean clone
+of commit 9df4449, with sign-off runs spares-lane-s1 and spares-top-s1 and
+the project's checks on both spared levels. Release 1.2 moved the timing,
+clock and power figures by little: the release record in the runs folder
+compares them, and section `Release 1.2`_ and the list of open items give
+the release 1.2 figures where they matter. The lane of release 1.1 is that of
+release 1.0 (commit 899685e, lane run s13, top run top-s7), and a figure
+that still comes from the release 1.0 build names that run or says so.
 
 The behaviour at the ports and registers is defined in the interface
 specification. The floorplan, clocks, power and budgets are derived in the
@@ -41,6 +45,57 @@ top's GDS, netlist, parasitics and Liberty views are rebuilt from the ECO'd
 layout, and its scan chain 0 is 15 flops longer (`Scan shift`_). The ECO
 record in the runs folder lists the cells added and removed and the timing
 before and after.
+
+Release 1.2
+-----------
+
+Release 1.2 places spare cells in both levels, so that the next function fix
+can be a metal-only ECO. It changes no function, port, pin, pin order,
+outline, clock tree or timing target. The spares were added by an all-layer
+ECO on the routed lane of release 1.0 and the routed top of release 1.1:
+every start cell keeps its master and place, every start net its
+connections and wiring, and the only new nets are the spares' tie nets. The
+lane holds 20 clusters (480 cells) and the top 30 (720 cells), each of 24
+cells, as derived in the implementation plan, section Spare cells. The
+four lane instances carry the same spared lane.
+
+The lane's LEF is that of release 1.0: its pins and obstructions were
+compared and are equal. Its GDS, netlist, parasitics and Liberty views are
+rebuilt from the spared lane, and so are the top's. The tie wires couple to
+their neighbours, so a few of the lane's Liberty values move by up to
+0.011 ns (the views report of the release record). The spare flops are on
+no scan chain, so the chains keep their lengths.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix made from the spares may change every wiring and via layer, Metal1 to
+TopMetal2 with their vias. Every cell keeps its master and place, fillers
+and diodes included, so Activ, GatPoly, Cont, the wells and the implants
+stay as released. A fix proceeds as follows:
+
+#. Take the spares from the cluster nearest the change (tables below). Every
+   logic cell lies within 200 um of a spare of each function.
+#. Lift the mark against repair on each spare used (``setDoNotTouch 0``),
+   because a marked cell's pins cannot be rewired, and take its inputs off
+   the cluster's tie nets.
+#. Connect the spares. A spare flop's ``CLK`` goes to a nearby leaf net of
+   its clock tree, keeping that net within the fanout limit of 8. Its
+   ``SCE`` goes to ``scan_en``, and it is linked into the nearest chain
+   (``SCD`` from the flop before it, ``Q`` to the one after), or the chain
+   lengths in `Scan shift`_ change. A diode goes beside any spare input that
+   becomes a load of a lane output or of a long net. The delay cells are for
+   hold on a moved SRAM input or scan link.
+#. Route only the changed nets, with every other net held, and check the
+   result against the released layout with the sign-off command's
+   ``[frozen]`` table keeping ``base_layers``.
+
+The hand-off netlists hold the spares. Their outputs and the diode pins are
+open, and the spare flops' clock pins are tied low, so the timer lists them
+as unclocked register pins: 60 in the top's netlist and 40 in each lane's.
+The hand-off check accepts exactly these ``spare_*/CLK`` pins as unclocked.
+
+.. include:: spare_clusters.rst
 
 Hand-off views
 --------------
@@ -523,7 +578,8 @@ The tester shifts the chains under these conditions:
 
 The block has ten chains, each from ``scan_in[i]`` to ``scan_out[i]``. The
 lengths are those of the layouts of eco-s2 and lane s14, as traced by the
-project's floorplan and scan shift checks of the release run.
+project's floorplan and scan shift checks of the release run. Release 1.2
+keeps them: its spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -631,11 +687,13 @@ In ``shift`` the lane's scan pins get 18.0 ns, the tester's 16.0 ns and
 Open items and known limits
 ---------------------------
 
-No item is open in the sign-off pending list. Release 1.1 passed
-``signoff run --release`` for the lane (s14) and the ECO'd top (eco-s2), and
-every one of the project's checks of the same run passed on the ECO'd top;
-release 1.0 passed at both levels (lane s13, top-s7). The release record in
-the runs folder gives both. The known limits are these.
+No item is open in the sign-off pending list. Release 1.2 passed
+``signoff run --release`` for the spared lane (spares-lane-s1) and the spared
+top (spares-top-s1), and every one of the project's checks of the same run
+passed on both spared levels. Release 1.1 passed for the lane (s14) and the
+ECO'd top (eco-s2), and release 1.0 at both levels (lane s13, top-s7). The
+release record in the runs folder gives all three. The known limits are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -710,14 +768,14 @@ the runs folder gives both. The known limits are these.
        ``ERR_CPL`` counter, so the completion tag has the least room over
        its 3.9 ns budget. The release 1.1 ECO sets its flags from the
        counters' own bits, so this path did not change.
-     - +0.206 ns flat (``func``, slow), before and after the ECO
-     - flat timing of both release runs
+     - +0.206 ns flat (``func``, slow), before and after the ECO; +0.223 ns
+       on the spared layouts
+     - flat timing of the release runs
    * - The sign-off command times the top with the lane's Liberty views.
        Flat timing across both levels is one of the project's checks.
-     - worst flat setup +0.206 ns (``func``, slow), hold +0.083 ns (fast,
-       the ECO's ``clk_cfg`` to ``clk`` step of the clear request), against
-       +0.434 and +0.111 ns by the Liberty views
-     - flat timing of the release 1.1 run, top sign-off eco-s2
+     - worst flat setup +0.223 ns (``func``, slow), hold +0.082 ns (fast),
+       against +0.434 and +0.111 ns by the Liberty views
+     - flat timing of the release 1.2 run, top sign-off spares-top-s1
    * - The extraction rules hold one nominal model. The corners scale its
        capacitance and keep its resistance.
      - x 1.12 and x 0.88
@@ -740,13 +798,12 @@ the runs folder gives both. The known limits are these.
      - lane sign-off s14, top sign-off eco-s2
    * - One of the top sign-off's mutants survives. It changes the logic only
        in a state that no input sequence reaches, as argued in the testbench
-       document, section Checks inside the block. A draw with another seed,
-       run apart on the patched design, left three survivors in
-       ``gc_sb_tracker.sv`` and ``gc_lane_fifo.sv``, outside the change,
-       which got no new test.
-     - 30 of 30 caught (all; mutant 17, a survivor of release 1.0, proved
-       equivalent), 19 of 20 (control, survivor 103)
-     - top sign-off eco-s2
+       document, section Checks inside the block. The three survivors of a
+       draw with another seed (2) are caught since release 1.2 by new cases
+       of the ``reset_clk`` and ``completion`` runs.
+     - 30 of 30 caught (all), 19 of 20 (control, survivor 103); seed 2: 30
+       of 30 and 20 of 20
+     - top sign-off spares-top-s1; the seed-2 record in the runs folder
    * - The bench holds ``BEAT`` and ``RANGE`` of ``ERR_FLAGS`` to windows,
        because their counters count at internal edges, and accepts either
        value of them for a clear close to such an event, as the

@@ -526,8 +526,9 @@ is further out. The plan is derived from the start database by query
   logic cell, and moves to the nearest point of a row that lies 15 um or
   more from the row's end and off the hard and density blockages, so never
   into an SRAM halo or a lane keep-out, where no row lies.
-- A cluster is added at any logic cell still out of reach. At pitch 170 um
-  none was needed.
+- A cluster is added at any logic cell still out of reach: one in the lane
+  (``c13``, at 254.9, 773.0 um, where the snapped lattice points left a gap),
+  none in the top.
 - Along the channels between the lanes the lattice puts clusters side by
   side. A cluster is dropped where the others still reach every logic cell,
   those that serve the fewest cells first.

@@ -240,3 +240,37 @@ fill.
      - 0
      - 295,506
      - ``../release.rst``, ``signoff_excerpt_s14.txt``
+   * - spares-lane-t1
+     - release 1.2 spares (20 clusters) on the release 1.0 lane; whole
+       sign-off: 29 passed, ``goals`` failed (440 cells added, as the
+       sign-off command counts no diode, against 480)
+     - sign-off
+     - +0.624
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 302,110
+     - ``../spares.rst``
+   * - spares-lane-t2
+     - goals set to 440 cells added; ``--record``: PASS, 31 passed, the
+       removed-cluster fault caught
+     - sign-off, PASS
+     - +0.624
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 302,110
+     - ``../spares.rst``
+   * - spares-lane-s1
+     - release 1.2: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       clone of 9df4449, every recorded figure reproduced
+     - release, PASS
+     - +0.624
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 302,110
+     - ``../release.rst``, ``spares_signoff_excerpt.txt``

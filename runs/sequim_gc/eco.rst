@@ -1,5 +1,5 @@
 Release 1.1 ECO: error flags (runs eco-t1 to eco-s2)
-===================================================
+====================================================
 
 Release 1.1 adds ``ERR_FLAGS`` and raises the ``ID`` revision by a
 functional ECO on the routed release 1.0 top. The frozen ``rtl/``, ``tb/``

@@ -258,3 +258,24 @@ diodes and clock cells included, fill excluded.
      -
      - 0
      - 515,074
+   * - spares-top-t1
+     - release 1.2 spares (30 clusters) on the release 1.1 top; whole
+       sign-off with ``--record``: 31 passed, ``levels`` failed on the lane's
+       run spares-lane-t1, passed again on spares-lane-t2 (``../spares.rst``)
+     - sign-off +0.434
+     - 0
+     - sign-off +0.111
+     -
+     - 0
+     - 524,980
+   * - spares-top-s1
+     - release 1.2: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       clone of 9df4449; release PASS, 33 passed, every recorded figure
+       reproduced, every own check passed on both spared levels
+       (``../release.rst``, ``spares_signoff_excerpt.txt``)
+     - sign-off +0.434
+     - 0
+     - sign-off +0.111
+     -
+     - 0
+     - 524,980
