@@ -301,7 +301,9 @@ check-selftest-spares:
 	$(call expect_failure,spares_start,check-spares-start SPARE_COMPARE_SPARED=$(spare_case_out)/moved_wire.def,'FAIL  NETS \S+ changed or missing')
 	$(call expect_failure,spares_views,check-spares-views SPARE_VIEWS_SPARED=$(spare_case_out)/views,'FAIL  abstract: PIN \S+ differs')
 	@echo "== handoff_spares"
-	@$(MAKE) --no-print-directory check-handoff CHECK_OUT=$(spare_case_out) CHECK_HANDOFF=$(spare_case_out)/handoff_spares \
-	  > $(spare_case_out)/handoff_spares.log 2>&1 && grep -q 'slow  func .*unclocked spares 1$$' $(spare_case_out)/handoff_spares.log \
-	  || { echo "FAIL  handoff_spares: the check did not pass a spare flop and diode (log $(spare_case_out)/handoff_spares.log)"; exit 1; }
+	@spares=$$(grep -cE '^\s*sg13g2_sdf\S+\s+spare_' $(CHECK_HANDOFF)/sequim_gc.v); \
+	  $(MAKE) --no-print-directory check-handoff CHECK_OUT=$(spare_case_out) CHECK_HANDOFF=$(spare_case_out)/handoff_spares \
+	  > $(spare_case_out)/handoff_spares.log 2>&1 \
+	  && grep -q "slow  func .*unclocked spares $$((spares + 1))\$$" $(spare_case_out)/handoff_spares.log \
+	  || { echo "FAIL  handoff_spares: the check did not pass the views' $$spares spare flops and one more with a diode (log $(spare_case_out)/handoff_spares.log)"; exit 1; }
 	@echo "      passed with a spare flop and diode added"
