@@ -714,21 +714,22 @@ these.
        drc-extra-top``), on the release layouts, and found nothing. The
        lane's sign-off ran them in s12.
      - 862 rules, 0 markers, 22 minutes at ``-j 4`` (27 on release 1.0)
-     - top-x2 on the layout of eco-s2, top-x1 on that of top-s7
+     - top-x3 on the layout of spares-top-s1, top-x2 on that of eco-s2,
+       top-x1 on that of top-s7
    * - The block carries no fill. The density rules were not checked by the
        sign-off command at either level. The kit's density deck, run on the
        hand-off GDS by ``make density-report``, finds Activ and GatPoly above
        their minimums and every metal below its minimum, so the chip's fill
        must cover the block. Fill also adds capacitance that no timing view
        here holds.
-     - global density, lane / top: Activ 35.95% / 35.59% (35 to 55%),
-       GatPoly 20.15% / 19.79% (at least 15%), Metal1 30.91% / 30.77%,
-       Metal2 21.52% / 21.12%, Metal3 26.12% / 25.28%, Metal4 23.28% /
-       23.67%, Metal5 8.07% / 7.40% (35 to 60%), TopMetal1 5.75% / 8.80%,
-       TopMetal2 0.00% / 16.74% (25 to 70%); the deck's local window rule
-       marks 25, 13, 19 and 25 windows on Metal2 to Metal5 of the top and
-       none in the lane
-     - density report of the release build
+     - global density of release 1.2, lane / top: Activ 36.05% / 35.69%
+       (35 to 55%), GatPoly 20.00% / 19.64% (at least 15%), Metal1 31.12% /
+       30.97%, Metal2 21.59% / 21.19%, Metal3 26.19% / 25.35%, Metal4
+       23.30% / 23.69%, Metal5 8.07% / 7.40% (35 to 60%), TopMetal1 5.75% /
+       8.80%, TopMetal2 0.00% / 16.74% (25 to 70%); the deck's local window
+       rule marks 25, 13, 19 and 25 windows on Metal2 to Metal5 of the top,
+       as in release 1.1, and none in the lane
+     - density report of the release 1.2 build
    * - The lane's abstract has no antenna values, so neither the router's
        antenna check nor the sign-off command's judges a top net by the lane
        gates that it ends on. The top places a diode beside each lane input,

@@ -1,6 +1,80 @@
 Releases
 ========
 
+Release 1.2 (spared lane run spares-lane-s1, spared top run spares-top-s1)
+--------------------------------------------------------------------------
+
+Release 1.2 is built from commit 9df4449. It adds spare-cell clusters to the
+lane of release 1.0 and the top of release 1.1 by an all-layer ECO (the
+record ``spares.rst``). The commits after 9df4449 change only documents,
+run records, the pictures and the self-test case named below.
+
+Commit 9df4449 was cloned into an empty folder with ``build/`` linked to an
+empty directory, and ``make signoff SIGNOFF_ARGS=--release`` ran there. It
+built the lane and the release 1.0 top to GDS, made the release 1.1 ECO,
+added the spares to the lane and to the ECO'd top, ran ``signoff run
+--release`` on the spared lane and the spared top, then ``make
+spare-checks``. It took 43 minutes 21 seconds of wall time at the flows'
+default thread count (4) and ``-j 8`` for the sign-off command, with CI
+running beside it for its first quarter of an hour. ``signoff/pending`` is
+empty. The lane, the release 1.0 top and the ECO'd top of this build are
+byte for byte those of the release 1.1 build (DEF and netlists), and the
+spared layouts and the lane's views are byte for byte those of the trial
+runs spares-lane-t2 and spares-top-t1. The log of the run begins with two
+lines from an earlier attempt that was stopped before it built anything.
+
+Verdicts (each group of checks is listed in
+``gc_lane/spares_signoff_excerpt.txt`` and
+``sequim_gc/spares_signoff_excerpt.txt``)::
+
+  SIGNOFF PASS gc_lane_spares: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS sequim_gc_spares: 33 passed; not applicable: rebuilt
+
+The ``record`` check passed at both levels against the figures recorded by
+spares-lane-t2 and spares-top-t1. ``frozen`` found no change in ports,
+pins, pin order, outline, placement, clock tree or logic at either level
+apart from the ``spare_*`` cells, and the goals and faults are those of the
+spares record.
+
+The project's own checks (``make spare-checks``) all passed: floorplan and
+scan targets of both levels, flat timing in every mode and corner (worst
+setup +0.223 ns, worst hold +0.082 ns), the flat clock report (``clk``
+insertion 2.065 ns and skew 0.366 ns at slow), the lane budgets, hold area
+(1.58% and 1.14%), scan shift through every chain, the reset simulation and
+the spare check at both levels (21 items each). The comparisons with the
+start passed (every start net, pin and cell unchanged; the lane's pins and
+obstructions equal release 1.0's), and the router's rule check found no
+violation. Then, on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make handoff`` (views of release 1.2)
+     - passed; every view opens at every corner and mode, 60 unclocked
+       spare flop clock pins accepted at each, no other
+   * - ``make check-selftest``
+     - every case failed as planted but the last, ``handoff_spares``, whose
+       expected count had been written for views without spares (1 where
+       the release 1.2 views give 61); the case was corrected after the run
+       (it now counts the views' own spare flops) and passed on the same
+       build
+   * - ``make drc-extra-top`` (configuration ``sequim_gc_spares``)
+     - 862 rules, 0 markers, 22 minutes at ``-j 4`` (run top-x3)
+   * - ``make check-antenna-strict``
+     - 31 rules, 0 markers on the spared top's merged GDS, no diode counted
+   * - ``make density-report``
+     - global density, lane / top: Activ 36.05% / 35.69%, GatPoly 20.00% /
+       19.64%, Metal1 31.12% / 30.97%, Metal2 21.59% / 21.19%, Metal3
+       26.19% / 25.35%, Metal4 23.30% / 23.69%, Metal5 8.07% / 7.40%,
+       TopMetal1 5.75% / 8.80%, TopMetal2 0.00% / 16.74%; every metal below
+       its minimum, as in release 1.1
+
+CI (``.ci/run`` in a fresh clone of 89ea278, empty HOME) gave 11 passed, 0
+failed in 14 minutes 51 seconds. The commits after it change the hold area
+check, a self-test case and documents only; they touch no CI step.
+
 Release 1.1 (lane run s14, ECO'd top run eco-s2)
 ------------------------------------------------
 

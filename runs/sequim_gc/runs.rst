@@ -279,3 +279,13 @@ diodes and clock cells included, fill excluded.
      -
      - 0
      - 524,980
+   * - top-x3
+     - the sign-off command's drc check alone, with the kit's extra rules,
+       on the layout of spares-top-s1 (``make drc-extra-top``): PASS, 862
+       rules, no marker, in 22 minutes at ``-j 4``
+     -
+     -
+     -
+     -
+     - 0
+     -
