@@ -58,8 +58,9 @@ violation. Then, on the same build:
      - every case failed as planted but the last, ``handoff_spares``, whose
        expected count had been written for views without spares (1 where
        the release 1.2 views give 61); the case was corrected after the run
-       (it now counts the views' own spare flops) and passed on the same
-       build
+       (it now counts the views' own spare flops), and ``make
+       check-selftest`` of a79069f on the same build then passed whole:
+       every check failed on its bad input
    * - ``make drc-extra-top`` (configuration ``sequim_gc_spares``)
      - 862 rules, 0 markers, 22 minutes at ``-j 4`` (run top-x3)
    * - ``make check-antenna-strict``
@@ -71,9 +72,10 @@ violation. Then, on the same build:
        TopMetal1 5.75% / 8.80%, TopMetal2 0.00% / 16.74%; every metal below
        its minimum, as in release 1.1
 
-CI (``.ci/run`` in a fresh clone of 89ea278, empty HOME) gave 11 passed, 0
-failed in 14 minutes 51 seconds. The commits after it change the hold area
-check, a self-test case and documents only; they touch no CI step.
+CI (``.ci/run`` in a fresh clone, empty HOME) gave 11 passed, 0 failed in
+14 minutes 51 seconds on 89ea278, beside the release run, and again 11
+passed, 0 failed in 15 minutes 16 seconds on a79069f, which holds the
+release record.
 
 Release 1.1 (lane run s14, ECO'd top run eco-s2)
 ------------------------------------------------

@@ -190,8 +190,8 @@ configuration on the patched copy, the lock and design checks of both
 release 1.2 configurations, the layout flow of both levels through
 placement, the equivalence proof of the placed lane netlist, the early
 constraint checks and the floorplan and scan target check, and ends with a
-count of passed and failed steps. It took 14 minutes 51 seconds (11 passed, 0
-failed) on commit 89ea278, with an empty HOME in a fresh clone.
+count of passed and failed steps. It took 15 minutes 16 seconds (11 passed, 0
+failed) on commit a79069f, with an empty HOME in a fresh clone.
 
 Other targets: `make signoff` (release 1.2: the lane of release 1.0 and its
 spares, the 1.0 top, the 1.1 ECO and the top's spares, the sign-off command
