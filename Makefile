@@ -7,6 +7,7 @@ include flow/top.mk
 include scripts/checks.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/hold.mk
 
 .PHONY: help model trial signoff-lane signoff-top
 

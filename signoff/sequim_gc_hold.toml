@@ -1,0 +1,129 @@
+include = "signoff/sequim_gc.limits.toml"
+design = "build/eco_move_hold/design.json"
+patience = 4
+# clk_cfg is clk divided by two at the source, with rising edges aligned
+related_clocks = [["clk", "clk_cfg"]]
+
+[files]
+synth = "build/sequim_gc_hold/synth.v"
+def = "build/sequim_gc_hold/final.def"
+gds = "build/sequim_gc_hold/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sequim_gc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sequim_gc.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "gc_lane"
+lef = "build/gc_lane_spares/gc_lane.lef"
+gds = "build/gc_lane_spares/final.gds"
+lib = { slow = "build/gc_lane_spares/gc_lane_slow.lib", typical = "build/gc_lane_spares/gc_lane_typ.lib", fast = "build/gc_lane_spares/gc_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where the top's first scan chain passes from the clk_cfg tree to the clk tree, added at scan stitching"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the registers sit at word addresses, so the byte offset of an AXI4-Lite address is not decoded"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "both resets enter through a two-flop synchronizer on their own clock"
+
+# scan data ports carry no data in func and keep the load stream's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+# functional ports are held at the tester's scan budget in shift
+[[timing.port]]
+name = ["load_*", "move_*", "cpl_*", "swap_*", "axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# The kit's extra rules run on one core each and had not finished after 80
+# minutes on an early layout of this die (top-r7); a release of over 10,000
+# cells leaves them out too. make drc-extra-top runs them from a variant of
+# this file; on the release 1.0 layout they found nothing (run top-x1).
+[decks]
+extra_rules = false
+
+# Release 1.3 maps the move hold onto spare cells of the routed release 1.2
+# top: only wiring and vias change (the ECO record in runs/hold.rst).
+[frozen]
+start = "build/sequim_gc_spares/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+layers = ["Metal5", "TopMetal1", "TopMetal2"]
+except = ["spare_c28_dff_0"]
+reason = "the spare flop that holds HOLD joins leaf clknet_leaf_12 of the clk_cfg tree as its one new sink (eight sinks with it); it keeps its cell, place and name"
+
+# every cell of release 1.2 keeps its master and place; the used spares were
+# placed in release 1.2
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The ECO connects 24 new nets, routes again 18 start nets that lose a pin
+# (the spares' tie nets, the four changed register inputs, the packer's
+# tag_valid && move_ready input and the scan link) and adds a branch to 18
+# tapped nets, which keep every start wire: 60 in the trial.
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
+# The patched bench must fail on the release 1.1 RTL, and on a hold that
+# drops a move command already offered on the move port.
+[[fault]]
+name = "release_1p1_rtl"
+build = "rm -rf build/eco_move_hold/rtl && cp -r build/eco_err_flags/rtl build/eco_move_hold/rtl"
+fails = "bench"
+
+[[fault]]
+name = "hold_drops_offered_move"
+build = "patch -s -d build/eco_move_hold -p1 < eco/move_hold/faults/drop_offered.patch"
+fails = "bench"
+
+# The mask check must fail on the release 1.2 layout against release 1.1,
+# whose spares changed the base layers.
+[[fault]]
+name = "masks_of_release_1p2"
+command = "make check-masks CHECK_MASKS_NEW=build/sequim_gc_spares/final.gds CHECK_MASKS_OLD=build/sequim_gc_eco/final.gds CHECK_OUT=build/checks/masks_fault"
+says = "FAIL  Activ: 15825.935 um2 differ"
+needs = ["build/sequim_gc_spares/final.gds", "build/sequim_gc_eco/final.gds"]
+
