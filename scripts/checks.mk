@@ -58,7 +58,7 @@ flat_inputs = CHECK_DATA=$(CHECK_DATA) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) 
 .PHONY: checks check-floorplan check-floorplan-lane check-floorplan-top check-flat-timing \
   check-clock-report check-lane-budgets check-hold-area check-scan-shift check-scan-shift-lane check-scan-shift-top \
   check-x-reset check-handoff check-placed-views check-selftest check-spares check-spares-lane check-spares-top \
-  check-spares-fault check-selftest-spares
+  check-spares-fault check-selftest-spares check-masks check-selftest-masks
 
 checks: check-floorplan check-flat-timing check-clock-report check-lane-budgets check-hold-area check-scan-shift \
   check-x-reset
@@ -106,6 +106,24 @@ check-antenna-strict:
 .PHONY: density-report
 density-report:
 	@CHECK_OUT=$(CHECK_OUT) CHECK_HANDOFF=$(CHECK_HANDOFF) scripts/density_report.sh
+
+# Every layer of the top's GDS against the release before, flattened. Only
+# Metal1 to Metal4 and Via1 to Via3 may differ in a metal-only ECO. Not part of
+# make checks, which judge one release at a time.
+CHECK_MASKS_NEW ?= build/sequim_gc_hold/final.gds
+CHECK_MASKS_OLD ?= build/sequim_gc_spares/final.gds
+CHECK_MASKS_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+CHECK_MASKS_THREADS ?= 4
+CHECK_MASKS_TIMEOUT ?= 1800
+
+check-masks:
+	@mkdir -p $(CHECK_OUT)/masks
+	@timeout $(CHECK_MASKS_TIMEOUT) klayout -b -r scripts/mask_check.py -rd new=$(CHECK_MASKS_NEW) -rd old=$(CHECK_MASKS_OLD) \
+	  -rd layer_properties=$(CHECK_MASKS_LAYERS) -rd threads=$(CHECK_MASKS_THREADS) > $(CHECK_OUT)/masks/masks.txt 2>&1; \
+	  status=$$?; \
+	  cat $(CHECK_OUT)/masks/masks.txt; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(CHECK_OUT)/masks/masks.txt | grep -q '^mask check: PASS'; then \
+	    echo "check-masks: failed (exit $$status, report $(CHECK_OUT)/masks/masks.txt)"; exit 1; fi
 
 # hold repair against cell area at both levels
 check-hold-area:
@@ -256,7 +274,18 @@ check-selftest: check-placed-views build/sequim_gc_eco/final.v
 	$(call expect_failure,scan_lengths,$(case_scan_lengths),'FAIL  chain 0 shifts through 2367 flops. where it holds 2366')
 	$(call expect_failure,x_reset,$(case_x_reset),'X_RESET unknown axil_rvalid')
 	@$(MAKE) --no-print-directory check-selftest-spares
+	@$(MAKE) --no-print-directory check-selftest-masks
 	@echo "check-selftest: every check failed on its bad input"
+
+# Release 1.2's top against release 1.1's, where the spare cells change
+# Activ, Cont and other base layers. The GDS files are read where they lie and
+# never made here.
+case_masks := check-masks CHECK_MASKS_NEW=build/sequim_gc_spares/final.gds CHECK_MASKS_OLD=build/sequim_gc_eco/final.gds
+
+check-selftest-masks:
+	@mkdir -p $(case_out)
+	$(call expect_failure,masks,$(case_masks),'FAIL  Activ: [0-9]+\.[0-9]+ um2 differ' 'FAIL  Cont: [0-9]+\.[0-9]+ um2 differ' \
+	  '^mask check: FAIL')
 
 # the spare check, the scan checks and the hand-off check on bad inputs made
 # from the spared lane and the hand-off views
