@@ -51,6 +51,7 @@ CI_STEPS := \
   "release 1.1 top function:$(MAKE) --no-print-directory eco-copy && signoff run signoff/sequim_gc_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_eco" \
   "release 1.2 lane configuration:signoff run signoff/gc_lane_spares.toml --only lock,design --out build/signoff/ci_gc_lane_spares" \
   "release 1.2 top configuration:$(MAKE) --no-print-directory eco-copy && signoff run signoff/sequim_gc_spares.toml --only lock,design --out build/signoff/ci_sequim_gc_spares" \
+  "release 1.3 top function:$(MAKE) --no-print-directory hold-copy && signoff run signoff/sequim_gc_hold.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_hold" \
   "lane through global placement:$(MAKE) --no-print-directory gpl-lane" \
   "lane and top placed:$(MAKE) --no-print-directory place-lane abstract-lane place-top" \
   "placed lane equivalence:$(MAKE) --no-print-directory eq-lane-placed" \
@@ -70,9 +71,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# hand-off views of both levels, release 1.2's: the spared lane and top
+# hand-off views of both levels: the spared lane of release 1.2 and the top
+# of release 1.3
 HANDOFF := build/handoff
-HANDOFF_TOP_BUILD ?= $(SPARE_TOP)
+HANDOFF_TOP_BUILD ?= $(HOLD_BUILD)
 HANDOFF_LANE_BUILD ?= $(SPARE_LANE)
 handoff_corners := slow typ fast
 handoff_corner_slow := slow_1p08V_125C
@@ -147,13 +149,23 @@ SIGNOFF_ARGS ?=
 signoff-lane: final-lane
 	signoff run signoff/gc_lane.toml -j 8 $(SIGNOFF_ARGS)
 
-# Release 1.2: every level is built through its releases (the lane of 1.0
-# and its spares, the top of 1.0, its 1.1 ECO and its spares), the spared
-# lane and top are signed off, and the project's own checks run on them.
-# Releases 1.0 and 1.1 keep their own sign-offs: make signoff-lane,
-# signoff-top and signoff-eco.
-.PHONY: signoff-eco
+# Release 1.3: every level is built through its releases (the lane of 1.0
+# and its spares, the top of 1.0, its 1.1 ECO, its spares and the 1.3 ECO),
+# the spared lane and the release 1.3 top are signed off, and the project's
+# own checks run on them. Releases 1.0, 1.1 and 1.2 keep their own
+# sign-offs: make signoff-lane, signoff-top, signoff-eco and signoff-spares.
+.PHONY: signoff-eco signoff-spares
 signoff: final-lane
+	$(MAKE) --no-print-directory spares-lane
+	$(MAKE) --no-print-directory final-top gds-top
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory spares-top
+	$(MAKE) --no-print-directory hold-top
+	signoff run signoff/gc_lane_spares.toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_hold.toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -k hold-checks
+
+signoff-spares: final-lane
 	$(MAKE) --no-print-directory spares-lane
 	$(MAKE) --no-print-directory final-top gds-top
 	$(MAKE) --no-print-directory eco-top

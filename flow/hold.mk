@@ -44,11 +44,11 @@ hold_start := $(SPARE_TOP)/final.odb
 hold_lefs := $(foreach macro,$(spare_top_macros),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef) $(SPARE_LANE)/gc_lane.lef
 hold_lists := $(HOLD_BUILD)/eco_routed_nets.txt $(HOLD_BUILD)/eco_tapped_nets.txt
 
-$(HOLD_BUILD)/eco_plan.tcl $(HOLD_BUILD)/eco_spares.csv $(hold_lists) &: flow/hold/map.py flow/hold/netlist.py \
+$(HOLD_BUILD)/eco_plan.tcl $(HOLD_BUILD)/eco_spares.csv $(hold_lists) $(HOLD_BUILD)/eco_taps.txt &: flow/hold/map.py flow/hold/netlist.py \
   $(SPARE_TOP)/final.v $(SPARE_TOP)/final.def $(SPARE_LANE)/gc_lane.lef
 	@mkdir -p $(HOLD_BUILD)/logs $(HOLD_BUILD)/reports
 	python3 $< $(SPARE_TOP)/final.v $(SPARE_TOP)/final.def $(ECO_LIBERTY) $(HOLD_BUILD)/eco_plan.tcl \
-	  $(HOLD_BUILD)/eco_spares.csv $(hold_lists) $(hold_lefs) > $(HOLD_BUILD)/logs/map.log || { cat $(HOLD_BUILD)/logs/map.log; exit 1; }
+	  $(HOLD_BUILD)/eco_spares.csv $(hold_lists) $(HOLD_BUILD)/eco_taps.txt $(hold_lefs) > $(HOLD_BUILD)/logs/map.log || { cat $(HOLD_BUILD)/logs/map.log; exit 1; }
 	@cat $(HOLD_BUILD)/logs/map.log
 
 $(HOLD_BUILD)/eco_edited.def $(HOLD_BUILD)/start_state.tcl &: flow/hold/edit.tcl $(HOLD_BUILD)/eco_plan.tcl $(hold_start)
@@ -104,3 +104,42 @@ $(HOLD_BUILD)/sequim_gc.lef: $(HOLD_BUILD)/sequim_gc_slow.lib
 .PHONY: hold-top
 hold-top: $(HOLD_BUILD)/final.gds $(HOLD_BUILD)/reports/route_check.rpt \
   $(HOLD_BUILD)/reports/final_timing_func.rpt $(HOLD_BUILD)/reports/final_timing_shift.rpt
+
+# the edited netlist against the patched RTL's, over random vectors, ahead
+# of the formal proof of sign-off
+$(HOLD_BUILD)/reports/compare.rpt: flow/hold/compare.py flow/hold/map.py flow/hold/netlist.py \
+  $(HOLD_BUILD)/synth.v $(HOLD_BUILD)/final.v
+	python3 $< $(HOLD_BUILD)/synth.v $(HOLD_BUILD)/final.v $(ECO_LIBERTY) $(hold_lefs) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The project's own checks on the spared lane and the release 1.3 top, with
+# sign-off's parasitics.
+hold_checks := CHECK_LANE_ODB=$(SPARE_LANE)/final.odb CHECK_LANE_DEF=$(SPARE_LANE)/final.def \
+  CHECK_LANE_NETLIST=$(SPARE_LANE)/final.v CHECK_LANE_SPEF='build/signoff/gc_lane_spares/parasitics/{corner}.spef' \
+  CHECK_TOP_ODB=$(HOLD_BUILD)/final.odb CHECK_TOP_DEF=$(HOLD_BUILD)/final.def \
+  CHECK_TOP_NETLIST=$(HOLD_BUILD)/final.v CHECK_TOP_SPEF='build/signoff/sequim_gc_hold/parasitics/{corner}.spef' \
+  CHECK_RTL_DIR=$(HOLD_COPY)/rtl CHECK_TOP_CHAINS="$(HOLD_TOP_CHAINS)" CHECK_ANTENNA_GDS=$(HOLD_BUILD)/final.gds \
+  CHECK_LANE_SPARES_DEF=$(SPARE_LANE)/final.def CHECK_TOP_SPARES_DEF=$(HOLD_BUILD)/final.def \
+  CHECK_TOP_SPARES_USED=$(HOLD_BUILD)/eco_spares.csv \
+  CHECK_LANE_SPARES_ODB=$(SPARE_LANE)/final.odb CHECK_SPARES_LANE_LEF=$(SPARE_LANE)/gc_lane.lef \
+  CHECK_MASKS_NEW=$(HOLD_BUILD)/final.gds CHECK_MASKS_OLD=$(SPARE_TOP)/final.gds
+
+.PHONY: hold-checks
+hold-checks: $(HOLD_BUILD)/reports/taps_before.rpt $(HOLD_BUILD)/reports/taps_after.rpt $(SPARE_LANE)/reports/compare.rpt $(SPARE_LANE)/reports/views.rpt $(SPARE_LANE)/reports/route_check.rpt \
+  $(HOLD_BUILD)/reports/route_check.rpt $(HOLD_BUILD)/reports/compare.rpt
+	$(MAKE) --no-print-directory -k checks check-spares check-masks $(hold_checks)
+
+# slack through the candidate joins of the hold term, before the ECO and
+# after it, at the slow corner with the flow's extraction
+$(HOLD_BUILD)/reports/taps_%.rpt: flow/hold/taps.tcl $(HOLD_BUILD)/eco_taps.txt $(HOLD_BUILD)/final.def
+	$(if $(filter before,$*),TOP_BUILD=$(SPARE_TOP),TOP_BUILD=$(HOLD_BUILD)) TOP_LANE_VIEWS=$(SPARE_LANE) \
+	  HOLD_TAPS=$(HOLD_BUILD)/eco_taps.txt HOLD_REPORT=$@ $(PNR) -no_init $< > $(HOLD_BUILD)/logs/taps_$*.log 2>&1 \
+	  || { tail -n 20 $(HOLD_BUILD)/logs/taps_$*.log; exit 1; }
+	@cat $@
+
+# picture of the top with the used spares, the new nets and the changed
+# start nets highlighted
+$(HOLD_BUILD)/hold.png: flow/hold/picture.tcl $(HOLD_BUILD)/final.def $(HOLD_BUILD)/eco_spares.csv $(SPARE_LANE)/gc_lane.lef
+	QT_QPA_PLATFORM=offscreen HOLD_BUILD=$(HOLD_BUILD) HOLD_MACROS="$(spare_top_macros)" HOLD_BLOCK_LEFS=$(SPARE_LANE)/gc_lane.lef \
+	  HOLD_PICTURE_RESOLUTION=3.44 $(LAYOUT_VIEWER) -no_init $< > $(HOLD_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 40 $(HOLD_BUILD)/logs/picture.log; exit 1; }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: map.py NETLIST.v DEF LIBERTY PLAN.tcl RECORD.csv NETS_REGULAR.txt NETS_FIXED.txt LEF...
+"""usage: map.py NETLIST.v DEF LIBERTY PLAN.tcl RECORD.csv NETS_REGULAR.txt NETS_FIXED.txt TAPS.txt LEF...
 
 Maps the move-hold logic onto the spare cells of the routed top. Every
 existing signal that the new logic reads is found by its function, by
@@ -305,8 +305,8 @@ def existing_pins(design):
 
 
 def main():
-    netlist_path, def_path, liberty_path, plan_path, record_path, regular_path, fixed_path = sys.argv[1:8]
-    design = Design(netlist_path, def_path, liberty_path, sys.argv[8:])
+    netlist_path, def_path, liberty_path, plan_path, record_path, regular_path, fixed_path, taps_path = sys.argv[1:9]
+    design = Design(netlist_path, def_path, liberty_path, sys.argv[9:])
     netlist = design.netlist
     roles = find_roles(design)
     pins = existing_pins(design)
@@ -343,6 +343,18 @@ def main():
             raise SystemExit(f"the tag_valid && move_ready net at {cell} has wiring on a frozen layer")
         pin = "A"
     pins["packer ready"] = (cell, pin)
+
+    # the candidate joins for the timing record: the inputs of the AND and of
+    # the gates on its tag_valid && move_ready side, up to the first that is
+    # not a buffer
+    taps = [f"{gates[0]}/{pin}" for pin in netlist.cells[gates[0]][1] if pin in ("A", "B")]
+    cell = netlist.driver[netlist.cells[gates[0]][1][ready[0]]][0]
+    while True:
+        inputs = [pin for pin in netlist.cells[cell][1] if pin not in netlist.functions[netlist.cells[cell][0]]]
+        taps += [f"{cell}/{pin}" for pin in inputs]
+        if not netlist.cells[cell][0].startswith("sg13g2_buf"):
+            break
+        cell = netlist.driver[netlist.cells[cell][1]["A"]][0]
 
     # spares by type, and the tie nets that may not lose a pin
     spares = {}
@@ -513,6 +525,10 @@ def main():
             writer.writerow([spare, spare.split("_")[1], master, name, signal, f"{reach:.1f}"])
     with open(regular_path, "w") as target:
         target.write("\n".join(sorted(losing) + new_nets) + "\n")
+    with open(taps_path, "w") as target:
+        spares = [spare for spare, name in used.items() if name in ("packer_busy", "packer_ready")]
+        taps += [f"{spare}/{pin}" for spare in spares for pin in SPARE_PINS["nor2"][:2]]
+        target.write("\n".join(taps) + "\n")
     with open(fixed_path, "w") as target:
         target.write("\n".join(sorted(gaining)) + "\n")
     print(f"hold map: {len(used)} spares used, {len(new_nets)} new nets, {len(losing)} nets routed again, "
