@@ -7,6 +7,12 @@ HOLD_COPY := build/eco_move_hold
 HOLD_BUILD := build/sequim_gc_hold
 HOLD_TOP_RTL = $(call eco_rtl,$(HOLD_COPY)/rtl)
 
+# The HOLD flop (spare_c28_dff_0) is stitched in among the clk_cfg flops of
+# chain 0, so chain 0 is one flop longer than in release 1.2. The scan and
+# floorplan checks count it as a scan flop only with the used spares given
+# (CHECK_TOP_SPARES_USED).
+HOLD_TOP_CHAINS := 2368 2352
+
 .PHONY: hold-copy hold-synth
 
 hold-copy: $(HOLD_COPY)/design.json

@@ -24,6 +24,9 @@ CHECK_LANE_SPEF ?= build/signoff/gc_lane/parasitics/{corner}.spef
 CHECK_TOP_SPEF ?= build/signoff/sequim_gc/parasitics/{corner}.spef
 CHECK_RTL_DIR ?= rtl
 CHECK_HANDOFF ?= build/handoff
+# the ECO's list of used spares in the build of the top handed off, which
+# names the spare flops that are clocked
+CHECK_HANDOFF_USED ?= $(wildcard $(HANDOFF_TOP_BUILD)/eco_spares.csv)
 CHECK_ANTENNA_GDS ?= build/sequim_gc_spares/final.gds
 CHECK_ANTENNA_TOP ?= sequim_gc
 
@@ -51,6 +54,8 @@ CHECK_SPARES_LANE_LEF ?= build/gc_lane_spares/gc_lane.lef
 CHECK_SPARES_DISTANCE ?= 200
 CHECK_SPARES_FANOUT ?= 8
 CHECK_SPARES_HALO ?= 10
+# the spares that a metal-only ECO has used (column spare), none in release 1.2
+CHECK_TOP_SPARES_USED ?=
 
 flat_inputs = CHECK_DATA=$(CHECK_DATA) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
   CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_SPEF='$(CHECK_LANE_SPEF)' CHECK_TOP_SPEF='$(CHECK_TOP_SPEF)'
@@ -72,7 +77,7 @@ check-floorplan-lane check-floorplan-top: check-floorplan-%:
 	  CHECK_ODB=$(if $(filter lane,$*),$(CHECK_LANE_ODB),$(CHECK_TOP_ODB)) \
 	  CHECK_DEF=$(if $(filter lane,$*),$(CHECK_LANE_DEF),$(CHECK_TOP_DEF)) \
 	  CHECK_GROWTH=$(if $(filter lane,$*),$(CHECK_LANE_GROWTH),$(CHECK_TOP_GROWTH)) \
-	  CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_TOLERANCE=$(CHECK_TOLERANCE) \
+	  CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_TOLERANCE=$(CHECK_TOLERANCE) CHECK_SPARES_USED=$(CHECK_TOP_SPARES_USED) \
 	  timeout $(CHECK_TIMEOUT) $(PNR) -no_init scripts/floorplan_check.tcl > $(CHECK_OUT)/floorplan/$*.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(FAIL|      |Error)|floorplan check' $(CHECK_OUT)/floorplan/$*.log; \
@@ -93,7 +98,8 @@ check-lane-budgets:
 
 # the hand-off views opened as chip integration opens them
 check-handoff:
-	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) CHECK_HANDOFF=$(CHECK_HANDOFF) scripts/handoff_check.sh
+	@PNR="$(PNR)" CHECK_OUT=$(CHECK_OUT) CHECK_HANDOFF=$(CHECK_HANDOFF) CHECK_HANDOFF_USED=$(CHECK_HANDOFF_USED) \
+	  scripts/handoff_check.sh
 
 # antennas across the lane boundary in the top's GDS, by the kit's deck with
 # no diode counted; about 20 minutes, so not part of make checks
@@ -143,7 +149,7 @@ check-scan-shift: check-scan-shift-lane check-scan-shift-top
 
 check-scan-shift-lane check-scan-shift-top: check-scan-shift-%:
 	@CHECK_OUT=$(CHECK_OUT) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_CHAINS="$(CHECK_TOP_CHAINS)" \
-	  scripts/scan_shift.sh $*
+	  CHECK_TOP_SPARES_USED=$(CHECK_TOP_SPARES_USED) scripts/scan_shift.sh $*
 
 # spare clusters of each level against their plan, on the placed layout
 check-spares: check-spares-lane check-spares-top
@@ -157,7 +163,7 @@ check-spares-lane check-spares-top: check-spares-%:
 	@python3 scripts/spare_check.py --def $(if $(filter lane,$*),$(CHECK_LANE_SPARES_DEF),$(CHECK_TOP_SPARES_DEF)) \
 	  --plan $(if $(filter lane,$*),$(CHECK_LANE_SPARES_PLAN),$(CHECK_TOP_SPARES_PLAN)) --mix $(CHECK_SPARES_MIX) \
 	  $(addprefix --lef ,$(call spare_lefs,$*)) --distance $(CHECK_SPARES_DISTANCE) --fanout $(CHECK_SPARES_FANOUT) --halo $(CHECK_SPARES_HALO) \
-	  > $(CHECK_OUT)/spares/$*.txt 2>&1; \
+	  $(if $(filter top,$*),$(addprefix --used ,$(CHECK_TOP_SPARES_USED))) > $(CHECK_OUT)/spares/$*.txt 2>&1; \
 	  status=$$?; \
 	  cat $(CHECK_OUT)/spares/$*.txt; \
 	  [ $$status -eq 0 ] || { echo "check-spares-$*: failed (report $(CHECK_OUT)/spares/$*.txt)"; exit 1; }
@@ -300,6 +306,13 @@ case_floorplan_off_chain := check-floorplan-lane CHECK_DATA=final \
 case_handoff_unclocked := check-handoff CHECK_HANDOFF=$(spare_case_out)/handoff_unclocked
 case_handoff_open_input := check-handoff CHECK_HANDOFF=$(spare_case_out)/handoff_open_input
 
+# release 1.3's top with one used spare left off the list
+CASE_HOLD_SPARES_DEF ?= build/sequim_gc_hold/final.def
+CASE_HOLD_SPARES_USED ?= build/sequim_gc_hold/eco_spares.csv
+case_spares_used := check-spares-top CHECK_TOP_SPARES_DEF=$(CASE_HOLD_SPARES_DEF) \
+  CHECK_TOP_SPARES_USED=$(spare_case_out)/used_but_one.csv
+case_handoff_clocked := check-handoff CHECK_HANDOFF_USED=$(spare_case_out)/clocked_spare.csv
+
 check-selftest-spares:
 	@rm -rf $(spare_case_out) && mkdir -p $(spare_case_out)
 	@{ python3 tests/cases/spares/spare_faults.py $(CHECK_LANE_SPARES_DEF) $(spare_case_out)/without_c09.def --remove-cluster c09 \
@@ -314,7 +327,9 @@ check-selftest-spares:
 	    --move-cell spare_c08_inv_0 200160 526000 \
 	  && mkdir -p $(spare_case_out)/views && cp $(dir $(CHECK_LANE_SPARES_DEF))gc_lane_*.lib $(spare_case_out)/views/ \
 	  && sed -e '0,/RECT  [0-9.]* /s//RECT  0.5 /' $(dir $(CHECK_LANE_SPARES_DEF))gc_lane.lef \
-	    > $(spare_case_out)/views/gc_lane.lef; } \
+	    > $(spare_case_out)/views/gc_lane.lef \
+	  && grep -v '^spare_c06_nor2_0,' $(CASE_HOLD_SPARES_USED) > $(spare_case_out)/used_but_one.csv \
+	  && printf 'spare\nspare_c28_dff_1\n' > $(spare_case_out)/clocked_spare.csv; } \
 	  > $(spare_case_out)/make_cases.log 2>&1 || { tail -n 20 $(spare_case_out)/make_cases.log; exit 1; }
 	$(call expect_failure,spares_cluster,$(case_spares_cluster),'FAIL  cluster c09 is missing' \
 	  'FAIL  distance to [a-z0-9]+: (2[0-9]{2}|[3-9][0-9]{2})\.[0-9] um at most')
@@ -329,10 +344,15 @@ check-selftest-spares:
 	$(call expect_failure,spares_halo,check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)/halo.def,'FAIL  keep-outs: 1 spares within 10 um of a macro: spare_c08_inv_0 by u_bitmap_lo.u_macro')
 	$(call expect_failure,spares_start,check-spares-start SPARE_COMPARE_SPARED=$(spare_case_out)/moved_wire.def,'FAIL  NETS \S+ changed or missing')
 	$(call expect_failure,spares_views,check-spares-views SPARE_VIEWS_SPARED=$(spare_case_out)/views,'FAIL  abstract: PIN \S+ differs')
+	$(call expect_failure,spares_used,$(case_spares_used),'FAIL  spare outputs of unused spares: 1 connected: spare_c06_nor2_0/Y on eco_hold_packer_ready' \
+	  'FAIL  spare inputs of unused spares: 2 not tied')
+	$(call expect_failure,handoff_clocked,$(case_handoff_clocked),'FAIL  slow func: spare flop clocks other than listed: [0-9]+. such as spare_c28_dff_1/CLK unclocked')
 	@echo "== handoff_spares"
 	@spares=$$(grep -cE '^\s*sg13g2_sdf\S+\s+spare_' $(CHECK_HANDOFF)/sequim_gc.v); \
+	  clocked=$$($(if $(CHECK_HANDOFF_USED),grep -cE '^spare_[A-Za-z0-9]+_dff_[0-9]+(,|$$)' $(CHECK_HANDOFF_USED),echo 0)); \
+	  spares=$$((spares - clocked)); \
 	  $(MAKE) --no-print-directory check-handoff CHECK_OUT=$(spare_case_out) CHECK_HANDOFF=$(spare_case_out)/handoff_spares \
 	  > $(spare_case_out)/handoff_spares.log 2>&1 \
 	  && grep -q "slow  func .*unclocked spares $$((spares + 1))\$$" $(spare_case_out)/handoff_spares.log \
-	  || { echo "FAIL  handoff_spares: the check did not pass the views' $$spares spare flops and one more with a diode (log $(spare_case_out)/handoff_spares.log)"; exit 1; }
+	  || { echo "FAIL  handoff_spares: the check did not pass the views' $$spares unclocked spare flops and one more with a diode (log $(spare_case_out)/handoff_spares.log)"; exit 1; }
 	@echo "      passed with a spare flop and diode added"

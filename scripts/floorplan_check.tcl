@@ -500,12 +500,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# spare flops stay off the chains, so they are counted apart by name
+# Spare flops stay off the chains, so they are counted apart by name. Those
+# that an ECO has put on the top's chains are listed with its used spares
+# and count as scan flops.
+set used_flops {}
+if {$level eq "top" && [info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set used_path $::env(CHECK_SPARES_USED)
+  if {[catch {open $used_path} used_file]} {
+    error "floorplan check of $level: cannot read $used_path"
+  }
+  set used_lines [split [string trim [read $used_file]] \n]
+  close $used_file
+  set column [lsearch -exact [split [lindex $used_lines 0] ,] spare]
+  if {$column < 0} {
+    error "floorplan check of $level: $used_path has no spare column"
+  }
+  foreach line [lrange $used_lines 1 end] {
+    set name [lindex [split $line ,] $column]
+    if {[regexp {^spare_[A-Za-z0-9]+_dff_[0-9]+$} $name]} {
+      lappend used_flops $name
+    }
+  }
+}
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_flop $inst] && [$inst findITerm SCD] ne "NULL"} {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $used_flops} {
       incr spare_flops
     } else {
       incr scan_flops
@@ -619,7 +640,17 @@ for {set index 0} {$index < $scan_chains_expected} {incr index} {
   }
 }
 set latches [llength [lmap {name chain} $on_chain {if {![is_latch [$block findInst $name]]} continue; set name}]]
-set spares_on_chain [lmap {name chain} $on_chain {if {![string match spare_* $name]} continue; set name}]
+set spares_on_chain [lmap {name chain} $on_chain {
+  if {![string match spare_* $name] || $name in $used_flops} continue
+  set name
+}]
+foreach name $used_flops {
+  if {[dict exists $on_chain $name]} {
+    note "used spare flop $name on scan chain [dict get $on_chain $name]"
+  } else {
+    fault "used spare flop $name is on no scan chain"
+  }
+}
 if {[dict size $on_chain] - $latches - [llength $spares_on_chain] != $scan_flops} {
   fault "[expr {[dict size $on_chain] - $latches - [llength $spares_on_chain]}] of $scan_flops scan flops are on a chain"
 }

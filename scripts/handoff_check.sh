@@ -15,11 +15,24 @@ if [ ! -d "$views" ]; then
 fi
 echo "hand-off views in $views, each corner and mode in a session of its own" > "$summary"
 
+# spare flops that an ECO has clocked, from its list of used spares
+clocked=
+used=${CHECK_HANDOFF_USED:-}
+if [ -n "$used" ]; then
+  if [ ! -r "$used" ] || ! head -n 1 "$used" | tr ',' '\n' | grep -qx spare; then
+    echo "FAIL  no list of used spares with a spare column in $used" | tee -a "$summary"
+    exit 1
+  fi
+  clocked=$(awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "spare") column = i; next }
+    $column ~ /^spare_[A-Za-z0-9]+_dff_[0-9]+$/ { print $column }' "$used" | paste -sd ' ')
+  echo "used spares from $used, of which clocked: ${clocked:-none}" | tee -a "$summary"
+fi
+
 # timing views, abstracts and netlist
 for corner in slow typ fast; do
   for mode in func shift; do
     log=$out/${corner}_$mode.log
-    CHECK_HANDOFF=$views CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_REPORT=$out/${corner}_$mode.rpt \
+    CHECK_HANDOFF=$views CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_REPORT=$out/${corner}_$mode.rpt CHECK_CLOCKED_SPARES="$clocked" \
       timeout "${CHECK_TIMEOUT:-600}" $PNR -no_init scripts/handoff_open.tcl > "$log" 2>&1
     result=$?
     line=$(grep -E "^$corner +$mode +setup" "$log" | tail -1)

@@ -151,7 +151,16 @@ tee -quiet -variable setup_check {check_setup -verbose}
 set unconstrained 0
 regexp {There are (\d+) unconstrained endpoints} $setup_check -> unconstrained
 
-# the spare flops' clock pins are tied, and no other register may be unclocked
+# The spare flops' clock pins are tied, and no other register may be unclocked.
+# A spare flop that an ECO has clocked is named in CHECK_CLOCKED_SPARES and
+# must be clocked.
+set clocked_spares [expr {[info exists ::env(CHECK_CLOCKED_SPARES)] ? $::env(CHECK_CLOCKED_SPARES) : {}}]
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend spare_flops [$inst getName]
+  }
+}
 set unclocked_count 0
 set unclocked {}
 set listing 0
@@ -169,11 +178,25 @@ if {[llength $unclocked] != $unclocked_count} {
 }
 set spare_clocks [lsearch -all -inline -regexp $unclocked {^spare_[^/]+/CLK$}]
 set other_clocks [lsearch -all -inline -not -regexp $unclocked {^spare_[^/]+/CLK$}]
+set spare_faults {}
+foreach flop $clocked_spares {
+  if {$flop ni $spare_flops} {
+    lappend spare_faults "$flop is no spare flop of the netlist"
+  } elseif {"$flop/CLK" in $spare_clocks} {
+    lappend spare_faults "$flop/CLK unclocked, where the ECO clocks it"
+  }
+}
+foreach flop $spare_flops {
+  if {$flop ni $clocked_spares && "$flop/CLK" ni $spare_clocks} {
+    lappend spare_faults "$flop/CLK clocked, where no ECO clocks it"
+  }
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 lappend lines "clocks         [join [lmap clock [all_clocks] {format "%s %.2f ns" [get_name $clock] [get_property $clock period]}] ", "]" \
   "unconstrained  $unconstrained endpoints" \
   "unclocked      [llength $spare_clocks] spare flop clock pins (spare_*/CLK), [llength $other_clocks] other register pins" \
+  "clocked spares [llength $clocked_spares] by an ECO[expr {[llength $clocked_spares] ? ": [join $clocked_spares {, }]" : ""}]" \
   [format "worst slack    setup %.3f ns, hold %.3f ns" $setup $hold] \
   "" "check_setup -verbose:" [expr {[string trim $setup_check] eq "" ? "  clean" : [string trimright $setup_check]}]
 
@@ -189,6 +212,10 @@ puts [join $lines \n]
 if {[llength $other_clocks] > 0} {
   puts "FAIL  $corner $mode: unclocked register pins other than spare flop clocks: [llength $other_clocks], such as [join [lrange $other_clocks 0 4] {, }]"
   error "unclocked register pins at $corner, mode $mode"
+}
+if {[llength $spare_faults] > 0} {
+  puts "FAIL  $corner $mode: spare flop clocks other than listed: [llength $spare_faults], such as [join [lrange $spare_faults 0 2] {; }]"
+  error "spare flop clocks at $corner, mode $mode"
 }
 puts [format "%-5s %-5s setup %8.3f  hold %8.3f  unconstrained %d  unclocked spares %d" \
   $corner $mode $setup $hold $unconstrained [llength $spare_clocks]]

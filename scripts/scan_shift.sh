@@ -7,6 +7,7 @@ lane_netlist=${CHECK_LANE_NETLIST:?}
 top_netlist=${CHECK_TOP_NETLIST:-}
 # two lengths for the top's chains where an ECO has added flops to one chain
 top_chains=${CHECK_TOP_CHAINS:-}
+used_list=${CHECK_TOP_SPARES_USED:-}
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 rm -rf "$out/obj"
@@ -49,9 +50,35 @@ count_spare_flops() {
 lane_flops=$(count_scan_flops "$lane_netlist")
 expected=("$lane_flops")
 echo "      spare flops off the chains: $(count_spare_flops "$lane_netlist") in the lane netlist"
+
+# spare flops that an ECO has put on the top's chains, each traced by name
+used_flops=()
+if [ "$level" = top ] && [ -n "$used_list" ]; then
+  [ -r "$used_list" ] || fail "cannot read the used spares '$used_list'"
+  head -n 1 "$used_list" | tr ',' '\n' | grep -qx spare || fail "$used_list has no spare column"
+  mapfile -t used_flops < <(awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "spare") column = i; next }
+    $column ~ /^spare_[A-Za-z0-9]+_dff_[0-9]+$/ { print $column }' "$used_list")
+fi
+for name in "${used_flops[@]}"; do
+  grep -qE "^\s*sg13g2_sdf[a-z0-9_]+\s+$name\s" "$top_netlist" || fail "no spare flop $name in the top netlist"
+done
+if [ "${#used_flops[@]}" -gt 0 ]; then
+  {
+    echo "localparam int Probes = ${#used_flops[@]};"
+    echo "string probe_names [Probes];"
+    echo "wire [Probes-1:0] probe_q;"
+    for index in "${!used_flops[@]}"; do
+      name=${used_flops[$index]}
+      echo "initial probe_names[$index] = \"$name\";"
+      echo "assign probe_q[$index] = dut.$name.Q;"
+    done
+  } > "$out/scan_probes.svh"
+  defines+=(-DSCAN_PROBES "-I$out")
+fi
+
 if [ "$level" = top ]; then
-  expected=("$(count_scan_flops "$top_netlist")" "$lane_flops" "$lane_flops" "$lane_flops" "$lane_flops")
-  echo "      spare flops off the chains: $(count_spare_flops "$top_netlist") in the top netlist"
+  expected=("$(( $(count_scan_flops "$top_netlist") + ${#used_flops[@]} ))" "$lane_flops" "$lane_flops" "$lane_flops" "$lane_flops")
+  echo "      spare flops off the chains: $(( $(count_spare_flops "$top_netlist") - ${#used_flops[@]} )) in the top netlist"
 fi
 longest=0
 for flops in "${expected[@]}"; do
@@ -117,5 +144,15 @@ for flops in "${expected[@]}"; do
   done
   pair=$(( pair + 1 ))
 done
-[ $status -eq 0 ] || fail "a chain is broken, crossed or of the wrong length"
+for name in "${used_flops[@]}"; do
+  line=$(grep -E "^SCAN probe $name " "$out/run.log")
+  if [[ "$line" =~ \ on\ chain\ ([01])\ as\ flop\ ([0-9]+)$ ]]; then
+    echo "      used spare $name shifts on chain ${BASH_REMATCH[1]} as its flop ${BASH_REMATCH[2]}"
+  else
+    line=${line#SCAN probe }
+    echo "FAIL  used spare ${line:-$name: the bench gave no result}"
+    status=1
+  fi
+done
+[ $status -eq 0 ] || fail "a chain is broken, crossed or of the wrong length, or a used spare flop is off the chains"
 echo "scan shift check of the $level passed: every chain shifts its pattern through in order"

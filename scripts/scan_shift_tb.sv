@@ -15,6 +15,12 @@ module scan_shift_tb;
   bit [MaxCycles-1:0] sent [Chains];
   bit [MaxCycles-1:0] seen [Chains];
 
+`ifdef SCAN_PROBES
+  // spare flops put on a chain by an ECO, named by the script
+  `include "scan_probes.svh"
+  bit [MaxCycles-1:0] probed [Probes];
+`endif
+
   // shift mode: both clock ports on the tester clock, resets inactive
 `ifdef SCAN_TOP
   sequim_gc dut (
@@ -38,12 +44,34 @@ module scan_shift_tb;
 
   always #20 clk = ~clk;
 
+  // the chain input and delay that a stream repeats, source -1 for none
+  function automatic void repeats(input bit [MaxCycles-1:0] stream, input int first, input int longest,
+                                  input int cycles, output int source, output int lag);
+    bit in_step;
+    source = -1;
+    lag = 0;
+    for (int from = 0; from < Chains && lag == 0; from++) begin
+      automatic int input_chain = (first + from) % Chains;
+      for (int length = 1; length <= longest && lag == 0; length++) begin
+        in_step = 1'b1;
+        for (int t = length + Settle; t < cycles && in_step; t++) begin
+          if (stream[t] != sent[input_chain][t - length]) begin
+            in_step = 1'b0;
+          end
+        end
+        if (in_step) begin
+          lag = length;
+          source = input_chain;
+        end
+      end
+    end
+  endfunction
+
   initial begin
     int cycles;
     int longest;
     int lag;
     int source;
-    bit in_step;
 
     if (!$value$plusargs("longest=%d", longest)) begin
       $display("SCAN ERROR no +longest given");
@@ -63,27 +91,16 @@ module scan_shift_tb;
         sent[chain][t] = 1'($urandom_range(0, 1));
         scan_in[chain] = sent[chain][t];
       end
+`ifdef SCAN_PROBES
+      for (int probe = 0; probe < Probes; probe++) begin
+        probed[probe][t] = probe_q[probe];
+      end
+`endif
     end
 
     // a chain of length L gives back at cycle t what went in at t - L
     for (int chain = 0; chain < Chains; chain++) begin
-      source = -1;
-      lag = 0;
-      for (int from = 0; from < Chains && lag == 0; from++) begin
-        automatic int input_chain = (chain + from) % Chains;
-        for (int length = 1; length <= longest && lag == 0; length++) begin
-          in_step = 1'b1;
-          for (int t = length + Settle; t < cycles && in_step; t++) begin
-            if (seen[chain][t] != sent[input_chain][t - length]) begin
-              in_step = 1'b0;
-            end
-          end
-          if (in_step) begin
-            lag = length;
-            source = input_chain;
-          end
-        end
-      end
+      repeats(seen[chain], chain, longest, cycles, source, lag);
       if (source == chain) begin
         $display("SCAN chain %0d length %0d", chain, lag);
       end else if (source >= 0) begin
@@ -94,6 +111,18 @@ module scan_shift_tb;
                  chain, chain, longest);
       end
     end
+
+    // a flop at place k of a chain repeats its input after k cycles
+`ifdef SCAN_PROBES
+    for (int probe = 0; probe < Probes; probe++) begin
+      repeats(probed[probe], 0, longest, cycles, source, lag);
+      if (source >= 0) begin
+        $display("SCAN probe %s on chain %0d as flop %0d", probe_names[probe], source, lag);
+      end else begin
+        $display("SCAN probe %s repeats no scan input within %0d cycles", probe_names[probe], longest);
+      end
+    end
+`endif
     $display("SCAN DONE");
     $finish;
   end

@@ -166,6 +166,29 @@ def read_mix(path):
     return mix
 
 
+def read_used(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    rows = list(csv.reader(lines))
+    if not rows or "spare" not in rows[0]:
+        raise Unreadable(f"{path}: header has no spare column")
+    column = rows[0].index("spare")
+    used = []
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        if len(row) != len(rows[0]) or not row[column]:
+            raise Unreadable(f"{path}:{number}: unparsed line")
+        if row[column] in used:
+            raise Unreadable(f"{path}:{number}: {row[column]} is listed twice")
+        used.append(row[column])
+    if not used:
+        raise Unreadable(f"{path}: no spare listed")
+    return used
+
+
 def such_as(items, limit=4):
     items = sorted(items)
     text = ", ".join(items[:limit])
@@ -179,6 +202,9 @@ def check(arguments):
     plan = read_plan(arguments.plan)
     mix = read_mix(arguments.mix)
     design, components, nets = read_def(arguments.def_path)
+    used = read_used(arguments.used) if arguments.used else None
+    listed = set(used or ())
+    scope = " of unused spares" if used is not None else ""
     results = []
 
     def result(passed, text):
@@ -238,6 +264,10 @@ def check(arguments):
         cells = sum(row["count"] for row in mix.values())
         result(True, f"clusters: the {len(plan)} planned clusters of {design}, each with the mix's "
                      f"{cells} cells, and no other spare")
+    strangers = [name for name in used or () if name not in spares]
+    if strangers:
+        result(False, f"used spares: {len(strangers)} names in {arguments.used} are no spare of {design}: "
+                      f"{such_as(strangers)}")
 
     # centres
     def centre(component):
@@ -249,7 +279,7 @@ def check(arguments):
     logic = []
     for name, component in components.items():
         master = macros[component["master"]]
-        if (name in spares or name in unplanned or master["class"] != "CORE"
+        if ((name in spares and name not in listed) or name in unplanned or master["class"] != "CORE"
                 or re.match(r"sg13g2_(fill|decap)_", component["master"])):
             continue
         if component["x"] is None:
@@ -260,10 +290,15 @@ def check(arguments):
     logic_x = numpy.array([cell[1] for cell in logic])
     logic_y = numpy.array([cell[2] for cell in logic])
 
-    # distance rule
+    # Distance rule. Once spares are used it describes the placement only, so
+    # the reach left to the unused spares is printed and not judged.
+    reach = []
     for function in mix:
         placed = [(name, *centre(spare)) for name, spare in sorted(spares.items())
-                  if spare["function"] == function and spare["x"] is not None]
+                  if spare["function"] == function and spare["x"] is not None and name not in listed]
+        if not placed and used is not None:
+            reach.append((function, 0, None, "none left", ""))
+            continue
         if not placed:
             result(False, f"distance to {function}: no {function} spare is placed")
             continue
@@ -274,10 +309,22 @@ def check(arguments):
         nearest = distance.min(axis=1)
         worst = int(nearest.argmax())
         cell, x, y = logic[worst]
+        if used is not None:
+            reach.append((function, len(placed), nearest[worst], placed[int(distance[worst].argmin())][0],
+                          f"{cell} at ({x:.1f}, {y:.1f}) um"))
+            continue
         result(nearest[worst] <= arguments.distance,
                f"distance to {function}: {nearest[worst]:.1f} um at most, from {cell} at "
                f"({x:.1f}, {y:.1f}) um to {placed[int(distance[worst].argmin())][0]}, "
                f"limit {arguments.distance:g} um")
+
+    if used is not None:
+        print(f"      reach left to the unused spares, not judged ({arguments.distance:g} um at placement):")
+        print(f"      {'function':<9} {'unused':>6} {'reach um':>9}  {'':<4}  {'nearest unused':<20} logic cell")
+        for function, count, distance, spare, cell in reach:
+            over = "over" if distance is not None and distance > arguments.distance else ""
+            figure = f"{distance:.1f}" if distance is not None else "-"
+            print(f"      {function:<9} {count:>6} {figure:>9}  {over:<4}  {spare:<20} {cell}")
 
     # SRAM halos and lane keep-outs
     def box(component):
@@ -316,6 +363,7 @@ def check(arguments):
 
     tie_level = {"tiehi": 1, "tielo": 0}
     tie_net_name = re.compile(r"spare_([A-Za-z0-9]+)_(tiehi|tielo)_(\d+)_net")
+    idle = []
     untied = []
     tied = 0
     connected = []
@@ -332,6 +380,27 @@ def check(arguments):
         if function != "diode" and inputs != set(row["inputs"]):
             raise Unreadable(f"{spare['master']} has inputs {sorted(inputs)}, "
                              f"the mix ties {sorted(row['inputs'])} for {function}")
+
+        # a used spare must drive logic from at least one input off its tie net
+        if name in listed:
+            live = set()
+            opened = []
+            kept = 0
+            for pin in sorted(pins):
+                net = pin_net.get((name, pin))
+                tie = bool(tie_net_name.fullmatch(net or ""))
+                if tie and pin in row["inputs"]:
+                    kept += 1
+                    continue
+                if net and len(nets[net]) > 1 and not tie:
+                    live.add(pin)
+                else:
+                    opened.append(pin)
+            if kept and not live & inputs:
+                idle.append(f"{name} (every input still tied)")
+            elif opened or not live & inputs:
+                idle.append(f"{name} ({', '.join(opened) or 'no input'} on no net of the logic)")
+            continue
         for pin in sorted(pins):
             net = pin_net.get((name, pin))
             if pin in row["inputs"]:
@@ -356,24 +425,31 @@ def check(arguments):
             net = pin_net.get((name, "Q"))
             if net and len(nets[net]) > 1:
                 flop_faults.append(f"{name}/Q on {net}")
+    if used is not None and idle:
+        result(False, f"used spares: {len(idle)} of {len(used)} listed not in use: {such_as(idle, 3)}")
+    elif used is not None:
+        result(True, f"used spares: {len(used) - len(strangers)} listed, each with its outputs and at least "
+                     f"one input on nets of the logic")
     if untied:
-        result(False, f"spare inputs: {len(untied)} not tied as the mix gives: {such_as(untied, 3)}")
+        result(False, f"spare inputs{scope}: {len(untied)} not tied as the mix gives: {such_as(untied, 3)}")
     elif not tied:
-        result(False, "spare inputs: none found")
+        result(False, f"spare inputs{scope}: none found")
     else:
-        result(True, f"spare inputs: {tied}, each on a tie net of its own cluster at the mix's level")
+        result(True, f"spare inputs{scope}: {tied}, each on a tie net of its own cluster at the mix's level")
     if connected:
-        result(False, f"spare outputs: {len(connected)} connected: {such_as(connected, 3)}")
+        result(False, f"spare outputs{scope}: {len(connected)} connected: {such_as(connected, 3)}")
     elif not open_pins:
-        result(False, "spare outputs: none found")
+        result(False, f"spare outputs{scope}: none found")
     else:
-        result(True, f"spare outputs and diode pins: {open_pins}, each open")
+        result(True, f"spare outputs and diode pins{scope}: {open_pins}, each open")
     if flop_faults:
-        result(False, f"spare flops: {len(flop_faults)} pins on a clock tree or scan chain: {such_as(flop_faults, 3)}")
+        result(False, f"spare flops{scope}: {len(flop_faults)} pins on a clock tree or scan chain: "
+                      f"{such_as(flop_faults, 3)}")
     elif not flops:
-        result(False, "spare flops: none found")
+        result(False, f"spare flops{scope}: none found")
     else:
-        result(True, f"spare flops: {flops}, off the clock trees and scan chains (CLK, SCD and SCE tied, Q open)")
+        result(True, f"spare flops{scope}: {flops}, off the clock trees and scan chains "
+                     f"(CLK, SCD and SCE tied, Q open)")
 
     # tie nets
     tie_faults = []
@@ -433,6 +509,7 @@ def main():
     parser.add_argument("--distance", type=float, default=200.0)
     parser.add_argument("--fanout", type=int, default=8)
     parser.add_argument("--halo", type=float, default=10.0)
+    parser.add_argument("--used", help="list of the spares that an ECO has used (column spare)")
     arguments = parser.parse_args()
     try:
         return check(arguments)
