@@ -449,3 +449,96 @@ run.
      - An untied spare input and a connected spare output are bad inputs
        too.
      - self-test cases ``spares_untied`` and ``spares_output``
+
+Release 1.3: move hold by a metal-only ECO
+------------------------------------------
+
+The plan for the move hold of release 1.3 was read against the
+requirements, the rest of the plan, the released RTL and specification and
+the sign-off command's help by a reader who had no part in it, by reading
+only, and the plan was changed for each finding that held. Rows M1 to M6 are
+those findings. Each names the test or run of the release 1.3 build that
+covers it. The bench cases are those of the release 1.3 bench patch, listed
+in the testbench notes of the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan let superblock completion and the load path go on while
+       ``HOLD`` is 1. The packer takes a unit descriptor only with an
+       allocation and the merge loads the next descriptor only when the
+       packer takes its current one, so an end marker of lane 1 behind a
+       held unit descriptor of lane 0 never completes its superblock, and
+       a full ring stops ``load_tready`` for every lane. Software that waits
+       for ``SB_DONE_k`` before clearing ``HOLD`` deadlocks.
+     - serious
+     - The specification states that the descriptor path stops at the
+       packer with the end markers behind it, that the loads back up once a
+       ring is full, and that ``SB_DONE_k`` is no test of drain while
+       ``HOLD`` is 1. The reference model holds the same way.
+     - bench case end markers (run ``boundaries``), against the model
+   * - M2
+     - A fixed last edge for a move transfer after ``HOLD`` is set cannot
+       hold: two relays keep up to four formed commands, which wait for
+       ``move_ready`` without bound. Software also could not see the
+       drain, because ``MOVES_ISSUED`` counts transfers and ``DST_NEXT``
+       moves at allocation.
+     - moderate
+     - The specification gives the edge after which no destination is
+       taken, counted from the ``clk_cfg`` edge that accepts the write.
+       Formed commands transfer as ``move_ready`` allows, and ``HOLDING``
+       (``STATUS`` bit 4) reads 1 once none is left.
+     - bench cases stop and resume edges (``registers``) and stalled port
+       (``stalls``); the fault ``hold_drops_offered_move``
+   * - M3
+     - A ``HOLD`` flop reset by the synchronized ``clk_cfg`` reset, whose
+       assertion is asynchronous, could drop ``HOLD`` at any moment into
+       the allocation decision on ``clk``, which fans out to the tag pool,
+       the destination counters and the staging write enables. The timer
+       checks recovery at the pin only, so a partial allocation with a
+       duplicate tag was possible.
+     - serious
+     - ``HOLD`` has no asynchronous reset. It is cleared in its data path
+       at the first ``clk_cfg`` edge at which the synchronized reset is
+       asserted, and the specification states that edge.
+     - bench cases ``rst_cfg_n`` while held (``reset_cfg``) and ``rst_n``
+       while held (``reset_clk``), with tags and destinations checked; the
+       four-state reset check (``make check-x-reset``)
+   * - M4
+     - The plan let the ``HOLD`` flop be renamed for the equivalence proof.
+       A rename counts as a removed and an added cell against goals of 0,
+       as a removed start cell in ``[frozen]``, and breaks the name-based
+       spare and scan checks.
+     - minor
+     - Used spares keep their names. The proof matches the spare flop to
+       the RTL's ``hold`` register.
+     - ``frozen``, ``goals`` and ``equiv`` of the release 1.3 sign-off
+   * - M5
+     - Each cluster holds one AND2, mux2, OR2, AOI21, OAI21, XOR2 and
+       buffer. Taking a single-type spare beside the logic leaves logic over
+       200 um from the next one, so the 200 um rule cannot be promised after
+       use.
+     - minor
+     - The new logic takes the doubled types (NAND2, NOR2, inverter) where
+       they serve. The spare check reports the reach of the unused spares
+       for each function, and the integration notes give it. The 200 um
+       rule describes the spares as placed.
+     - the spare check of the release 1.3 top (``make hold-checks``)
+   * - M6
+     - A start net that gains a pin, rerouted whole with the new nets on
+       Metal1 to Metal4, would lose any wiring it had on Metal5 or
+       TopMetal1, so the frozen masks would change.
+     - moderate
+     - A tapped net keeps its start wiring, held fixed while the router adds
+       a branch, and only nets without wiring above Metal4 are tapped or
+       routed again.
+     - the splice step of the ECO (every start statement of each tapped
+       net kept), ``frozen`` layer items of the release 1.3 sign-off, and
+       the mask check

@@ -74,8 +74,9 @@ TopMetal2 with their vias. Every cell keeps its master and place, fillers
 and diodes included, so Activ, GatPoly, Cont, the wells and the implants
 stay as released. A fix proceeds as follows:
 
-#. Take the spares from the cluster nearest the change (tables below). Every
-   logic cell lies within 200 um of a spare of each function.
+#. Take the spares from the cluster nearest the change (tables below). As
+   placed in release 1.2, every logic cell lies within 200 um of a spare of
+   each function. `Release 1.3`_ gives the reach of the spares it left.
 #. Lift the mark against repair on each spare used (``setDoNotTouch 0``),
    because a marked cell's pins cannot be rewired, and take its inputs off
    the cluster's tie nets.
@@ -96,6 +97,121 @@ as unclocked register pins: 60 in the top's netlist and 40 in each lane's.
 The hand-off check accepts exactly these ``spare_*/CLK`` pins as unclocked.
 
 .. include:: spare_clusters.rst
+
+Release 1.3
+-----------
+
+Release 1.3 adds a move hold by a metal-only ECO on the spared top of
+release 1.2. Software sees three changes. ``CONTROL`` at 0x01C holds
+``HOLD`` (bit 0), which stops the packer from taking destinations,
+``STATUS`` bit 4 ``HOLDING`` reads 1 once no formed move command is left
+to transfer, and ``ID`` reads 0x5347_4303. An access to 0x01C completes
+OKAY, also while ``CLK_IN_RESET`` is 1. The interface specification,
+section Move hold, gives the edges, what waits while ``HOLD`` is 1, and the
+outcome where requests meet. ``HOLD`` is cleared by a ``clk_cfg`` reset
+only, so software can reset the ``clk`` domain alone, commit a new range
+and then resume.
+
+To replace the destination range without losing an address, software
+writes 1 to ``CONTROL``, reads ``STATUS`` until ``HOLDING`` is 1, reads
+the counters until ``UNITS_RETIRED`` plus ``UNITS_DROPPED`` equals
+``MOVES_ISSUED`` (only where it needs every move answered), reads
+``DST_NEXT`` and ``DST_LEFT``, commits the new range and writes 0 to
+``CONTROL``. ``SB_DONE_k`` is no test of drain while ``HOLD`` is 1, because
+an end marker behind a held unit descriptor waits too, and once a lane's
+ring is full ``load_tready`` falls for every lane.
+
+Every cell of the spared top keeps its master and place, fillers and
+diodes included, and the lane is not touched. The lane's views are those of
+release 1.2, and the top's GDS, netlist, parasitics, LEF and Liberty views
+are rebuilt from the edited layout. The top's ports, pins and pin order are
+unchanged. The masks that change are Metal1, Via1, Metal2, Via2, Metal3,
+Via3 and Metal4. Activ, GatPoly, Cont, the wells, the implants, Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are equal to those of
+release 1.2, as the project's mask check shows layer by layer (the ECO
+record in the runs folder).
+
+The change uses 24 spares of five clusters: c28 and c29 by the register
+file, c06 by the packer and the move relays, and c18 and c19 on the spine
+between them, where two buffers repeat the two long nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Function
+   * - c28
+     - flop, 2 NAND2, 2 NOR2, inverter, OR2, mux2, AND2, AOI21, buffer
+     - ``HOLD``, its write decode and synchronous clear, the ``CONTROL``
+       read, ``HOLDING``, the driver toward the packer
+   * - c29
+     - NAND2, NOR2, 2 inverters, AND2, AOI21, OAI21
+     - the OKAY responses at 0x01C, the read decode, ``ID`` bit 0,
+       ``STATUS`` bit 4
+   * - c06
+     - 2 NOR2, OR2, buffer
+     - the hold term at the packer, ``moves_formed`` and its driver
+   * - c18, c19
+     - one buffer each
+     - repeaters of ``HOLD`` and ``moves_formed``
+
+The ``HOLD`` flop (``spare_c28_dff_0``) is clocked from leaf
+``clknet_leaf_12`` of the ``clk_cfg`` tree, which has eight sinks with it,
+and is linked into top chain 0, which is one flop longer (`Scan shift`_).
+The hand-off netlist keeps 59 unclocked spare flops at the top, and the
+hand-off check accepts exactly those.
+
+The spares left reach less far than the 200 um of release 1.2, which
+describes the spares as placed. The spare check of the release 1.3 build
+gives, for each function, the largest distance from a logic cell of the top
+to an unused spare of that function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Unused
+     - Reach (um)
+   * - flop
+     - 59
+     - 191.3
+   * - mux2
+     - 29
+     - 242.2
+   * - NAND2
+     - 57
+     - 249.6
+   * - NOR2
+     - 55
+     - 289.6
+   * - inverter
+     - 57
+     - 195.4
+   * - AOI21
+     - 28
+     - 319.4
+   * - OAI21
+     - 29
+     - 196.1
+   * - XOR2
+     - 30
+     - 185.8
+   * - AND2
+     - 28
+     - 298.4
+   * - OR2
+     - 28
+     - 292.3
+   * - buffer
+     - 26
+     - 315.2
+   * - delay cell
+     - 60
+     - 175.6
+   * - diode
+     - 60
+     - 177.4
 
 Hand-off views
 --------------
@@ -579,7 +695,9 @@ The tester shifts the chains under these conditions:
 The block has ten chains, each from ``scan_in[i]`` to ``scan_out[i]``. The
 lengths are those of the layouts of eco-s2 and lane s14, as traced by the
 project's floorplan and scan shift checks of the release run. Release 1.2
-keeps them: its spare flops are on no chain.
+keeps them, because its spare flops are on no chain. Release 1.3 links the
+``HOLD`` flop into top chain 0 among its ``clk_cfg`` flops, so chain 0
+holds 2,368 flops, 222 of them on ``clk_cfg``.
 
 .. list-table::
    :header-rows: 1
@@ -590,8 +708,8 @@ keeps them: its spare flops are on no chain.
      - Clock
    * - 0
      - top chain 0
-     - 2,367
-     - 221 on ``clk_cfg``, then ``clk``
+     - 2,368 (2,367 before release 1.3)
+     - 222 on ``clk_cfg``, then ``clk``
    * - 1
      - top chain 1
      - 2,352
