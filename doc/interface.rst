@@ -354,8 +354,9 @@ the clock domain that holds the register.
      - ``ID``
      - RO
      - cfg
-     - 0x5347_4302
-     - block identifier, revision 2 (release 1.0 reads 0x5347_4301)
+     - 0x5347_4303
+     - block identifier, revision 3 (release 1.0 reads 0x5347_4301, releases
+       1.1 and 1.2 read 0x5347_4302)
    * - 0x004
      - ``DST_BASE``
      - RW
@@ -380,7 +381,8 @@ the clock domain that holds the register.
      - cfg
      - see below
      - bit 0 ``COMMIT_PENDING``, bit 1 ``RANGE_WRITTEN``, bit 2
-       ``RANGE_EMPTY``, bit 3 ``CLK_IN_RESET``
+       ``RANGE_EMPTY``, bit 3 ``CLK_IN_RESET``, bit 4 ``HOLDING``
+       (release 1.3)
    * - 0x014
      - ``DST_NEXT``
      - RO
@@ -393,6 +395,12 @@ the clock domain that holds the register.
      - clk
      - 0
      - destinations left in the committed range
+   * - 0x01C
+     - ``CONTROL``
+     - RW
+     - cfg
+     - 0
+     - bit 0 ``HOLD`` (release 1.3); bits 31:1 read 0
    * - 0x020
      - ``MOVES_ISSUED``
      - RO
@@ -457,6 +465,8 @@ the clock domain that holds the register.
   since the last accepted commit or ``clk_cfg`` reset.
 - ``RANGE_EMPTY`` is 1 when ``DST_LEFT`` is 0.
 - ``CLK_IN_RESET`` is 1 while the ``clk`` domain is in reset.
+- ``HOLDING`` is 1 while ``HOLD`` is 1 and no formed move command is left
+  (`Move hold`_).
 
 Counters are 32 bits, wrap, and count every event in the cycle in which it
 happens. A value read over AXI4-Lite is the one held at the ``clk`` edge that
@@ -515,6 +525,101 @@ flagged. For other beat and range errors close to a clear, the edge at which
 the counter counts decides, and the counter always holds the event. Writing 0 to a bit, or writing with ``axil_wstrb[0]`` at 0, changes
 nothing, and bits 31:4 ignore what is written.
 
+Move hold
+~~~~~~~~~
+
+Release 1.3 adds ``CONTROL`` at 0x01C. Its bit ``HOLD`` stops the allocation
+of destinations, so that software can replace the destination range at a
+known point and account for every address of the old one. ``HOLD`` is held on
+the ``clk_cfg`` side and reaches the packer as a level. Since ``clk_cfg`` is
+``clk`` divided by two with rising edges aligned, the ``clk`` side sees each
+value of ``HOLD`` at two ``clk`` edges.
+
+A write with ``axil_wstrb[0]`` set writes bit 0 of ``axil_wdata`` to
+``HOLD``. A write with ``axil_wstrb[0]`` at 0 leaves ``HOLD`` as it is, and
+bits 31:1 ignore what is written. In the rules below, *t* is the ``clk_cfg`` edge that
+accepts the write, which is also a ``clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - write of 1 accepted at *t*
+     - a move command can still be formed at the ``clk`` edge at *t*, and
+       none is formed from *t* + 1 cycle on. With ``move_ready`` at 1 the
+       last command formed before the hold is transferred at *t* + 2 cycles
+       at the latest.
+   * - write of 0 accepted at *t*
+     - the packer can form a command again at *t* + 1 cycle. With
+       ``move_ready`` at 1, a unit descriptor waiting, a free tag and a
+       destination left, the first command after the hold is transferred at
+       *t* + 3 cycles.
+
+A move command is formed when the packer gives a unit descriptor its tag and
+destination. Up to four formed commands can wait in the two relays ahead of
+the move port when ``HOLD`` is set. They keep their tags and destinations and
+are transferred as ``move_ready`` allows, with no bound in cycles.
+``HOLDING`` reads 1 when ``HOLD`` is 1 and none of these commands is left,
+and it is read like the counters. With ``move_ready`` at 1 and a command
+formed at *t*, a ``STATUS`` read taken at *t* or *t* + 2 cycles returns
+``HOLDING`` 0, and one taken at *t* + 4 cycles returns 1. From the read that
+returns 1 until ``HOLD`` is cleared, ``MOVES_ISSUED`` does not change, and
+``DST_NEXT`` and ``DST_LEFT`` change only by a commit.
+
+While ``HOLD`` is 1 the unit descriptor at the output of the descriptor merge
+waits at the packer, and every descriptor behind it waits too, including end
+markers of other lanes. An end marker that reaches the packer ahead of any
+unit descriptor still passes. A superblock whose end marker has not passed
+the packer does not complete, even when each of its moves has had its swap
+response, so ``SB_DONE_k`` is no test of drain while ``HOLD`` is 1. Once the
+descriptor ring of a lane is full, the lane takes no more beats and
+``load_tready`` falls, which blocks the stream for every lane.
+
+Completions, swap requests and swap responses go on while ``HOLD`` is 1, and
+so does the completion of every superblock whose end marker passed the
+packer before the hold.
+
+Software replaces the range without losing an address as follows:
+
+#. Write 1 to ``CONTROL``.
+#. Read ``STATUS`` until ``HOLDING`` is 1.
+#. Read ``MOVES_ISSUED``, ``UNITS_RETIRED`` and ``UNITS_DROPPED`` until
+   ``UNITS_RETIRED`` plus ``UNITS_DROPPED`` equals ``MOVES_ISSUED``, when
+   every move has had its swap response.
+#. Read ``DST_NEXT`` and ``DST_LEFT``. The ``DST_LEFT`` destinations from
+   ``DST_NEXT`` on have not been handed out and can be used again.
+#. Write ``DST_BASE`` and ``DST_COUNT``, commit them, and read ``STATUS``
+   until ``COMMIT_PENDING`` is 0.
+#. Write 0 to ``CONTROL``. The first move after the hold takes the new
+   ``DST_BASE``.
+
+Step 3 is needed only when software must know that every move has been
+answered, for example before it erases a victim whose ``SB_DONE_k`` has not
+yet counted it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - a write of 1 to ``HOLD`` accepted at the ``clk`` edge at which a
+       move command is formed
+     - the command keeps its destination and is transferred, and no other
+       is formed
+   * - a commit while ``HOLD`` is 1
+     - applied as at any other time. Formed commands keep their
+       destinations from the old range, and the first command after the
+       hold takes the new ``DST_BASE``.
+   * - ``rst_n`` while ``HOLD`` is 1
+     - formed commands and waiting descriptors are abandoned with the rest
+       of the ``clk`` domain. ``HOLD`` stays 1 and ``HOLDING`` reads 1
+       during and after the reset. No command is formed after the release,
+       also not after a new commit, until ``HOLD`` is cleared.
+   * - ``rst_cfg_n`` while ``HOLD`` is 1
+     - ``HOLD`` is cleared (`Resets`_), and the packer goes on with the
+       next destination of the range in use
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -533,6 +638,10 @@ Access rules
    * - write to ``ERR_FLAGS``
      - OKAY; each flag whose bit is 1, with ``axil_wstrb[0]`` 1, is cleared
        (`Error flags`_)
+   * - read or write of ``CONTROL``, also while ``CLK_IN_RESET`` is 1
+       (release 1.3; earlier releases answer SLVERR at 0x01C)
+     - OKAY; a write with ``axil_wstrb[0]`` 1 sets ``HOLD`` to bit 0
+       (`Move hold`_)
    * - read of a ``clk`` side register, a write of 1 to ``COMMIT``, or a
        write of 1 to any of ``ERR_FLAGS`` bits 3:0 with ``axil_wstrb[0]`` 1,
        while ``CLK_IN_RESET`` is 1
@@ -577,6 +686,7 @@ the second edge of its own clock after the port changes.
        whose ``clk`` edge falls while the ``clk`` domain is in reset is lost,
        and none acts after the reset. ``load_tready``, ``cpl_ready`` and
        ``swap_rsp_ready`` are 0, and no move or swap request is valid.
+       ``HOLD`` keeps its value.
    * - ``rst_n`` released
      - ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` rise only once
        the lanes have also left reset, at most 8 cycles after the release
@@ -592,7 +702,13 @@ the second edge of its own clock after the port changes.
        one accepted at the edge at which it takes effect gets no response and
        clears nothing. Transfers at that edge are taken on the state before
        it, and every response not yet taken is dropped, so the AXI4-Lite
-       master must be reset with ``rst_cfg_n``.
+       master must be reset with ``rst_cfg_n``. ``HOLD`` is cleared at the
+       first ``clk_cfg`` edge at which the synchronized reset is asserted,
+       which is the third ``clk_cfg`` edge after ``rst_cfg_n`` falls and one
+       ``clk_cfg`` cycle after the reset takes effect. The packer can form a
+       command from the next ``clk`` edge on. A write of ``CONTROL`` taken at
+       the edge at which the reset takes effect gets no response, and its
+       value holds until ``HOLD`` is cleared.
    * - ``rst_cfg_n`` released
      - the AXI4-Lite channels accept transfers from the next ``clk_cfg``
        edge on.
