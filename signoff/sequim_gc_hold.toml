@@ -120,10 +120,11 @@ build = "patch -s -d build/eco_move_hold -p1 < eco/move_hold/faults/drop_offered
 fails = "bench"
 
 # The mask check must fail on the release 1.2 layout against release 1.1,
-# whose spares changed the base layers.
+# whose spares changed the base layers: the copy's 1.3 layout is replaced by
+# release 1.2's and its 1.2 layout by release 1.1's.
 [[fault]]
 name = "masks_of_release_1p2"
-command = "make check-masks CHECK_MASKS_NEW=build/sequim_gc_spares/final.gds CHECK_MASKS_OLD=build/sequim_gc_eco/final.gds CHECK_OUT=build/checks/masks_fault"
+build = "cp build/sequim_gc_spares/final.gds build/sequim_gc_hold/final.gds && cp build/sequim_gc_eco/final.gds build/sequim_gc_spares/final.gds"
+command = "make check-masks"
 says = "FAIL  Activ: 15825.935 um2 differ"
-needs = ["build/sequim_gc_spares/final.gds", "build/sequim_gc_eco/final.gds"]
-
+needs = ["build/sequim_gc_hold/final.gds", "build/sequim_gc_spares/final.gds", "build/sequim_gc_eco/final.gds"]

@@ -1,0 +1,316 @@
+Release 1.3: move hold by a metal-only ECO
+==========================================
+
+Release 1.3 adds ``CONTROL.HOLD``, ``STATUS.HOLDING`` and revision 3 of
+``ID`` to the routed top of release 1.2 by rewiring 24 of its spare cells.
+No cell is added, removed, resized or moved, and only Metal1 to Metal4 and
+Via1 to Via3 change. The RTL change is ``eco/move_hold/rtl.patch`` on the
+release 1.1 copy, the flow is ``flow/hold/`` (``make hold-top``), and the
+configuration is ``signoff/sequim_gc_hold.toml``. The figures below come
+from the trial build of the ECO in ``build/sequim_gc_hold`` and sign-off run
+hold-t5 of it, unless they name another run.
+
+Mapping
+-------
+
+The mapping (``flow/hold/map.py``) reads the spared top's netlist and DEF as
+make rebuilds them. Every existing signal that the new logic reads is found
+by its function: the netlist is evaluated over 16,384 random vectors, with
+the register word bits of both AXI4-Lite channels drawn mostly below 32 and
+the destination count empty in a quarter of the vectors, so that the
+decodes of the register map and the allocation terms are seen often. A net
+qualifies when it carries the function in every vector. Of the nets that
+qualify, those with wiring on Metal5 or above are passed over (they could
+not gain a branch or be routed again on the layers that may change), and the
+one nearest the spare is taken. The function of ``write_go`` itself is
+carried only by nets with Metal5 wiring, so its complement is read, and
+``read_word == STATUS`` likewise.
+
+Each new gate takes the nearest unused spare of its type to the logic it
+joins. The doubled types (NAND2, NOR2, inverter) carry 11 of the 23 gates.
+The two nets that cross the spine from north to south, ``HOLD`` to the
+packer and ``moves_formed`` from the move relays to the register file, are
+each driven by a spare buffer beside their source and repeated by one in a
+cluster midway.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - RTL signal
+     - Distance (um)
+   * - spare_c28_dff_0
+     - sg13g2_sdfrbpq_1
+     - ``hold`` (``CONTROL.HOLD``)
+     - 79.0
+   * - spare_c28_nand2_0
+     - sg13g2_nand2_1
+     - ``write_word[9:3] != 0``
+     - 78.3
+   * - spare_c28_or2_0
+     - sg13g2_or2_1
+     - ``!(write_go && write_word[9:3] == 0)``
+     - 75.6
+   * - spare_c28_nor2_0
+     - sg13g2_nor2_1
+     - ``write_go && write_word == REG_CONTROL``
+     - 74.7
+   * - spare_c28_inv_0
+     - sg13g2_inv_1
+     - its complement
+     - 19.0
+   * - spare_c28_nor2_1
+     - sg13g2_nor2_1
+     - ``write_hold``
+     - 36.3
+   * - spare_c28_mux2_0
+     - sg13g2_mux2_1
+     - ``write_hold ? write_data[0] : hold``
+     - 13.3
+   * - spare_c28_and2_0
+     - sg13g2_and2_1
+     - the synchronous clear at ``rst_n`` (``HOLD`` D)
+     - 2.4
+   * - spare_c29_and2_0
+     - sg13g2_and2_1
+     - ``axil_bresp[1]`` OKAY at 0x01C
+     - 142.5
+   * - spare_c29_nor2_1
+     - sg13g2_nor2_1
+     - ``read_word == REG_CONTROL``
+     - 36.9
+   * - spare_c29_aoi21_0
+     - sg13g2_a21oi_1
+     - read OKAY at 0x01C, complement
+     - 52.7
+   * - spare_c29_inv_1
+     - sg13g2_inv_1
+     - ``axil_rresp[1]`` OKAY at 0x01C
+     - 28.6
+   * - spare_c29_nand2_0
+     - sg13g2_nand2_1
+     - ``read_value[0]``, ``ID`` revision 3
+     - 12.4
+   * - spare_c28_aoi21_0
+     - sg13g2_a21oi_1
+     - ``read_value[0]``, ``CONTROL.HOLD``, complement
+     - 155.8
+   * - spare_c06_nor2_1
+     - sg13g2_nor2_1
+     - ``!moves_formed``
+     - 56.8
+   * - spare_c06_buf4_0
+     - sg13g2_buf_4
+     - ``!moves_formed``, driver
+     - 9.1
+   * - spare_c19_buf4_0
+     - sg13g2_buf_4
+     - ``!moves_formed``, repeater
+     - 1,044.1
+   * - spare_c28_nand2_1
+     - sg13g2_nand2_1
+     - ``!holding``
+     - 59.6
+   * - spare_c29_oai21_0
+     - sg13g2_o21ai_1
+     - ``read_value[4]``, complement
+     - 10.5
+   * - spare_c29_inv_0
+     - sg13g2_inv_1
+     - ``read_value[4]``, ``STATUS.HOLDING``
+     - 35.9
+   * - spare_c28_buf4_0
+     - sg13g2_buf_4
+     - ``hold``, driver toward the packer
+     - 44.3
+   * - spare_c18_buf4_0
+     - sg13g2_buf_4
+     - ``hold``, repeater
+     - 1,074.8
+   * - spare_c06_or2_0
+     - sg13g2_or2_1
+     - ``!tag_valid || !move_ready``
+     - 36.1
+   * - spare_c06_nor2_0
+     - sg13g2_nor2_1
+     - ``tag_valid && move_ready && !hold``, into ``move_possible``
+     - 70.2
+
+The distance is from the spare to the nearest start cell on a net that it
+reads or drives. A gate between new gates alone (the repeaters) is measured
+from the spare that drives it. The table is written by the mapping as
+``build/sequim_gc_hold/eco_spares.csv``.
+
+The ``HOLD`` flop keeps ``RESET_B`` on its tie-high net. Its clock pin is on
+``clknet_leaf_12_clk_cfg_tap_net``, the nearest ``clk_cfg`` leaf with fewer
+than eight sinks (eight with it), and it is linked into top chain 0 between
+``u_regfile.range_count[5]`` and ``u_regfile.range_base[6]``, with
+``SCE`` on that flop's scan enable net.
+
+The hold term
+-------------
+
+``move_possible`` is the AND (``_17792_``) of the destination count's
+``dst_left != 0`` and of ``tag_valid && move_ready``, which a NOR
+(``_17791_``) forms from the tag pool and the move relay's skid entry and a
+buffer (``rebuffer8586``) carries over the spine. The hold term can join at
+any of these inputs. Their slack before the ECO, with the flow's extraction
+(``reports/taps_before.rpt``)::
+
+  _17792_/A                      0.408
+  _17792_/B                      0.842
+  rebuffer8586/A                 0.842
+  _17791_/A                      1.250
+  _17791_/B                      0.842
+
+``HOLD`` starts in the north on ``clk_cfg`` and must reach the packer in the
+south, 1.9 mm away, within one ``clk`` period, so the join with the most
+slack ahead of the AND is taken. The buffer's output net has wiring on
+Metal5 and cannot be cut, so the term goes in at the buffer's input: a spare
+OR forms ``!tag_valid || !move_ready`` again from the earliest copies of its
+two inputs, and a spare NOR of that and ``HOLD`` drives the buffer. The start
+NOR is left without a load. After the ECO (``reports/taps_after.rpt``)::
+
+  _17792_/A                      0.399
+  _17792_/B                     -0.077
+  rebuffer8586/A                -0.077
+  spare_c06_or2_0/A              0.786
+  spare_c06_or2_0/B              0.399
+  spare_c06_nor2_0/A             0.399
+  spare_c06_nor2_0/B            -0.077
+
+The sign-off command reads this path at +0.191 ns (run hold-t5), the
+block's worst setup path. The flow's extraction reads net capacitance about
+6% above the sign-off command's, which on this path, with about 2 mm of
+new wire, is 0.27 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold term
+     - Worst setup, slow, flow
+     - Cause and next step
+   * - hold-t1
+     - OR at ``_17791_/A``, the long nets driven by the spare gates alone
+     - -1.272 ns, slews up to 5.3 ns
+     - a NOR2 and the flop drove 2 mm of wire; a driver and a repeater
+       on both long nets
+   * - hold-t2
+     - as t1, with drivers and repeaters
+     - -0.165 ns
+     - the OR and the NOR behind it cost 0.56 ns; a mux with its other
+       input on the tie at the buffer's input
+   * - hold-t3
+     - mux at ``rebuffer8586/A``
+     - -0.121 ns
+     - the mux's select costs 0.38 ns; the OR and NOR of the final
+       structure
+   * - hold-t4
+     - OR and NOR at ``rebuffer8586/A``
+     - -0.779 ns
+     - the nearest copy of the skid entry was the last of a chain of five
+       buffers and inverters; the earliest copy is taken
+   * - hold-t5
+     - as t4, earliest copies
+     - -0.077 ns (sign-off +0.191 ns)
+     - kept
+
+Routing
+-------
+
+The edit (``flow/hold/edit.tcl``) lifts the mark against repair on the 24
+spares, disconnects their inputs from the ties and connects them by the
+commands that the mapping writes. The changed nets are routed in a scratch
+copy of the layout (``flow/hold/held.py``) in which every other routed net
+is a special net the router takes as fixed. Nets that lose a pin are routed
+again whole, with their wiring taken off. Nets that only gain a pin keep
+their wiring in the copy as ``FIXED``, so that the router adds a branch and
+keeps every start wire. New wiring is limited to Metal2 to Metal4 (pins on
+Metal1 are reached by their vias). The splice (``flow/hold/splice.py``)
+takes the changed nets back into the edited layout and fails if a tapped net
+lost a start statement, if a changed net gained or lost wiring on Metal5 or
+above, or if the router left a violation on a changed net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - new
+     - 24
+   * - start nets that lose a pin, routed again (12 tie nets, the nets of the four
+       changed register inputs, the start NOR's output and the scan link)
+     - 18
+   * - start nets that gain a pin, with a branch (the signals read, the
+       clock leaf and the scan enable)
+     - 18
+   * - nets rerouted, as sign-off counts them
+     - 60
+
+The scratch route took 3 rounds of the router and left 72 violations, all on
+the held copies of start nets, where a patch turned special is narrower than
+the rule. Those copies are not taken back, and the router's own check on the
+spliced layout finds no violation (``reports/route_check.rpt``).
+
+The routing trials:
+
+- Tapped nets left as regular routed nets in the copy were routed again
+  whole: a ``write_go`` net lost 16 of its 24 statements, among them its
+  Via4 and Metal5 wires. Marked ``FIXED``, it kept all 24 and gained the
+  branch.
+- A router limited to Metal4 does not see a tapped net's wiring above it and
+  joins the pins again on Metal3. Tapped nets are therefore only nets with
+  no wiring above Metal4.
+- Tie nets left with their wiring while losing a pin ended in shorts with
+  the new nets at the freed spare pins (``spare_c28_tielo_1_net``), so their
+  wiring is taken off. A bottom routing layer of Metal1 left a Metal1
+  spacing violation beside a start cell (``spare_c06_tielo_1_net``); Metal2
+  routes clean.
+
+Checks of the result
+--------------------
+
+- The final stage reports no router violation and no antenna violation, so
+  no spare diode is used.
+- Hold at the fast corner is +0.111 ns in sign-off, as in release 1.2, so
+  no delay cell is used.
+- The logic compare (``reports/compare.rpt``, ``flow/hold/compare.py``)
+  evaluates the patched RTL's synthesized netlist and the edited netlist
+  over the same vectors: 11,069 register and macro inputs, none differs. It
+  fails on a bad input: the edited netlist with the ``bresp`` gate's input
+  moved to the uninverted decode fails on ``u_regfile.axil_bresp[1]``. The
+  proof is sign-off's ``equiv``.
+- The mask check (``make check-masks``) against release 1.2::
+
+    8/0      Metal1.drawing         wiring                  0.006        0  changed, allowed
+    10/0     Metal2.drawing         wiring                150.673        0  changed, allowed
+    19/0     Via1.drawing           wiring                  1.571        0  changed, allowed
+    29/0     Via2.drawing           wiring                  7.773        0  changed, allowed
+    30/0     Metal3.drawing         wiring                592.909        0  changed, allowed
+    49/0     Via3.drawing           wiring                  5.740        0  changed, allowed
+    50/0     Metal4.drawing         wiring                951.092        0  changed, allowed
+    40 layers compared, 7 differ, 0 faults
+    mask check: PASS (run time 107 s)
+
+  The Metal1 difference is the landing of the new Via1 cuts on the pins of
+  the used spares.
+
+Weaknesses
+----------
+
+- The hold term's path has +0.191 ns in sign-off and -0.077 ns with the
+  flow's extraction, which the hand-off parasitics carry. Chip-level timing
+  with the hand-off SPEF will show that path as a miss of 0.077 ns at the
+  slow corner. The 6% between the two extractions is a known limit of the
+  flow.
+- The start NOR ``_17791_`` is left with no load.
+- The term ``spine_move_valid`` of ``moves_formed`` cannot be seen at the
+  ports: whenever ``HOLD`` can be read, a command in the first relay has one
+  in the second behind it. A hand-made mutant that drops it survives the
+  bench.
+- ``HOLD`` has no asynchronous reset, so it is unknown until ``clk_cfg`` has
+  run three edges with ``rst_cfg_n`` low.
+- The spares left reach up to 319.4 um from logic (AOI21), over the 200 um
+  of release 1.2 (the integration notes, section Release 1.3).
