@@ -29,7 +29,7 @@ trial: place-lane abstract-lane picture-lane place-top picture-top
 .PHONY: pictures
 # (the routed top is release 1.1's, which the ECO left placed as 1.0's)
 pictures: $(LANE_BUILD)/placed.png $(LANE_BUILD)/routed.png $(TOP_BUILD)/placed.png $(ECO_BUILD)/final.png \
-  $(SPARE_LANE)/spares.png $(SPARE_TOP)/spares.png
+  $(SPARE_LANE)/spares.png $(SPARE_TOP)/spares.png $(HOLD_BUILD)/hold.png
 	mkdir -p doc/images
 	cp $(LANE_BUILD)/placed.png doc/images/gc_lane_placed.png
 	cp $(LANE_BUILD)/routed.png doc/images/gc_lane_routed.png
@@ -38,6 +38,8 @@ pictures: $(LANE_BUILD)/placed.png $(LANE_BUILD)/routed.png $(TOP_BUILD)/placed.
 	convert $(ECO_BUILD)/final.png -resize 400x -colors 64 doc/images/sequim_gc_small.png
 	convert $(SPARE_LANE)/spares.png -colors 64 doc/images/gc_lane_spares.png
 	convert $(SPARE_TOP)/spares.png -colors 64 doc/images/sequim_gc_spares.png
+	convert $(HOLD_BUILD)/hold.png -colors 64 doc/images/sequim_gc_hold.png
+	convert $(HOLD_BUILD)/hold_north.png -resize 1200x -colors 64 doc/images/sequim_gc_hold_north.png
 
 # placed lane netlist, for the equivalence check in CI
 $(LANE_BUILD)/placed.v: flow/lane/placed_netlist.tcl $(LANE_BUILD)/7_detail_place.odb

@@ -143,8 +143,8 @@ $(HOLD_BUILD)/reports/taps_%.rpt: flow/hold/taps.tcl $(HOLD_BUILD)/eco_taps.txt 
 	  || { tail -n 20 $(HOLD_BUILD)/logs/taps_$*.log; exit 1; }
 	@cat $@
 
-# picture of the top with the used spares, the new nets and the changed
-# start nets highlighted
+# pictures of the top and of its register file corner, with the used spares,
+# the new nets and the changed start nets highlighted
 $(HOLD_BUILD)/hold.png: flow/hold/picture.tcl $(HOLD_BUILD)/final.def $(HOLD_BUILD)/eco_spares.csv $(SPARE_LANE)/gc_lane.lef
 	QT_QPA_PLATFORM=offscreen HOLD_BUILD=$(HOLD_BUILD) HOLD_MACROS="$(spare_top_macros)" HOLD_BLOCK_LEFS=$(SPARE_LANE)/gc_lane.lef \
 	  HOLD_PICTURE_RESOLUTION=3.44 $(LAYOUT_VIEWER) -no_init $< > $(HOLD_BUILD)/logs/picture.log 2>&1 \
