@@ -99,13 +99,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO connects 24 new nets, routes again 18 start nets that lose a pin
-# (the spares' tie nets, the four changed register inputs, the packer's
-# tag_valid && move_ready input and the scan link) and adds a branch to 18
-# tapped nets, which keep every start wire: 60 in the trial.
+# The ECO connects 22 new nets, routes again 18 start nets that lose a pin
+# (12 tie nets of the used spares, the four changed register inputs, the
+# destination count's input to the hold term and the scan link) and adds a
+# branch to 16 tapped nets, which keep every start wire: 56 in the trial.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 56
 
 # The patched bench must fail on the release 1.1 RTL, and on a hold that
 # drops a move command already offered on the move port.

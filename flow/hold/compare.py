@@ -26,9 +26,11 @@ def main():
     reference = logic.Netlist(reference_path, functions, sequential, outputs)
     edited = logic.Netlist(edited_path, functions, sequential, outputs)
 
-    # register words with their upper bits mostly zero, as in the mapping
+    # register buses with zero runs, and register words with their upper bits
+    # mostly zero, drawn apart from the mapping's vectors
     rng = random.Random(7)
-    leaves = {"scan_en": 0}
+    leaves = logic.bus_leaves(edited, rng, hold_map.WIDTH)
+    leaves["scan_en"] = 0
     for port in ("axil_awaddr", "axil_araddr"):
         leaves.update(hold_map.word_leaves(None, rng, [f"{port}[{bit + 2}]" for bit in range(10)]))
     held = [name for name in edited.cells if name.startswith("u_regfile.aw_held_word[")]

@@ -62,11 +62,10 @@ GATES = [
      None, None),
     ("rdata4_value", "inv", {"A": "gate rdata4_value_n"}, "rdata4 value_n", None),
     ("hold_drive", "buf4", {"A": "hold"}, None, "source"),
-    ("hold_repeat", "buf4", {"A": "gate hold_drive"}, None, "toward packer ready"),
-    ("packer_busy", "or2", {"A": "earliest move_relay_skid", "B": "earliest tag_valid_n"}, None,
-     "at packer ready"),
-    ("packer_ready", "nor2", {"A": "gate packer_busy", "B": "gate hold_repeat"}, "packer ready", None),
+    ("packer_left", "or2", {"A": "earliest dst_left_zero", "B": "gate hold_drive"}, "packer left", None),
 ]
+
+SPARE_FUNCTION = {}
 
 # the RTL signal that each new gate carries, for the record
 RTL_SIGNAL = {
@@ -86,13 +85,11 @@ RTL_SIGNAL = {
     "moves_idle": "!moves_formed",
     "moves_idle_drive": "!moves_formed, driver",
     "moves_idle_repeat": "!moves_formed, repeater",
-    "hold_drive": "hold, driver toward the packer",
-    "hold_repeat": "hold, repeater toward the packer",
+    "hold_drive": "hold, driver toward move_possible",
     "holding_n": "!holding",
     "rdata4_value_n": "!read_value[4]",
     "rdata4_value": "read_value[4]: STATUS.HOLDING",
-    "packer_busy": "!tag_valid || !move_ready",
-    "packer_ready": "tag_valid && move_ready && !hold (move_possible)",
+    "packer_left": "dst_left == 0 || hold (move_possible)",
     "hold": "hold (CONTROL.HOLD)",
 }
 
@@ -184,14 +181,11 @@ def find_roles(design):
     key = netlist.leaf_key
     regfile = r"u_regfile\.{}\$.*"
     held_word = [f"{name}/Q" for name in design.register_bits(regfile.format(r"aw_held_word\[{}\]"), 10)]
-    leaves = {"scan_en": 0}
+    leaves = logic.bus_leaves(netlist, rng, WIDTH)
+    leaves["scan_en"] = 0
     leaves.update(word_leaves(design, rng, [key(f"axil_awaddr[{bit + 2}]") for bit in range(10)]))
     leaves.update(word_leaves(design, rng, [key(f"axil_araddr[{bit + 2}]") for bit in range(10)]))
     leaves.update(word_leaves(design, rng, held_word))
-    # an empty destination range in a quarter of the vectors
-    empty = rng.getrandbits(WIDTH) & rng.getrandbits(WIDTH)
-    for name in design.register_bits(r"u_packer\.dst_left\[{}\]\$.*", 32):
-        leaves[f"{name}/Q"] = rng.getrandbits(WIDTH) & ~empty
     evaluator = logic.Evaluator(netlist, WIDTH, 2, leaves)
     mask = evaluator.mask
     value = evaluator.value
@@ -253,6 +247,7 @@ def find_roles(design):
         "tag_ready": tag_valid & ~relay_skid & mask,
         "tag_valid_n": mask ^ tag_valid,
         "move_possible": tag_valid & ~relay_skid & left_nonzero & mask,
+        "dst_left_zero": mask ^ left_nonzero,
     }
     for name, target in targets.items():
         ones = bin(target).count("1")
@@ -322,39 +317,45 @@ def main():
         pins[key] = (cell, values[0])
 
     # The hold term joins the AND that forms move_possible, on its input
-    # from tag_valid && move_ready, which arrives earlier than the
-    # destination count's (timing record of the ECO). That input is formed
-    # again from tag_valid and the relay's skid entry by a spare OR and NOR,
-    # so that hold passes one gate on its way; the start NOR that formed it
-    # is left without a load.
+    # from the destination count (dst_left != 0). HOLD comes from the north
+    # on clk_cfg, and on this side it passes two inverters to the AND, where
+    # on the other, tag_valid && move_ready, it would pass a buffer driving a
+    # long net (timing record of the ECO). The inverter that drives the AND
+    # has Metal5 wiring on its output, so the term goes in at its input,
+    # where the count arrives as dst_left == 0: a spare OR of that and HOLD.
     gates = {netlist.driver[net][0] for net in roles["move_possible"] if net in netlist.driver}
     gates = [cell for cell in gates if not netlist.cells[cell][0].startswith("sg13g2_buf")]
     if len(gates) != 1:
         raise SystemExit(f"{len(gates)} gates form move_possible: {gates}")
     ready = [pin for pin, net in netlist.cells[gates[0]][1].items() if net in roles["tag_ready"]]
-    if len(ready) != 1:
+    left = [pin for pin in netlist.cells[gates[0]][1] if pin in ("A", "B") and pin not in ready]
+    if len(ready) != 1 or len(left) != 1:
         raise SystemExit(f"{gates[0]}: no single input from tag_valid && move_ready")
-    cell, pin = gates[0], ready[0]
-    # a buffer ahead of it whose output net has wiring on a frozen layer
-    # takes the mux at its own input instead
+    cell, pin = gates[0], left[0]
     while frozen(design.layers.get(netlist.cells[cell][1][pin], set())):
         cell = netlist.driver[netlist.cells[cell][1][pin]][0]
-        if not netlist.cells[cell][0].startswith("sg13g2_buf"):
-            raise SystemExit(f"the tag_valid && move_ready net at {cell} has wiring on a frozen layer")
+        if not netlist.cells[cell][0].startswith(("sg13g2_buf", "sg13g2_inv")):
+            raise SystemExit(f"the dst_left != 0 net at {cell} has wiring on a frozen layer")
         pin = "A"
-    pins["packer ready"] = (cell, pin)
+    if netlist.cells[cell][1][pin] not in roles["dst_left_zero"]:
+        raise SystemExit(f"{cell}/{pin} does not read dst_left == 0")
+    pins["packer left"] = (cell, pin)
 
-    # the candidate joins for the timing record: the inputs of the AND and of
-    # the gates on its tag_valid && move_ready side, up to the first that is
-    # not a buffer
-    taps = [f"{gates[0]}/{pin}" for pin in netlist.cells[gates[0]][1] if pin in ("A", "B")]
-    cell = netlist.driver[netlist.cells[gates[0]][1][ready[0]]][0]
-    while True:
-        inputs = [pin for pin in netlist.cells[cell][1] if pin not in netlist.functions[netlist.cells[cell][0]]]
-        taps += [f"{cell}/{pin}" for pin in inputs]
-        if not netlist.cells[cell][0].startswith("sg13g2_buf"):
-            break
-        cell = netlist.driver[netlist.cells[cell][1]["A"]][0]
+    # the candidate joins for the timing record: the inputs of the AND and
+    # of the buffers and inverters ahead of it on both sides, up to the first
+    # logic gate
+    taps = []
+    for side in (left[0], ready[0]):
+        cell, pin = gates[0], side
+        while True:
+            taps.append(f"{cell}/{pin}")
+            driver = netlist.driver[netlist.cells[cell][1][pin]][0]
+            master = netlist.cells[driver][0]
+            inputs = [name for name in netlist.cells[driver][1] if name not in netlist.functions[master]]
+            if not master.startswith(("sg13g2_buf", "sg13g2_inv")):
+                taps += [f"{driver}/{name}" for name in inputs]
+                break
+            cell, pin = driver, "A"
 
     # spares by type, and the tie nets that may not lose a pin
     spares = {}
@@ -418,6 +419,7 @@ def main():
     source_at = {"eco_hold_q": flop_location}
 
     for name, function, inputs, drives, near in GATES:
+        SPARE_FUNCTION[name] = function
         # Where the gate joins: the pin that it drives and the nearest cell
         # on each existing net that it reads. Logic between new gates alone
         # goes by the register file.
@@ -526,8 +528,9 @@ def main():
     with open(regular_path, "w") as target:
         target.write("\n".join(sorted(losing) + new_nets) + "\n")
     with open(taps_path, "w") as target:
-        spares = [spare for spare, name in used.items() if name in ("packer_busy", "packer_ready")]
-        taps += [f"{spare}/{pin}" for spare in spares for pin in SPARE_PINS["nor2"][:2]]
+        for spare, name in used.items():
+            if name.startswith("packer_left"):
+                taps += [f"{spare}/{pin}" for pin in SPARE_PINS[SPARE_FUNCTION[name]][:-1]]
         target.write("\n".join(taps) + "\n")
     with open(fixed_path, "w") as target:
         target.write("\n".join(sorted(gaining)) + "\n")

@@ -222,3 +222,27 @@ def compile_function(text):
         return result
 
     return expression()
+
+
+def bus_leaves(netlist, rng, width, skip=()):
+    """Register buses drawn with a zero run at each end of random length in
+    every vector, so that the partial and whole zero tests of counters and
+    fields are seen as often as any other value."""
+    buses = {}
+    for name, (master, pins) in netlist.cells.items():
+        match = re.fullmatch(r"(.+)\[(\d+)\]\$\w+", name)
+        if master in netlist.sequential and "Q" in pins and match and name not in skip:
+            buses.setdefault(match.group(1), {})[int(match.group(2))] = f"{name}/Q"
+    leaves = {}
+    for bus in sorted(buses):
+        bits = buses[bus]
+        size = max(bits) + 1
+        allowed = [0] * size
+        for vector in range(width):
+            high = rng.randrange(size + 1)
+            low = rng.randrange(high + 1) if rng.random() < 0.5 else 0
+            for bit in range(low, high):
+                allowed[bit] |= 1 << vector
+        for bit, key in bits.items():
+            leaves[key] = rng.getrandbits(width) & allowed[bit]
+    return leaves
