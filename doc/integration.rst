@@ -131,9 +131,10 @@ Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are equal to those of
 release 1.2, as the project's mask check shows layer by layer (the ECO
 record in the runs folder).
 
-The change uses 24 spares of five clusters: c28 and c29 by the register
-file, c06 by the packer and the move relays, and c18 and c19 on the spine
-between them, where two buffers repeat the two long nets.
+The change uses 22 spares of five clusters: c28 and c29 by the register
+file, c25 beside the inverter that carries ``dst_left != 0`` to the packer,
+c06 by the move relays, and c19 on the spine, where a buffer repeats
+``moves_formed`` on its way north.
 
 .. list-table::
    :header-rows: 1
@@ -144,17 +145,20 @@ between them, where two buffers repeat the two long nets.
    * - c28
      - flop, 2 NAND2, 2 NOR2, inverter, OR2, mux2, AND2, AOI21, buffer
      - ``HOLD``, its write decode and synchronous clear, the ``CONTROL``
-       read, ``HOLDING``, the driver toward the packer
+       read, ``HOLDING``, the driver of ``HOLD`` toward the packer's term
    * - c29
      - NAND2, NOR2, 2 inverters, AND2, AOI21, OAI21
      - the OKAY responses at 0x01C, the read decode, ``ID`` bit 0,
        ``STATUS`` bit 4
+   * - c25
+     - OR2
+     - the hold term on the packer's ``dst_left != 0`` input
    * - c06
-     - 2 NOR2, OR2, buffer
-     - the hold term at the packer, ``moves_formed`` and its driver
-   * - c18, c19
-     - one buffer each
-     - repeaters of ``HOLD`` and ``moves_formed``
+     - NOR2, buffer
+     - ``moves_formed`` and its driver
+   * - c19
+     - buffer
+     - the repeater of ``moves_formed``
 
 The ``HOLD`` flop (``spare_c28_dff_0``) is clocked from leaf
 ``clknet_leaf_12`` of the ``clk_cfg`` tree, which has eight sinks with it,
@@ -183,8 +187,8 @@ to an unused spare of that function:
      - 57
      - 249.6
    * - NOR2
-     - 55
-     - 289.6
+     - 56
+     - 252.5
    * - inverter
      - 57
      - 195.4
@@ -202,10 +206,10 @@ to an unused spare of that function:
      - 298.4
    * - OR2
      - 28
-     - 292.3
+     - 270.1
    * - buffer
-     - 26
-     - 315.2
+     - 27
+     - 303.1
    * - delay cell
      - 60
      - 175.6

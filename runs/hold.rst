@@ -2,13 +2,14 @@ Release 1.3: move hold by a metal-only ECO
 ==========================================
 
 Release 1.3 adds ``CONTROL.HOLD``, ``STATUS.HOLDING`` and revision 3 of
-``ID`` to the routed top of release 1.2 by rewiring 24 of its spare cells.
+``ID`` to the routed top of release 1.2 by rewiring 22 of its spare cells.
 No cell is added, removed, resized or moved, and only Metal1 to Metal4 and
 Via1 to Via3 change. The RTL change is ``eco/move_hold/rtl.patch`` on the
 release 1.1 copy, the flow is ``flow/hold/`` (``make hold-top``), and the
 configuration is ``signoff/sequim_gc_hold.toml``. The figures below come
-from the trial build of the ECO in ``build/sequim_gc_hold`` and sign-off run
-hold-t5 of it, unless they name another run.
+from the trial build of the ECO in ``build/sequim_gc_hold`` (trial hold-t7)
+and the sign-off run of it that recorded the figures, unless they name
+another run.
 
 Mapping
 -------
@@ -27,11 +28,11 @@ carried only by nets with Metal5 wiring, so its complement is read, and
 ``read_word == STATUS`` likewise.
 
 Each new gate takes the nearest unused spare of its type to the logic it
-joins. The doubled types (NAND2, NOR2, inverter) carry 11 of the 23 gates.
-The two nets that cross the spine from north to south, ``HOLD`` to the
-packer and ``moves_formed`` from the move relays to the register file, are
-each driven by a spare buffer beside their source and repeated by one in a
-cluster midway.
+joins. The doubled types (NAND2, NOR2, inverter) carry 10 of the 21 gates.
+``moves_formed`` crosses the spine from the move relays in the south to the
+register file in the north, so it is driven by a spare buffer beside its
+source and repeated by one in a cluster midway. ``HOLD`` is buffered once
+beside its flop.
 
 .. list-table::
    :header-rows: 1
@@ -122,20 +123,12 @@ cluster midway.
      - 35.9
    * - spare_c28_buf4_0
      - sg13g2_buf_4
-     - ``hold``, driver toward the packer
+     - ``hold``, driver toward ``move_possible``
      - 44.3
-   * - spare_c18_buf4_0
-     - sg13g2_buf_4
-     - ``hold``, repeater
-     - 1,074.8
-   * - spare_c06_or2_0
+   * - spare_c25_or2_0
      - sg13g2_or2_1
-     - ``!tag_valid || !move_ready``
-     - 36.1
-   * - spare_c06_nor2_0
-     - sg13g2_nor2_1
-     - ``tag_valid && move_ready && !hold``, into ``move_possible``
-     - 70.2
+     - ``dst_left == 0 || hold``, into ``move_possible``
+     - 48.1
 
 The distance is from the spare to the nearest start cell on a net that it
 reads or drives. A gate between new gates alone (the repeaters) is measured
@@ -151,39 +144,49 @@ than eight sinks (eight with it), and it is linked into top chain 0 between
 The hold term
 -------------
 
-``move_possible`` is the AND (``_17792_``) of the destination count's
-``dst_left != 0`` and of ``tag_valid && move_ready``, which a NOR
-(``_17791_``) forms from the tag pool and the move relay's skid entry and a
-buffer (``rebuffer8586``) carries over the spine. The hold term can join at
-any of these inputs. Their slack before the ECO, with the flow's extraction
+``move_possible`` is the AND (``_17792_``) of ``dst_left != 0`` and of
+``tag_valid && move_ready``. Each input reaches it over a long net across
+the spine: the count's from an inverter (``rebuffer7712``) in the north, by
+the register file, and the other from a buffer (``rebuffer8586``) by the
+tag pool in the south. The hold term can join at any input of the AND or of
+the buffers, inverters and first gates ahead of it. Their worst setup slack
+before the ECO, with the flow's extraction
 (``reports/taps_before.rpt``)::
 
   _17792_/A                      0.408
+  rebuffer7712/A                 0.408
+  rebuffer8109/A                 0.408
+  _17785_/A                      0.497
+  _17785_/B                      0.408
   _17792_/B                      0.842
   rebuffer8586/A                 0.842
   _17791_/A                      1.250
   _17791_/B                      0.842
 
-``HOLD`` starts in the north on ``clk_cfg`` and must reach the packer in the
-south, 1.9 mm away, within one ``clk`` period, so the join with the most
-slack ahead of the AND is taken. The buffer's output net has wiring on
-Metal5 and cannot be cut, so the term goes in at the buffer's input: a spare
-OR forms ``!tag_valid || !move_ready`` again from the earliest copies of its
-two inputs, and a spare NOR of that and ``HOLD`` drives the buffer. The start
-NOR is left without a load. After the ECO (``reports/taps_after.rpt``)::
+``HOLD`` starts in the north on ``clk_cfg`` and has one ``clk`` period to
+reach the AND. The join with the most slack on the southern side takes it
+1.9 mm through two repeaters, and the trials below show that this costs more
+than the slack it has. On the count's side it joins ahead of the northern
+inverter and rides that inverter's long net. The inverter's output net has
+Metal5 wiring and cannot be cut, so the term goes in at its input, where the
+count arrives as ``dst_left == 0``: a spare OR of that net and ``HOLD``
+drives the inverter. After the ECO (``reports/taps_after.rpt``)::
 
-  _17792_/A                      0.399
-  _17792_/B                     -0.077
-  rebuffer8586/A                -0.077
-  spare_c06_or2_0/A              0.786
-  spare_c06_or2_0/B              0.399
-  spare_c06_nor2_0/A             0.399
-  spare_c06_nor2_0/B            -0.077
+  _17792_/A                      0.049
+  rebuffer7712/A                 0.049
+  rebuffer8109/A                 0.049
+  _17785_/A                      0.143
+  _17785_/B                      0.049
+  _17792_/B                      0.842
+  rebuffer8586/A                 0.842
+  _17791_/A                      1.248
+  _17791_/B                      0.842
+  spare_c25_or2_0/A              0.049
+  spare_c25_or2_0/B              0.799
 
-The sign-off command reads this path at +0.191 ns (run hold-t5), the
-block's worst setup path. The flow's extraction reads net capacitance about
-6% above the sign-off command's, which on this path, with about 2 mm of
-new wire, is 0.27 ns.
+The count's path lost 0.359 ns to the OR and is now the block's worst
+setup path with the flow's extraction (+0.049 ns). ``HOLD`` reaches the AND
+with 0.799 ns to spare.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +208,8 @@ new wire, is 0.27 ns.
    * - hold-t3
      - mux at ``rebuffer8586/A``
      - -0.121 ns
-     - the mux's select costs 0.38 ns; the OR and NOR of the final
-       structure
+     - the mux's select costs 0.38 ns; an OR and a NOR at the buffer's
+       input
    * - hold-t4
      - OR and NOR at ``rebuffer8586/A``
      - -0.779 ns
@@ -214,8 +217,27 @@ new wire, is 0.27 ns.
        buffers and inverters; the earliest copy is taken
    * - hold-t5
      - as t4, earliest copies
-     - -0.077 ns (sign-off +0.191 ns)
+     - -0.077 ns; sign-off +0.191 ns; flat -0.052 ns
+     - signed off, but the project's flat timing failed on the hold path;
+       the count's side, whose long net starts in the north
+   * - hold-t6
+     - OR at ``rebuffer7712/A``, fed by the earliest net that the vectors
+       showed as ``dst_left == 0``
+     - +0.126 ns (hold path +0.808 ns)
+     - sign-off's ``equiv`` found 1,481 registers different: the net tests
+       the upper bits of the count only, and vectors that drew the count
+       either empty or fully random could not tell it from
+       ``dst_left == 0``. Every register bus is now drawn with zero runs,
+       in the mapping and in the logic compare, which then fails on this
+       layout (801 inputs differ)
+   * - hold-t7
+     - OR at ``rebuffer7712/A``, fed by that inverter's own input
+     - +0.049 ns (hold path +0.799 ns)
      - kept
+   * - hold-t8
+     - NOR2 and inverter in place of the OR
+     - +0.005 ns
+     - an inverter of drive 1 drives the input of one of drive 8; t7 kept
 
 Routing
 -------
@@ -239,15 +261,16 @@ above, or if the router left a violation on a changed net.
    * - Nets
      - Count
    * - new
-     - 24
+     - 22
    * - start nets that lose a pin, routed again (12 tie nets, the nets of the four
-       changed register inputs, the start NOR's output and the scan link)
+       changed register inputs, the count's net into the hold term and the
+       scan link)
      - 18
    * - start nets that gain a pin, with a branch (the signals read, the
        clock leaf and the scan enable)
-     - 18
+     - 16
    * - nets rerouted, as sign-off counts them
-     - 60
+     - 56
 
 The scratch route took 3 rounds of the router and left 72 violations, all on
 the held copies of start nets, where a patch turned special is narrower than
@@ -300,12 +323,12 @@ Checks of the result
 Weaknesses
 ----------
 
-- The hold term's path has +0.191 ns in sign-off and -0.077 ns with the
-  flow's extraction, which the hand-off parasitics carry. Chip-level timing
-  with the hand-off SPEF will show that path as a miss of 0.077 ns at the
-  slow corner. The 6% between the two extractions is a known limit of the
-  flow.
-- The start NOR ``_17791_`` is left with no load.
+- The hold term's OR made the destination count's path into
+  ``move_possible`` the block's worst setup path (+0.049 ns with the flow's
+  extraction).
+- The mapping finds signals by simulation, not by proof. Trial hold-t6
+  shows that a biased draw can take a partial test for the whole one; the
+  formal proof of sign-off is what rules it out.
 - The term ``spine_move_valid`` of ``moves_formed`` cannot be seen at the
   ports: whenever ``HOLD`` can be read, a command in the first relay has one
   in the second behind it. A hand-made mutant that drops it survives the

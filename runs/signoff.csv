@@ -53,6 +53,20 @@ sequim_gc_eco,setup_slack_ns,0.433718
 sequim_gc_eco,synth_cells,22038
 sequim_gc_eco,timed_endpoints,23302
 sequim_gc_eco,wire_length_um,1.84856e+06
+sequim_gc_hold,bench_retired_per_kcycle,500
+sequim_gc_hold,cell_area_um2,524980
+sequim_gc_hold,core_area_um2,4.93518e+06
+sequim_gc_hold,die_area_um2,4.93518e+06
+sequim_gc_hold,excepted_endpoints,4
+sequim_gc_hold,exceptions,8
+sequim_gc_hold,hold_slack_ns,0.110974
+sequim_gc_hold,max_delays_ns,26.1
+sequim_gc_hold,period_ns,8.7
+sequim_gc_hold,power_mw,82.8627
+sequim_gc_hold,setup_slack_ns,0.408614
+sequim_gc_hold,synth_cells,22109
+sequim_gc_hold,timed_endpoints,23306
+sequim_gc_hold,wire_length_um,1.86429e+06
 sequim_gc_spares,bench_retired_per_kcycle,500
 sequim_gc_spares,cell_area_um2,524980
 sequim_gc_spares,core_area_um2,4.93518e+06
