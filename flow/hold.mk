@@ -108,7 +108,8 @@ $(HOLD_BUILD)/sequim_gc_%.lib: flow/top/abstract.tcl $(HOLD_BUILD)/final.def $(H
 $(HOLD_BUILD)/sequim_gc.lef: $(HOLD_BUILD)/sequim_gc_slow.lib
 
 .PHONY: hold-top
-hold-top: $(HOLD_BUILD)/final.gds $(HOLD_BUILD)/reports/route_check.rpt \
+hold-top: $(HOLD_COPY)/design.json $(HOLD_BUILD)/synth.v $(HOLD_BUILD)/reports/compare.rpt \
+  $(HOLD_BUILD)/final.gds $(HOLD_BUILD)/reports/route_check.rpt \
   $(HOLD_BUILD)/reports/final_timing_func.rpt $(HOLD_BUILD)/reports/final_timing_shift.rpt
 
 # the edited netlist against the patched RTL's, over random vectors, ahead
