@@ -328,7 +328,7 @@ check-selftest-spares:
 	  && mkdir -p $(spare_case_out)/views && cp $(dir $(CHECK_LANE_SPARES_DEF))gc_lane_*.lib $(spare_case_out)/views/ \
 	  && sed -e '0,/RECT  [0-9.]* /s//RECT  0.5 /' $(dir $(CHECK_LANE_SPARES_DEF))gc_lane.lef \
 	    > $(spare_case_out)/views/gc_lane.lef \
-	  && grep -v '^spare_c06_nor2_0,' $(CASE_HOLD_SPARES_USED) > $(spare_case_out)/used_but_one.csv \
+	  && grep -v '^spare_c25_or2_0,' $(CASE_HOLD_SPARES_USED) > $(spare_case_out)/used_but_one.csv \
 	  && printf 'spare\nspare_c28_dff_1\n' > $(spare_case_out)/clocked_spare.csv; } \
 	  > $(spare_case_out)/make_cases.log 2>&1 || { tail -n 20 $(spare_case_out)/make_cases.log; exit 1; }
 	$(call expect_failure,spares_cluster,$(case_spares_cluster),'FAIL  cluster c09 is missing' \
@@ -344,7 +344,7 @@ check-selftest-spares:
 	$(call expect_failure,spares_halo,check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)/halo.def,'FAIL  keep-outs: 1 spares within 10 um of a macro: spare_c08_inv_0 by u_bitmap_lo.u_macro')
 	$(call expect_failure,spares_start,check-spares-start SPARE_COMPARE_SPARED=$(spare_case_out)/moved_wire.def,'FAIL  NETS \S+ changed or missing')
 	$(call expect_failure,spares_views,check-spares-views SPARE_VIEWS_SPARED=$(spare_case_out)/views,'FAIL  abstract: PIN \S+ differs')
-	$(call expect_failure,spares_used,$(case_spares_used),'FAIL  spare outputs of unused spares: 1 connected: spare_c06_nor2_0/Y on eco_hold_packer_ready' \
+	$(call expect_failure,spares_used,$(case_spares_used),'FAIL  spare outputs of unused spares: 1 connected: spare_c25_or2_0/X on eco_hold_packer_left' \
 	  'FAIL  spare inputs of unused spares: 2 not tied')
 	$(call expect_failure,handoff_clocked,$(case_handoff_clocked),'FAIL  slow func: spare flop clocks other than listed: [0-9]+. such as spare_c28_dff_1/CLK unclocked')
 	@echo "== handoff_spares"
