@@ -18,7 +18,11 @@ of commit 9df4449, with sign-off runs spares-lane-s1 and spares-top-s1 and
 the project's checks on both spared levels. Release 1.2 moved the timing,
 clock and power figures by little: the release record in the runs folder
 compares them, and section `Release 1.2`_ and the list of open items give
-the release 1.2 figures where they matter. The lane of release 1.1 is that of
+the release 1.2 figures where they matter. Section `Release 1.3`_ gives the
+figures of the release 1.3 build (``make signoff SIGNOFF_ARGS=--release`` in
+a clean clone of commit d0af954, sign-off runs spares-lane-s2 and
+hold-top-s1 and the project's checks of that run), where its top differs.
+The lane of release 1.1 is that of
 release 1.0 (commit 899685e, lane run s13, top run top-s7), and a figure
 that still comes from the release 1.0 build names that run or says so.
 

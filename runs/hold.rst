@@ -298,24 +298,26 @@ Checks of the result
 - The final stage reports no router violation and no antenna violation, so
   no spare diode is used.
 - Hold at the fast corner is +0.111 ns in sign-off, as in release 1.2, so
-  no delay cell is used.
+  no delay cell is used. Setup is +0.409 ns (release 1.2: +0.434 ns).
 - The logic compare (``reports/compare.rpt``, ``flow/hold/compare.py``)
   evaluates the patched RTL's synthesized netlist and the edited netlist
   over the same vectors: 11,069 register and macro inputs, none differs. It
-  fails on a bad input: the edited netlist with the ``bresp`` gate's input
-  moved to the uninverted decode fails on ``u_regfile.axil_bresp[1]``. The
+  fails on bad inputs: the edited netlist with the ``bresp`` gate's input
+  moved to the uninverted decode fails on ``u_regfile.axil_bresp[1]``, and
+  the layout of trial hold-t6 fails with 801 inputs different. The
   proof is sign-off's ``equiv``.
-- The mask check (``make check-masks``) against release 1.2::
+- The mask check (``make check-masks``) against release 1.2, in the
+  release run::
 
     8/0      Metal1.drawing         wiring                  0.006        0  changed, allowed
-    10/0     Metal2.drawing         wiring                150.673        0  changed, allowed
-    19/0     Via1.drawing           wiring                  1.571        0  changed, allowed
-    29/0     Via2.drawing           wiring                  7.773        0  changed, allowed
-    30/0     Metal3.drawing         wiring                592.909        0  changed, allowed
-    49/0     Via3.drawing           wiring                  5.740        0  changed, allowed
-    50/0     Metal4.drawing         wiring                951.092        0  changed, allowed
+    10/0     Metal2.drawing         wiring                142.155        0  changed, allowed
+    19/0     Via1.drawing           wiring                  1.490        0  changed, allowed
+    29/0     Via2.drawing           wiring                  7.340        0  changed, allowed
+    30/0     Metal3.drawing         wiring                570.226        0  changed, allowed
+    49/0     Via3.drawing           wiring                  4.693        0  changed, allowed
+    50/0     Metal4.drawing         wiring                620.028        0  changed, allowed
     40 layers compared, 7 differ, 0 faults
-    mask check: PASS (run time 107 s)
+    mask check: PASS (run time 92 s)
 
   The Metal1 difference is the landing of the new Via1 cuts on the pins of
   the used spares.

@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.3 (spared lane run spares-lane-s2, release 1.3 top run hold-top-s1)
+-----------------------------------------------------------------------------
+
+Release 1.3 is built from commit d0af954. It adds ``CONTROL.HOLD``,
+``STATUS.HOLDING`` and revision 3 of ``ID`` to the spared top of release 1.2
+by a metal-only ECO from its spare cells (the ECO record ``hold.rst``). The
+lane is that of release 1.2. The commits after d0af954 change only
+documents, run records and pictures.
+
+Commit d0af954 was cloned into an empty folder with ``build/`` linked to an
+empty directory, and ``make signoff SIGNOFF_ARGS=--release`` ran there. It
+built the lane and the release 1.0 top to GDS, made the release 1.1 ECO,
+added the spares to the lane and to the ECO'd top, made the release 1.3
+patched copy, its synthesis and the metal-only ECO, ran ``signoff run
+--release`` on the spared lane and on the release 1.3 top, then ``make
+hold-checks``. It took 26 minutes 31 seconds of wall time at the flows'
+default thread count (4) and ``-j 8`` for the sign-off command, with CI
+running beside it for its first ten minutes. ``signoff/pending`` is empty.
+The release 1.3 top's DEF and netlist and the spared top's DEF of this build
+are byte for byte those of the record run hold-t7.
+
+Verdicts (each group of checks is listed in
+``gc_lane/spares_signoff_excerpt_s2.txt`` and
+``sequim_gc/hold_signoff_excerpt.txt``)::
+
+  SIGNOFF PASS gc_lane_spares: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS sequim_gc_hold: 33 passed; not applicable: rebuilt
+
+The ``record`` check passed at both levels against the figures of
+spares-lane-s1 and hold-t7. ``frozen`` found no change in ports, pins, pin
+order, outline, base layers, placement or the Metal5, TopMetal1 and
+TopMetal2 wiring, and one change in the clock tree, the ``HOLD`` flop that
+its ``except`` names. The goals passed (no cell added, removed, resized or
+moved, 56 nets rerouted), and so did the three faults: the patched bench
+on the release 1.1 RTL, the patched bench on a hold that drops an offered
+move, and the mask check on release 1.2 against 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (spares-top-s1)
+     - Release 1.3 (hold-top-s1)
+   * - top setup, func, slow
+     - +0.434 ns
+     - +0.409 ns
+   * - top hold, fast
+     - +0.111 ns
+     - +0.111 ns
+   * - top setup, shift, slow
+     - +17.913 ns
+     - +17.163 ns
+   * - flat worst setup / hold
+     - +0.223 / +0.082 ns
+     - +0.123 / +0.082 ns
+   * - ``clk`` insertion and skew, slow
+     - 2.065 / 0.366 ns
+     - 2.065 / 0.366 ns
+   * - ``clk_cfg`` skew, slow
+     - 0.018 ns
+     - 0.020 ns, over 224 pins
+   * - top cells, placed
+     - 29,052
+     - 29,052
+   * - top wire length
+     - 1,858,970 um
+     - 1,864,300 um
+   * - top chain 0
+     - 2,367 flops
+     - 2,368 flops
+
+The worst ``shift`` path of release 1.3 ends at ``axil_rdata[0]``, whose
+new read logic passes two spares of c28 and c29 (the ``ID`` revision and
+``CONTROL.HOLD``), so the shift setup lost 0.75 ns of its 17.9 ns.
+
+The project's own checks (``make hold-checks``) all passed: floorplan and
+scan targets of both levels (the ``HOLD`` flop counted on chain 0), flat
+timing in every mode and corner, the flat clock report, the lane budgets,
+hold area (1.58% and 1.14%), scan shift through every chain with the
+``HOLD`` flop as flop 90 of chain 0, the reset simulation of the release 1.3
+RTL, the spare check (21 items on the lane; 7 on the top, with the 22 used
+spares accepted and the reach left reported), the mask check (Metal1 to
+Metal4 and Via1 to Via3 changed, every other layer equal), the logic
+compare (11,069 inputs, none differs) and the router's rule check. Then, on
+the working build, which is byte for byte the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make handoff`` (views of release 1.3)
+     - passed; every view opens at every corner and mode, 59 unclocked
+       spare flop clock pins accepted at the top, ``spare_c28_dff_0``
+       clocked
+   * - ``make check-selftest``
+     - passed whole in 7 minutes 49 seconds: every check failed on its bad
+       input, the mask check on release 1.2 against 1.1 among them. The case
+       ``spares_used`` had been written for the layout of trial hold-t5 and
+       named a spare that trial hold-t7 no longer uses, so it passed on its
+       bad input in the first run; it now leaves ``spare_c25_or2_0`` off the
+       list
+   * - ``make drc-extra-top``, ``make check-antenna-strict``, ``make
+       density-report``
+     - not run for release 1.3
+
+CI (``.ci/run`` in a fresh clone, empty HOME) gave 12 passed, 0 failed in
+9 minutes 34 seconds on d0af954, beside the release run.
+
 Release 1.2 (spared lane run spares-lane-s1, spared top run spares-top-s1)
 --------------------------------------------------------------------------
 

@@ -16,70 +16,87 @@ and hold buffers are in (4 x 17,341 and 28,332), and 2,640 spare cells (4 x
 
 ## Status
 
-**Release 1.2** is built from commit 9df4449. It places spare-cell
-clusters in both levels, so that the next function fix can be a metal-only
-ECO, by an all-layer ECO on the routed release 1.0 lane and the routed
-release 1.1 top (the record `runs/spares.rst`, the derivation in the
-implementation plan, section Spare cells). Each cluster holds two scan flops
-with asynchronous reset, a 2:1 mux, two each of NAND2, NOR2 and inverter,
-one each of AOI21, OAI21, XOR2, AND2 and OR2, a buffer of drive 4, two delay
-cells, two antenna diodes and five tie cells: 20 clusters in the lane and 30
-in the top, on a lattice turned by 45 degrees so that every logic cell lies
-within 200 um of a spare of each function. No function, port, pin, outline,
-clock tree or timing target changes, and every start cell and start net is
-as released. The integration notes (`doc/integration.rst`, section Release
-1.2) say how a metal-only fix is made from the spares and list the clusters.
+**Release 1.3** adds a move hold to the top by a metal-only ECO on the
+spared top of release 1.2: `CONTROL` at 0x01C with bit `HOLD`, which stops
+the packer from taking destinations, `STATUS` bit 4 `HOLDING`, and `ID`
+0x5347_4303 (the interface specification, section Move hold). The new logic
+is mapped onto 22 spare cells of five clusters, found by query on the
+routed layout; every cell keeps its master and place, and only Metal1 to
+Metal4 and Via1 to Via3 change (the ECO record `runs/hold.rst`). The lane
+is untouched, so its views are those of release 1.2. The integration notes
+(`doc/integration.rst`, section Release 1.3) give the register, the software
+sequence to stop, drain, commit a new range and resume, the spares used and
+the reach of those left, and the masks that change.
 
-From a clean clone of 9df4449 (empty `build/`), `make signoff
-SIGNOFF_ARGS=--release` built the lane of release 1.0 and its spares, the
-top of release 1.0, the 1.1 ECO and the top's spares, and gave **SIGNOFF
-PASS** with `--release` for the spared lane (run spares-lane-s1,
-`signoff/gc_lane_spares.toml`) and the spared top (run spares-top-s1,
-`signoff/sequim_gc_spares.toml`), with every recorded figure reproduced,
-the frozen tables, goals and faults passing, and every one of the project's
-own checks passing on both spared levels (`make spare-checks`, the spare
-check among them). `signoff/pending` is empty. `runs/release.rst` is the
-release record. Releases 1.0 and 1.1 keep their own targets and
-configurations (`make signoff-lane`, `make signoff-top`, `make
-signoff-eco`); their sign-offs were not run again for release 1.2.
+From a clean clone of d0af954 (empty `build/`), `make signoff
+SIGNOFF_ARGS=--release` built every level through its releases (the lane of
+release 1.0 and its spares, the 1.0 top, the 1.1 ECO, the top's spares and
+the 1.3 ECO) in 26 minutes 31 seconds and gave **SIGNOFF PASS** with
+`--release` for the spared lane (run spares-lane-s2,
+`signoff/gc_lane_spares.toml`) and the release 1.3 top (run hold-top-s1,
+`signoff/sequim_gc_hold.toml`), with every recorded figure reproduced. The
+frozen table (ports, pins, pin order, outline, base layers, placement, the
+clock tree but for the `HOLD` flop, and Metal5, TopMetal1 and TopMetal2),
+the goals (no cell added, removed, resized or moved, 56 nets rerouted) and
+the three faults passed, and every one of the project's own checks passed
+on both levels (`make hold-checks`, the mask check among them).
+`runs/release.rst` is the release record. `signoff/pending` is empty.
+Releases 1.0, 1.1 and 1.2 keep their own targets and configurations (`make
+signoff-lane`, `make signoff-top`, `make signoff-eco`, `make
+signoff-spares`); their sign-offs were not run again for release 1.3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` period, func | 8.70 ns | setup +0.624 ns (lane), +0.434 ns (top), slow corner | spares-lane-s1, spares-top-s1 |
-| `clk_cfg` period, func | 17.40 ns | met within the top's setup figure | spares-top-s1 |
-| scan shift period, shift | 40.0 ns | setup +20.424 ns (lane), +17.913 ns (top) | spares-lane-s1, spares-top-s1 |
-| hold, every mode and corner | 0 | +0.110 ns (lane), +0.111 ns (top), fast corner | spares-lane-s1, spares-top-s1 |
-| flat timing across both levels, func and shift, slow, typical and fast | 0 | worst setup +0.223 ns (func, slow), worst hold +0.082 ns (fast) | `make spare-checks` |
-| flat insertion, `clk` | at most 5.1 ns | 2.065 ns (slow), 1.310 (typical), 0.907 (fast) | `make spare-checks` |
-| skew per clock across both levels, SRAM pins included | at most 0.6 ns | `clk` 0.366 ns (slow), 0.220 (typical), 0.161 (fast); `clk_cfg` 0.018 ns (slow) | `make spare-checks` |
-| hold buffers | under 10% of cell area | lane 1.58%, top 1.14% | `make spare-checks` |
-| utilization | 56% +/- 2 at both levels | lane 56.9%, top 57.1% (55.6% and 56.1% before the spares) | `make spare-checks` |
-| lane port budgets | one set for all four placements | held in all four, setup and hold | `make spare-checks` |
-| static IR drop | lane 1.2%, top 1.8%, 3% in all | lane 0.078%, top 0.057%, sum 0.135% (worst net of each level, ideal supplies at the strap pins) | sign-off `ir` |
-| placed cells | about 77,000 | 100,336: 97,696 of release 1.1 (4 x 17,341 + 28,332) and 2,640 spare cells (4 x 480 + 720); 74,860 logic cells | sign-off `placement`, `size` |
-| spare cells | every logic cell within 200 um of each function, no tie over 8 loads, inputs tied, outputs open | 20 and 30 clusters; worst distance 189.1 um (lane), 191.3 um (top); at most 8 loads a tie | `make check-spares` |
+| `clk` period, func | 8.70 ns | setup +0.624 ns (lane), +0.409 ns (top; +0.434 ns in release 1.2), slow corner | spares-lane-s2, hold-top-s1 |
+| `clk_cfg` period, func | 17.40 ns | met within the top's setup figure; the hold term from `clk_cfg` into the packer has +0.80 ns with the flow's extraction | hold-top-s1, `runs/hold.rst` |
+| scan shift period, shift | 40.0 ns | setup +20.424 ns (lane), +17.163 ns (top) | spares-lane-s2, hold-top-s1 |
+| hold, every mode and corner | 0 | +0.110 ns (lane), +0.111 ns (top), fast corner; no delay cell used | spares-lane-s2, hold-top-s1 |
+| flat timing across both levels, func and shift, slow, typical and fast | 0 | worst setup +0.123 ns (func, slow), worst hold +0.082 ns (fast) | `make hold-checks` |
+| flat insertion, `clk` | at most 5.1 ns | 2.065 ns (slow), 1.310 (typical), 0.907 (fast) | `make hold-checks` |
+| skew per clock across both levels, SRAM pins included | at most 0.6 ns | `clk` 0.366 ns (slow), 0.220 (typical), 0.161 (fast); `clk_cfg` 0.020 ns (slow) over 224 pins, the new `HOLD` flop among them | `make hold-checks` |
+| hold buffers | under 10% of cell area | lane 1.58%, top 1.14% | `make hold-checks` |
+| utilization | 56% +/- 2 at both levels | lane 56.9%, top 57.1% | `make hold-checks` |
+| lane port budgets | one set for all four placements | held in all four, setup and hold | `make hold-checks` |
+| static IR drop | lane 1.2%, top 1.8%, 3% in all | lane 0.078%, top 0.057% (worst net of each level, ideal supplies at the strap pins) | sign-off `ir` |
+| placed cells | about 77,000 | 100,336 as in release 1.2 (4 x 17,821 + 29,052, spares included); 74,860 logic cells of release 1.1 and the 22 spares now used | sign-off `placement`, `size` |
+| metal-only change | no cell added, removed, resized or moved; base layers and Metal5 up unchanged | 0, 0, 0, 0; 56 nets rerouted; masks changed: Metal1 to Metal4, Via1 to Via3 | sign-off `frozen`, `goals`; `make check-masks` |
+| spare cells | used spares connected, the others tied and open; reach reported | 22 used; worst reach left 319.4 um (AOI21), 191.3 um for a flop | `make check-spares` |
 | SRAMs | 15 | 15 (3 in each lane, 3 in the top) | sign-off `macros` |
-| throughput at a quarter live | at least 450 per 1,000 cycles | 500 in every run that prints it | sign-off `bench` |
-| completion to swap request without contention | at most 6 cycles | at most 5 cycles over 128 completions (run `hazards`) | sign-off `bench` |
-| coverage, mutants | 90%; 85% and 70% | lines and branches 100% (lane), 99.75% and 99.71% (top); mutants 100% and 100% (lane), 100% and 95.0% (top) | sign-off `coverage`, `mutants` |
+| throughput at a quarter live, also after a hold | at least 450 per 1,000 cycles | 500 in every run that prints it | sign-off `bench` |
+| coverage, mutants | 90%; 85% and 70% | top lines 99.75%, branches 99.72%; mutants 100% and 95.0% | sign-off `coverage`, `mutants` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
-| die area goals | lane at most 891,200 um2, top at most 5,000,700 um2 | 891,106 and 4,935,179 um2 | sign-off `goals` |
-| spare goals | cells added 440 and 660 (the diodes are not counted by sign-off), none removed, resized or moved, nets rerouted at most 100 and 150 | 440 and 660, 0, 0, 0, 100 and 150 | sign-off `goals`, `frozen` |
-| faults | the spare check fails with an interior cluster removed; the release 1.1 bench faults | all caught | sign-off `faults` |
-| sign-off | SIGNOFF PASS at every level | PASS, PASS, with `--release` | spares-lane-s1, spares-top-s1 |
+| faults | the patched bench fails on the release 1.1 RTL and on a hold that drops an offered move; the mask check fails on release 1.2 against 1.1 | all caught | sign-off `faults` |
+| sign-off | SIGNOFF PASS at every level | PASS, PASS | spares-lane-s2, hold-top-s1 |
 
-Every figure comes from the release 1.2 build of 9df4449 and the runs
-named, which gave the same figures as the recorded runs spares-lane-t2 and
-spares-top-t1. The pictures are of that build. Flat timing, the flat clock
-report, the lane budgets, hold area, utilization, scan shift, the reset
-simulation and the spare check are the project's own checks (`make
-spare-checks`), run on both levels' netlists with the parasitics that the
-sign-off command extracted. The sign-off command times the top with the
-lane's Liberty view, which release 1.2 rebuilt from the spared lane.
+Every figure comes from the release 1.3 build of d0af954 and the runs
+named; the layouts are byte for byte those of the record run hold-t7, of
+which the pictures are. The project's own checks (flat timing, the flat
+clock report, the lane budgets, hold area, utilization, scan shift, the
+reset simulation, the spare check and the mask check) ran on both levels'
+netlists with the parasitics
+that the sign-off command extracted. The sign-off command times the top
+with the lane's Liberty view of release 1.2.
 
-![spared lane](doc/images/gc_lane_spares.png) ![spared top](doc/images/sequim_gc_spares.png)
+![release 1.3 top](doc/images/sequim_gc_hold.png) ![register file corner](doc/images/sequim_gc_hold_north.png)
 
-Changes from release 1.1, for integration:
+The pictures show the release 1.3 top with the used spares, the new nets
+(yellow) and the start nets that were routed again or tapped (green); the
+second is the register file's corner in the north.
+
+Changes from release 1.2, for integration:
+
+- The top's GDS, netlist, parasitics, LEF and Liberty views are rebuilt
+  from the edited layout; its ports, pins and pin order are unchanged. The
+  lane's views are those of release 1.2.
+- Top scan chain 0 holds 2,368 flops (one more, the `HOLD` flop). The
+  netlist keeps 59 unclocked spare flops in the top and 40 in each lane.
+- A respin needs new masks for Metal1 to Metal4 and Via1 to Via3 only.
+
+**Release 1.2** (commit 9df4449) placed the spare-cell clusters in both
+levels by an all-layer ECO, with SIGNOFF PASS under `--release` for the
+spared lane and top (runs spares-lane-s1 and spares-top-s1, `runs/spares.rst`).
+
+Changes of release 1.2 from release 1.1, for integration:
 
 - The GDS, netlists, parasitics and Liberty views of both levels are rebuilt
   from the spared layouts. The lane's LEF is unchanged. Some of the lane's
@@ -119,8 +136,23 @@ Known limits, each written down where it is measured:
 - The latest registers are those behind the clock gates of the swap
   engine's slots, whose own trees end up to about 0.15 ns after the top's
   register mean.
-- The worst top setup path is `cpl_tag` into the `ERR_CPL` counter. Flat,
-  it has +0.223 ns (+0.206 ns in release 1.1).
+- The worst top setup path now runs from the destination count
+  (`u_packer.dst_left`) through the hold term's spare OR into
+  `move_possible` and the tag pool's scan: flat, +0.123 ns (release 1.2's
+  worst, `cpl_tag` into the `ERR_CPL` counter, had +0.223 ns). The OR cost
+  the path 0.36 ns (`runs/hold.rst`).
+- The release 1.3 mapping finds the signals it reads by simulating the
+  netlist over biased random vectors, not by proof. One trial took a
+  partial zero test of the destination count for the whole one, which
+  sign-off's equivalence proof caught (`runs/hold.rst`, trial hold-t6); the
+  proof is what the release rests on.
+- `HOLD` has no asynchronous reset, by design, so it is unknown until
+  `clk_cfg` has run three edges with `rst_cfg_n` low. The `spine_move_valid`
+  term of `HOLDING` cannot be seen at the ports; a hand-made mutant that
+  drops it survives the bench.
+- The spares left reach up to 319.4 um from logic (AOI21), over the 200 um
+  that release 1.2 placed them for; the integration notes list the reach of
+  each function.
 - One mutant survives in the default draw of the top (`gc_lane_fill.sv:96`,
   argued unreachable from the ports in the testbench document).
 - Near a clear, the bench accepts either value of `BEAT` and `RANGE`, whose
@@ -135,7 +167,8 @@ Known limits, each written down where it is measured:
 
 The RTL was frozen at commit 6b91284 and released as 1.0 at 899685e; `rtl/`
 and `model/` are unchanged since. Release 1.1 is held as patches in
-`eco/err_flags/`. `tb/` gained the bench cases for the seed-2 survivors in
+`eco/err_flags/`, and release 1.3 as patches in `eco/move_hold/` applied
+after them (RTL, testbench and reference model). `tb/` gained the bench cases for the seed-2 survivors in
 release 1.2, and the release 1.1 patch still applies to it.
 
 | Level | Die (um) | Core (um) | Core area (um2) |
@@ -145,8 +178,9 @@ release 1.2, and the release 1.1 patch still applies to it.
 
 ## Hand-off
 
-`make handoff` builds the hand-off views of release 1.2 into
-`build/handoff`, from the spared lane and top: both levels'
+`make handoff` builds the hand-off views of release 1.3 into
+`build/handoff`, from the spared lane of release 1.2 and the release 1.3
+top: both levels'
 GDS (the top assembled with the lanes and SRAMs), LEF, Liberty at the slow,
 typical and fast corners, netlists, SPEF at each corner, each mode's
 constraints with the budget reference named, the flat clock report and the
@@ -166,7 +200,7 @@ chip's fill. The integration notes describe them.
 - `tb/README.rst`: the testbench and its runs.
 - `flow/lane/README.rst`, `flow/top/README.rst`, `flow/common/README.rst`,
   `flow/eco/README.rst`, `flow/spares/README.rst`: the
-  layout flow.
+  layout flow; `flow/hold/` is the release 1.3 ECO (`runs/hold.rst`).
 - `scripts/README.rst`: the project's own checks and the hand-off scripts.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools
   that the build uses, with their versions and the step each runs.
@@ -187,25 +221,29 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the lock, design and bench checks of the release 1.1
 configuration on the patched copy, the lock and design checks of both
-release 1.2 configurations, the layout flow of both levels through
+release 1.2 configurations, the lock, design and bench checks of the
+release 1.3 configuration on its patched copy, the layout flow of both levels through
 placement, the equivalence proof of the placed lane netlist, the early
 constraint checks and the floorplan and scan target check, and ends with a
-count of passed and failed steps. It took 15 minutes 16 seconds (11 passed, 0
-failed) on commit a79069f, with an empty HOME in a fresh clone.
+count of passed and failed steps. It took 9 minutes 34 seconds (12 passed,
+0 failed) on commit d0af954, with an empty HOME in a fresh clone, beside the
+release run.
 
-Other targets: `make signoff` (release 1.2: the lane of release 1.0 and its
-spares, the 1.0 top, the 1.1 ECO and the top's spares, the sign-off command
-on the spared lane and top, then `make spare-checks`;
-`SIGNOFF_ARGS=--record` records the figures), `make signoff-lane`, `make
-signoff-top` and `make signoff-eco` (the sign-offs of releases 1.0 and 1.1),
-`make final-lane final-top gds-top` (both levels of release 1.0 to GDS),
-`make eco-top` (the release 1.1 ECO and its GDS), `make spares-lane
-spares-top` (the release 1.2 spares and their views), `make checks`, `make
-eco-checks` and `make spare-checks` (the project's own checks on the 1.0, 1.1
-or 1.2 layouts), `make check-spares` (the spare check), `make spares-plan`
-(the spare plans derived again and compared with the committed ones), `make
-handoff` (the hand-off views of release 1.2), `make density-report` (density
-of the hand-off GDS), `make check-antenna-strict` (antennas of the merged top
-GDS with no diode counted), `make drc-extra-top` (the top's DRC with the
-kit's extra rules), `make check-selftest` (each own check on a bad input),
-`make model` (Murphi, outside CI), `make pictures`.
+Other targets: `make signoff` (release 1.3: every level through its
+releases, the sign-off command on the spared lane and the release 1.3 top,
+then `make hold-checks`; `SIGNOFF_ARGS=--record` records the figures),
+`make signoff-lane`, `make signoff-top`, `make signoff-eco` and `make
+signoff-spares` (the sign-offs of releases 1.0, 1.1 and 1.2), `make
+final-lane final-top gds-top` (both levels of release 1.0 to GDS), `make
+eco-top` (the release 1.1 ECO and its GDS), `make spares-lane spares-top`
+(the release 1.2 spares and their views), `make hold-top` (the release 1.3
+ECO, its GDS and its logic compare), `make checks`, `make eco-checks`, `make
+spare-checks` and `make hold-checks` (the project's own checks on the 1.0,
+1.1, 1.2 or 1.3 layouts), `make check-spares` (the spare check), `make
+check-masks` (the release 1.3 GDS against release 1.2's, layer by layer),
+`make spares-plan` (the spare plans derived again and compared with the
+committed ones), `make handoff` (the hand-off views of release 1.3), `make
+density-report` (density of the hand-off GDS), `make check-antenna-strict`
+(antennas of the merged top GDS with no diode counted), `make drc-extra-top`
+(the top's DRC with the kit's extra rules), `make check-selftest` (each own
+check on a bad input), `make model` (Murphi, outside CI), `make pictures`.
