@@ -128,7 +128,7 @@ beside its flop.
    * - spare_c25_or2_0
      - sg13g2_or2_1
      - ``dst_left == 0 || hold``, into ``move_possible``
-     - 48.1
+     - 64.3
 
 The distance is from the spare to the nearest start cell on a net that it
 reads or drives. A gate between new gates alone (the repeaters) is measured
