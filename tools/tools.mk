@@ -24,7 +24,7 @@ yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
 
 .PHONY: synth-lane synth-top eq-lane eq-top
 
-# synthesis
+# synthesis; SYNTH_TOP names the top where the build folder does not
 synth-lane: build/gc_lane/synth.v
 synth-top: build/sequim_gc/synth.v
 
@@ -39,7 +39,7 @@ build/sequim_gc/synth.v: SYNTH_BLACKBOXES := gc_lane
 build/%/synth.v: constraints/%.func.sdc tools/synth.tcl
 	mkdir -p $(@D)
 	rm -rf $(@D)/synth_stages
-	$(SYNTH) tools/synth.tcl $* $(@D) $< "$(SYNTH_BLACKBOXES)" $(THREADS) $(SYNTH_RTL) \
+	$(SYNTH) tools/synth.tcl $(or $(SYNTH_TOP),$*) $(@D) $< "$(SYNTH_BLACKBOXES)" $(THREADS) $(SYNTH_RTL) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-2]' $(@D)/synth.log || true
 	cat $(@D)/synth_counts.txt
