@@ -8,6 +8,7 @@ include scripts/checks.mk
 include flow/eco.mk
 include flow/spares.mk
 include flow/hold.mk
+include flow/g125.mk
 
 .PHONY: help model trial signoff-lane signoff-top
 

@@ -1,0 +1,50 @@
+# Release 1.4: the 125 MHz grade of release 1.3, a new implementation of
+# both levels from release 1.3's patched RTL. The grade's own RTL patches, if
+# any, are in g125/ and go on after those of releases 1.1 and 1.3; rtl/, tb/
+# and model/ stay frozen.
+
+G125_PATCHES := g125
+G125_COPY := build/g125
+G125_RTL = $(call eco_rtl,$(G125_COPY)/rtl)
+G125_LANE_RTL = $(filter-out $(G125_COPY)/rtl/top/%,$(G125_RTL))
+
+# bench checks that are only added, compiled beside the locked bench
+G125_BENCH_ADDED := $(sort $(wildcard bench/*.sv))
+
+.PHONY: g125-copy
+g125-copy: $(G125_COPY)/design.json
+$(G125_COPY)/design.json: design.json flow/g125/design.py $(wildcard $(ECO_PATCHES)/*.patch) $(wildcard $(HOLD_PATCHES)/*.patch) \
+  $(wildcard $(G125_PATCHES)/*.patch) $(TOP_RTL) $(wildcard tb/*) $(wildcard model/*.sv) $(G125_BENCH_ADDED)
+	rm -rf $(G125_COPY).new
+	mkdir -p $(G125_COPY).new
+	cp -r rtl tb model design.json $(G125_COPY).new/
+	rm -rf $(G125_COPY).new/model/murphi
+	$(if $(G125_BENCH_ADDED),mkdir -p $(G125_COPY).new/bench && cp $(G125_BENCH_ADDED) $(G125_COPY).new/bench/)
+	set -e; for patch in $(sort $(wildcard $(ECO_PATCHES)/*.patch)) $(sort $(wildcard $(HOLD_PATCHES)/*.patch)) \
+	  $(sort $(wildcard $(G125_PATCHES)/*.patch)); do patch -s -d $(G125_COPY).new -p1 < $$patch; done
+	sed -i -e 's|"rtl/|"$(G125_COPY)/rtl/|' -e 's|"tb/|"$(G125_COPY)/tb/|' -e 's|"model/|"$(G125_COPY)/model/|' \
+	  $(G125_COPY).new/design.json
+	python3 flow/g125/design.py $(G125_COPY).new/design.json $(G125_COPY).new/design.json clk=8.00 clk_cfg=16.00 sdc=constraints/sequim_gc_g125.func.sdc \
+	  --bench $(addprefix $(G125_COPY)/,$(G125_BENCH_ADDED))
+	@# files whose content is unchanged keep their dates, so that a bench change does not start synthesis again
+	mkdir -p $(G125_COPY)
+	rsync -rc --delete $(G125_COPY).new/ $(G125_COPY)/
+	rm -rf $(G125_COPY).new
+	touch $@
+
+# synthesis of both levels at 8.00 ns
+G125_LANE := build/gc_lane_g125
+G125_TOP := build/sequim_gc_g125
+
+$(G125_LANE)/synth.v: $(G125_COPY)/design.json
+$(G125_LANE)/synth.v: SYNTH_RTL = $(G125_LANE_RTL)
+$(G125_LANE)/synth.v: SYNTH_BLACKBOXES :=
+$(G125_LANE)/synth.v: SYNTH_TOP := gc_lane
+
+$(G125_TOP)/synth.v: $(G125_COPY)/design.json
+$(G125_TOP)/synth.v: SYNTH_RTL = $(G125_RTL)
+$(G125_TOP)/synth.v: SYNTH_BLACKBOXES := gc_lane
+$(G125_TOP)/synth.v: SYNTH_TOP := sequim_gc
+
+.PHONY: g125-synth
+g125-synth: $(G125_LANE)/synth.v $(G125_TOP)/synth.v
