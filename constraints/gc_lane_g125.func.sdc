@@ -44,7 +44,7 @@ proc set_port_budget {reference input_delay output_delay pattern} {
 set_port_budget $outside 1.0 1.0 rst_n
 
 # fill port from the load router
-set_port_budget $outside 1.5 6.5 fill_*
+set_port_budget $outside 1.5 6.0 fill_*
 
 # descriptor port to the merge
 set_port_budget $outside 3.5 4.0 desc_*

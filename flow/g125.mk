@@ -8,24 +8,19 @@ G125_COPY := build/g125
 G125_RTL = $(call eco_rtl,$(G125_COPY)/rtl)
 G125_LANE_RTL = $(filter-out $(G125_COPY)/rtl/top/%,$(G125_RTL))
 
-# bench checks that are only added, compiled beside the locked bench
-G125_BENCH_ADDED := $(sort $(wildcard bench/*.sv))
-
 .PHONY: g125-copy
 g125-copy: $(G125_COPY)/design.json
 $(G125_COPY)/design.json: design.json flow/g125/design.py $(wildcard $(ECO_PATCHES)/*.patch) $(wildcard $(HOLD_PATCHES)/*.patch) \
-  $(wildcard $(G125_PATCHES)/*.patch) $(TOP_RTL) $(wildcard tb/*) $(wildcard model/*.sv) $(G125_BENCH_ADDED)
+  $(wildcard $(G125_PATCHES)/*.patch) $(TOP_RTL) $(wildcard tb/*) $(wildcard model/*.sv)
 	rm -rf $(G125_COPY).new
 	mkdir -p $(G125_COPY).new
 	cp -r rtl tb model design.json $(G125_COPY).new/
 	rm -rf $(G125_COPY).new/model/murphi
-	$(if $(G125_BENCH_ADDED),mkdir -p $(G125_COPY).new/bench && cp $(G125_BENCH_ADDED) $(G125_COPY).new/bench/)
 	set -e; for patch in $(sort $(wildcard $(ECO_PATCHES)/*.patch)) $(sort $(wildcard $(HOLD_PATCHES)/*.patch)) \
 	  $(sort $(wildcard $(G125_PATCHES)/*.patch)); do patch -s -d $(G125_COPY).new -p1 < $$patch; done
 	sed -i -e 's|"rtl/|"$(G125_COPY)/rtl/|' -e 's|"tb/|"$(G125_COPY)/tb/|' -e 's|"model/|"$(G125_COPY)/model/|' \
 	  $(G125_COPY).new/design.json
-	python3 flow/g125/design.py $(G125_COPY).new/design.json $(G125_COPY).new/design.json clk=8.00 clk_cfg=16.00 sdc=constraints/sequim_gc_g125.func.sdc \
-	  --bench $(addprefix $(G125_COPY)/,$(G125_BENCH_ADDED))
+	python3 flow/g125/design.py $(G125_COPY).new/design.json $(G125_COPY).new/design.json clk=8.00 clk_cfg=16.00 sdc=constraints/sequim_gc_g125.func.sdc
 	@# files whose content is unchanged keep their dates, so that a bench change does not start synthesis again
 	mkdir -p $(G125_COPY)
 	rsync -rc --delete $(G125_COPY).new/ $(G125_COPY)/
