@@ -9,6 +9,9 @@ include flow/eco.mk
 include flow/spares.mk
 include flow/hold.mk
 include flow/g125.mk
+-include tests/lockstep/lockstep.mk
+-include bench/bench.mk
+-include scripts/dropin.mk
 
 .PHONY: help model trial signoff-lane signoff-top
 
