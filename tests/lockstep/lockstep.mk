@@ -2,6 +2,8 @@
 # (tests/lockstep/README.rst). The simulator is $(SIM) of tools/tools.mk.
 #
 #   make lockstep          the grade's patched copy against release 1.3's
+#   make lockstep-faults   the comparison seen to fail on release 1.1's RTL and
+#                          on each fault patch of g125/faults/, in scratch copies
 #
 # make lockstep compares the copies as they stand: it only asks make for
 # g125-copy and hold-copy, which rebuild a copy only when its sources are
@@ -19,6 +21,7 @@ LOCKSTEP_JOBS ?= 8
 # inside the copies; the port comparison stays
 LOCKSTEP_VIEW ?= 1
 LOCKSTEP_WRAP ?= 1
+LOCKSTEP_FAULT_SEEDS ?= 1 2 3 4
 
 lockstep_defines = $(if $(filter 0,$(LOCKSTEP_VIEW)),+define+LOCKSTEP_NO_VIEW) \
   $(if $(filter 0,$(LOCKSTEP_WRAP)),+define+LOCKSTEP_NO_WRAP)
@@ -29,7 +32,11 @@ lockstep_copies = g125-copy hold-copy \
 lockstep_env = SIM='$(SIM)' SEEDS='$(LOCKSTEP_SEEDS)' CYCLES='$(LOCKSTEP_CYCLES)' JOBS='$(LOCKSTEP_JOBS)' \
   DEFINES='$(strip $(lockstep_defines))'
 
-.PHONY: lockstep
+.PHONY: lockstep lockstep-faults
 lockstep: $(lockstep_copies)
 	@$(lockstep_env) DUT_RTL='$(LOCKSTEP_DUT_RTL)' REF_RTL='$(LOCKSTEP_REF_RTL)' OUT='$(LOCKSTEP_OUT)' \
 	  tests/lockstep/run_lockstep.sh
+
+lockstep-faults: g125-copy hold-copy eco-copy
+	@$(lockstep_env) SEEDS='$(LOCKSTEP_FAULT_SEEDS)' G125_COPY='$(G125_COPY)' ECO_COPY='$(ECO_COPY)' \
+	  REF_RTL='$(LOCKSTEP_REF_RTL)' tests/lockstep/run_faults.sh
