@@ -14,7 +14,7 @@ status=0
   echo "Arrival of the rising edge in ns from the clock port, midway between early and late,"
   echo "with propagated clocks and the parasitics given below. Every pin is listed in arrivals_CORNER.tsv."
   echo
-  list_flat_inputs
+  list_flat_inputs "$(constraints_file sequim_gc func)"
 } > "$report"
 
 for corner in slow typ fast; do

@@ -1,4 +1,5 @@
 source scripts/flat_design.tcl
+source scripts/check_inputs.tcl
 
 set corner $::env(CHECK_CORNER)
 set data $::env(CHECK_DATA)
@@ -9,7 +10,8 @@ set skew_limit $::env(CHECK_SKEW_LIMIT)
 
 load_flat_design $corner
 set_clock_mode $data
-read_sdc constraints/sequim_gc.func.sdc
+set sdc [constraints_file sequim_gc func]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # arrival of the rising edge, midway between early and late
@@ -57,7 +59,7 @@ foreach clock {clk clk_cfg} {
     lappend faults "$clock has no arrival at [llength $unreached] clock pins, such as [lindex $unreached 0]"
   }
 
-  lappend lines "" "$clock at [dict get $corner_names $corner]" \
+  lappend lines "" [format "%s at %s, period %.2f ns" $clock [dict get $corner_names $corner] [get_property [get_clocks $clock] period]] \
     [format "  %-34s %6s %8s %8s %8s" "group or pin" pins earliest mean latest]
 
   # lane clock pins

@@ -1,5 +1,16 @@
-# netlists and SPEF files of a flat run, with their MD5 sums
+# constraints/NAME.MODE.sdc of a level, as the Tcl scripts name it
+constraints_file() {
+  if [ "$1" = gc_lane ]; then
+    echo "constraints/${CHECK_LANE_CONSTRAINTS:-gc_lane}.$2.sdc"
+  else
+    echo "constraints/${CHECK_TOP_CONSTRAINTS:-sequim_gc}.$2.sdc"
+  fi
+}
+
+# netlists, SPEF files and the constraints given of a flat run, with their
+# MD5 sums
 list_flat_inputs() {
+  echo "constraints    $*"
   echo "top netlist    ${CHECK_TOP_NETLIST:-}"
   echo "lane netlist   ${CHECK_LANE_NETLIST:-}"
   echo "top SPEF       ${CHECK_TOP_SPEF:-}"
@@ -8,6 +19,7 @@ list_flat_inputs() {
   echo
   echo "files read, with their MD5 sums"
   {
+    printf '%s\n' "$@"
     echo "${CHECK_TOP_NETLIST:-}"
     echo "${CHECK_LANE_NETLIST:-}"
     for name in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do

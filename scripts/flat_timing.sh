@@ -17,6 +17,9 @@ for mode in func shift; do
       timeout "${CHECK_TIMEOUT:-600}" $PNR -no_init scripts/flat_timing.tcl > "$log" 2>&1
     result=$?
     line=$(grep -E "^$mode +$corner +setup" "$log" | tail -1)
+    if [ "$corner" = slow ] && grep -q '^constraints ' "$log"; then
+      printf '      %-6s %s\n' "$mode" "$(grep '^constraints ' "$log" | tail -1 | cut -d' ' -f2-)" | tee -a "$summary"
+    fi
     if [ $result -ne 0 ] || [ -z "$line" ]; then
       echo "FAIL  $mode $corner: the run ended with exit $result, see $log" | tee -a "$summary"
       grep -E '^(Error|\[ERROR)' "$log" | head -5

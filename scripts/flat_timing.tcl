@@ -1,13 +1,11 @@
 source scripts/flat_design.tcl
+source scripts/check_inputs.tcl
 
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set data $::env(CHECK_DATA)
 set report_path $::env(CHECK_REPORT)
-set sdc constraints/sequim_gc.$mode.sdc
-if {![file readable $sdc]} {
-  error "no constraints for mode $mode ($sdc)"
-}
+set sdc [constraints_file sequim_gc $mode]
 
 load_flat_design $corner
 set_clock_mode $data
@@ -24,6 +22,7 @@ tee -quiet -variable annotation {report_parasitic_annotation}
 
 set out [open $report_path w]
 puts $out "flat timing, mode $mode, corner [dict get $corner_names $corner], $data data"
+puts $out "constraints $sdc: [clock_periods]"
 puts $out [format "worst setup slack %.3f ns" $setup]
 puts $out [format "worst hold slack %.3f ns" $hold]
 puts $out [string trim $annotation]
@@ -32,4 +31,5 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $repo
 report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report_path
 report_checks -path_delay max -digits 3 -fields {slew capacitance fanout} >> $report_path
 report_checks -path_delay min -digits 3 -fields {slew capacitance fanout} >> $report_path
+puts "constraints $sdc: [clock_periods]"
 puts [format "%-6s %-5s setup %8.3f  hold %8.3f" $mode $corner $setup $hold]

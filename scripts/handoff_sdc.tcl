@@ -1,17 +1,18 @@
 source flow/common/kit.tcl
 source flow/common/route.tcl
 source flow/common/checks.tcl
+source scripts/check_inputs.tcl
 
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set target $::env(HANDOFF_OUT)
-set source_sdc constraints/$level.$mode.sdc
+set source_sdc [constraints_file $level $mode]
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 # the released layout at the slow corner, clocks propagated
 read_kit_libraries slow $macros
 if {$level eq "sequim_gc"} {
-  read_liberty build/gc_lane/gc_lane_slow.lib
+  read_liberty [lane_liberty slow]
 }
 set level_build [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD) : "build/$level"}]
 read_db $level_build/final.odb

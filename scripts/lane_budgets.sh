@@ -13,10 +13,10 @@ status=0
   echo "Lane port budgets of gc_lane in its four placements in sequim_gc, mode func"
   echo "Worst flat slack through each group of lane pins, setup at the slow and hold at the fast corner,"
   echo "and the delay that the flat design leaves outside the lane, as an input or output delay from the"
-  echo "mean clock arrival at the lane's registers. The budgets are those of constraints/gc_lane.func.sdc."
+  echo "mean clock arrival at the lane's registers. The budgets are those of $(constraints_file gc_lane func)."
   echo "A maximum delay holds its budget when it is no larger, a minimum delay when it is no smaller."
   echo
-  list_flat_inputs
+  list_flat_inputs "$(constraints_file sequim_gc func)" "$(constraints_file gc_lane func)"
 } > "$table"
 
 for run in setup:slow hold:fast; do

@@ -1,20 +1,18 @@
 source scripts/flat_design.tcl
+source scripts/check_inputs.tcl
 
 set side $::env(CHECK_SIDE)
 set corner $::env(CHECK_CORNER)
 set data $::env(CHECK_DATA)
 set report_path $::env(CHECK_REPORT)
-set lane_sdc constraints/gc_lane.func.sdc
-set top_sdc constraints/sequim_gc.func.sdc
+set lane_sdc [constraints_file gc_lane func]
+set top_sdc [constraints_file sequim_gc func]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 if {$side ni {setup hold}} {
   error "CHECK_SIDE is '$side', not setup or hold"
 }
 
 # budgets and clock of the lane's own constraints
-if {![file readable $lane_sdc]} {
-  error "cannot read $lane_sdc"
-}
 set source [open $lane_sdc]
 set text [read $source]
 close $source
@@ -209,6 +207,7 @@ foreach pin [get_pins [lindex $lanes 0]/*] {
 
 set corner_name [dict get $corner_names $corner]
 set lines [list "$side at $corner_name, mode func, $data data" \
+  "  constraints $top_sdc ([clock_periods]), budgets of $lane_sdc" \
   [format "  %-34s %s" "mean clock arrival at the registers" [join [lmap lane $lanes {format %8.3f [dict get $mean $lane]}] " "]] \
   "" "  worst flat $side slack (ns)" \
   [format "  %-20s %-6s %5s %s" group dir pins [join [lmap lane $lanes {format %8s $lane}] " "]]]
