@@ -3,23 +3,33 @@ CHECK_DATA ?= final
 CHECK_TIMEOUT ?= 900
 export CHECK_TIMEOUT
 
+# builds and constraints of each level, constraints/NAME.MODE.sdc
+CHECK_LANE_BUILD ?= build/gc_lane
+CHECK_TOP_BUILD ?= build/sequim_gc
+CHECK_LANE_CONSTRAINTS ?= gc_lane
+CHECK_TOP_CONSTRAINTS ?= sequim_gc
+# the lane's Liberty views that the top's placed views and hand-off
+# constraints are timed with
+CHECK_LANE_VIEWS ?= build/gc_lane
+export CHECK_LANE_CONSTRAINTS CHECK_TOP_CONSTRAINTS CHECK_LANE_VIEWS
+
 # placed data stands in for the final views until the levels are routed
 ifeq ($(CHECK_DATA),placed)
-CHECK_LANE_ODB ?= build/gc_lane/7_detail_place.odb
-CHECK_TOP_ODB ?= build/sequim_gc/7_detail_place.odb
-CHECK_LANE_DEF ?= build/gc_lane/placed.def
-CHECK_TOP_DEF ?= build/sequim_gc/placed.def
+CHECK_LANE_ODB ?= $(CHECK_LANE_BUILD)/7_detail_place.odb
+CHECK_TOP_ODB ?= $(CHECK_TOP_BUILD)/7_detail_place.odb
+CHECK_LANE_DEF ?= $(CHECK_LANE_BUILD)/placed.def
+CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/placed.def
 CHECK_LANE_NETLIST ?= $(CHECK_OUT)/placed/gc_lane.v
 CHECK_TOP_NETLIST ?= $(CHECK_OUT)/placed/sequim_gc.v
 CHECK_LANE_SPEF ?= $(CHECK_OUT)/placed/gc_lane.spef
 CHECK_TOP_SPEF ?= $(CHECK_OUT)/placed/sequim_gc.spef
 endif
-CHECK_LANE_ODB ?= build/gc_lane/final.odb
-CHECK_TOP_ODB ?= build/sequim_gc/final.odb
-CHECK_LANE_DEF ?= build/gc_lane/final.def
-CHECK_TOP_DEF ?= build/sequim_gc/final.def
-CHECK_LANE_NETLIST ?= build/gc_lane/final.v
-CHECK_TOP_NETLIST ?= build/sequim_gc/final.v
+CHECK_LANE_ODB ?= $(CHECK_LANE_BUILD)/final.odb
+CHECK_TOP_ODB ?= $(CHECK_TOP_BUILD)/final.odb
+CHECK_LANE_DEF ?= $(CHECK_LANE_BUILD)/final.def
+CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/final.def
+CHECK_LANE_NETLIST ?= $(CHECK_LANE_BUILD)/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/final.v
 CHECK_LANE_SPEF ?= build/signoff/gc_lane/parasitics/{corner}.spef
 CHECK_TOP_SPEF ?= build/signoff/sequim_gc/parasitics/{corner}.spef
 CHECK_RTL_DIR ?= rtl
@@ -40,7 +50,9 @@ CHECK_INSERTION_LIMIT ?= 5.1
 CHECK_SKEW_LIMIT ?= 0.6
 CHECK_HOLD_LIMIT ?= 10
 CHECK_HOLD_PATTERN ?= hold*
-# empty: the top splits its scan flops evenly over its two chains
+# the lengths of each level's two chains that the chip's scan test takes;
+# empty takes the traced lengths as they are
+CHECK_LANE_CHAINS ?=
 CHECK_TOP_CHAINS ?=
 
 # spare cells of release 1.2
@@ -148,7 +160,8 @@ check-hold-area:
 check-scan-shift: check-scan-shift-lane check-scan-shift-top
 
 check-scan-shift-lane check-scan-shift-top: check-scan-shift-%:
-	@CHECK_OUT=$(CHECK_OUT) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_CHAINS="$(CHECK_TOP_CHAINS)" \
+	@CHECK_OUT=$(CHECK_OUT) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  CHECK_LANE_CHAINS="$(CHECK_LANE_CHAINS)" CHECK_TOP_CHAINS="$(CHECK_TOP_CHAINS)" \
 	  CHECK_TOP_SPARES_USED=$(CHECK_TOP_SPARES_USED) scripts/scan_shift.sh $*
 
 # spare clusters of each level against their plan, on the placed layout
@@ -208,7 +221,8 @@ check-x-reset:
 check-placed-views:
 	@mkdir -p $(CHECK_OUT)/placed
 	@for level in gc_lane sequim_gc; do \
-	  CHECK_LEVEL=$$level CHECK_ODB=build/$$level/7_detail_place.odb CHECK_VIEWS=$(CHECK_OUT)/placed \
+	  build=$$([ $$level = gc_lane ] && echo $(CHECK_LANE_BUILD) || echo $(CHECK_TOP_BUILD)); \
+	  CHECK_LEVEL=$$level CHECK_ODB=$$build/7_detail_place.odb CHECK_VIEWS=$(CHECK_OUT)/placed \
 	    $(PNR) -no_init scripts/placed_views.tcl > $(CHECK_OUT)/placed/$$level.log 2>&1 \
 	    || { tail -n 20 $(CHECK_OUT)/placed/$$level.log; exit 1; }; \
 	done
@@ -248,7 +262,17 @@ case_antenna := check-antenna-strict CHECK_ANTENNA_GDS=$(case_out)/antenna_case.
 case_hold_area := check-hold-area CHECK_DATA=placed CHECK_LANE_ODB=$(case_out)/lane_hold_cells.odb
 case_scan_shift := check-scan-shift-lane CHECK_LANE_NETLIST=$(case_out)/lane_crossed_chains.v
 case_scan_lengths := check-scan-shift-top CHECK_TOP_NETLIST=build/sequim_gc_eco/final.v CHECK_TOP_CHAINS="2366 2353"
+case_scan_lane_lengths := check-scan-shift-lane CHECK_LANE_NETLIST=$(CHECK_OUT)/placed/gc_lane.v CHECK_LANE_CHAINS="1306 1305"
 case_x_reset := check-x-reset CHECK_RTL_DIR=$(case_out)/rtl
+
+# release 1.3's netlists with the flow's parasitics against the 125 MHz
+# grade's constraints, which its worst path misses
+CASE_GRADE_LANE ?= build/gc_lane_spares
+CASE_GRADE_TOP ?= build/sequim_gc_hold
+case_grade_constraints := check-flat-timing CHECK_DATA=final \
+  CHECK_LANE_NETLIST=$(CASE_GRADE_LANE)/final.v CHECK_TOP_NETLIST=$(CASE_GRADE_TOP)/final.v \
+  CHECK_LANE_SPEF=$(CASE_GRADE_LANE)/final.spef CHECK_TOP_SPEF=$(CASE_GRADE_TOP)/final.spef \
+  CHECK_LANE_CONSTRAINTS=gc_lane_g125 CHECK_TOP_CONSTRAINTS=sequim_gc_g125
 
 check-selftest: check-placed-views build/sequim_gc_eco/final.v
 	@rm -rf $(case_out) && mkdir -p $(case_out)
@@ -268,6 +292,9 @@ check-selftest: check-placed-views build/sequim_gc_eco/final.v
 	$(call expect_failure,floorplan_final,$(case_floorplan_final),'placed data cannot pass as final')
 	$(call expect_failure,flat_timing,$(case_flat_timing),'FAIL  func +slow +setup +-[1-9][0-9]*\.')
 	$(call expect_failure,flat_timing_final,$(case_flat_timing_final),'no clock tree is built')
+	$(call expect_failure,grade_constraints,$(case_grade_constraints), \
+	  'func +constraints/sequim_gc_g125\.func\.sdc: clk 8\.00 ns. clk_cfg 16\.00 ns' \
+	  'shift +constraints/sequim_gc_g125\.shift\.sdc' 'FAIL  func +slow +setup +-[0-9]+\.')
 	$(call expect_failure,clock_report,$(case_clock_report),'FAIL  slow: clk: insertion')
 	$(call expect_failure,clock_report_final,$(case_clock_report_final),'no clock tree is built')
 	$(call expect_failure,lane_budgets,$(case_lane_budgets),'FAIL  setup: slack -[0-9.]+ ns at the (input|output) pins')
@@ -276,8 +303,13 @@ check-selftest: check-placed-views build/sequim_gc_eco/final.v
 	$(call expect_failure,antenna_strict,$(case_antenna),'FAIL  Ant\.b_Metal1: [0-9]+ markers')
 	$(call expect_failure,density,$(case_density),'FAIL  gc_lane: no .*gc_lane.gds' 'density report failed')
 	$(call expect_failure,hold_area,$(case_hold_area),'FAIL  gc_lane: [0-9]+ hold cells')
-	$(call expect_failure,scan_shift,$(case_scan_shift),'chain 0 crossed' 'chain 1 crossed')
-	$(call expect_failure,scan_lengths,$(case_scan_lengths),'FAIL  chain 0 shifts through 2367 flops. where it holds 2366')
+	$(call expect_failure,scan_shift,$(case_scan_shift),'chain 0 crossed' 'chain 1 crossed' \
+	  'FAIL  chain 0 cannot be traced: scan_in.0. reaches scan_out.1.')
+	$(call expect_failure,scan_lengths,$(case_scan_lengths),'FAIL  chain 0 traced through 2367 flops. where CHECK_TOP_CHAINS gives 2366' \
+	  'FAIL  chain 1 traced through 2352 flops. where CHECK_TOP_CHAINS gives 2353')
+	$(call expect_failure,scan_lane_lengths,$(case_scan_lane_lengths), \
+	  'FAIL  chain 0 traced through 1305 flops. where CHECK_LANE_CHAINS gives 1306' \
+	  'FAIL  chain 1 traced through 1306 flops. where CHECK_LANE_CHAINS gives 1305')
 	$(call expect_failure,x_reset,$(case_x_reset),'X_RESET unknown axil_rvalid')
 	@$(MAKE) --no-print-directory check-selftest-spares
 	@$(MAKE) --no-print-directory check-selftest-masks
@@ -301,6 +333,7 @@ case_spares_cluster := check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)
 case_spares_untied := check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)/untied.def
 case_spares_output := check-spares-lane CHECK_LANE_SPARES_DEF=$(spare_case_out)/output.def
 case_scan_off_chain := check-scan-shift-lane CHECK_LANE_NETLIST=$(spare_case_out)/lane_flop_off_chain.v
+case_scan_dropped := check-scan-shift-lane CHECK_LANE_NETLIST=$(spare_case_out)/lane_flop_dropped.v
 case_floorplan_off_chain := check-floorplan-lane CHECK_DATA=final \
   CHECK_LANE_ODB=$(spare_case_out)/lane_flop_off_chain.odb CHECK_LANE_DEF=$(spare_case_out)/lane_flop_off_chain.def
 case_handoff_unclocked := check-handoff CHECK_HANDOFF=$(spare_case_out)/handoff_unclocked
@@ -336,7 +369,9 @@ check-selftest-spares:
 	$(call expect_failure,spares_untied,$(case_spares_untied),'FAIL  spare inputs: 1 not tied as the mix gives: spare_c05_nand2_0/B on no net')
 	$(call expect_failure,spares_output,$(case_spares_output),'FAIL  spare outputs: 1 connected: spare_c05_inv_0/Y on ')
 	$(call expect_failure,scan_off_chain,$(case_scan_off_chain),'spare flops off the chains: [1-9][0-9]* in the lane netlist' \
-	  'FAIL  chain 0 shifts through [0-9]+ flops. where its pair of chains holds')
+	  'FAIL  chain 0 cannot be traced: scan_in.0. splits after 199 flops')
+	$(call expect_failure,scan_dropped,$(case_scan_dropped),'chain 0 traced: [0-9]+ flops' \
+	  'FAIL  1 scan flops of the lane netlist are on no chain. such as ')
 	$(call expect_failure,floorplan_off_chain,$(case_floorplan_off_chain),'scan chain 0 from scan_in.0. splits' \
 	  'FAIL  [0-9]+ of [0-9]+ scan flops are on a chain' '[1-9][0-9]* spare flops .spare_.. off the chains')
 	$(call expect_failure,handoff_unclocked,$(case_handoff_unclocked),'FAIL  slow func: unclocked register pins other than spare flop clocks: 1. such as extra_dff_0/CLK')

@@ -5,12 +5,13 @@ level=${1:?level: lane or top}
 out=${CHECK_OUT:-build/checks}/scan_shift/$level
 lane_netlist=${CHECK_LANE_NETLIST:?}
 top_netlist=${CHECK_TOP_NETLIST:-}
-# two lengths for the top's chains where an ECO has added flops to one chain
+# lengths that the chip's scan test takes, two for each level, or empty
+lane_chains=${CHECK_LANE_CHAINS:-}
 top_chains=${CHECK_TOP_CHAINS:-}
 used_list=${CHECK_TOP_SPARES_USED:-}
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
-rm -rf "$out/obj"
+rm -rf "$out/obj" "$out/trace.txt"
 
 fail() {
   echo "scan shift check of the $level failed: $*"
@@ -22,7 +23,10 @@ defines=()
 if [ "$level" = top ]; then
   sources+=("$top_netlist")
   defines=(-DSCAN_TOP)
-elif [ "$level" != lane ]; then
+  chains=10
+elif [ "$level" = lane ]; then
+  chains=2
+else
   fail "no level '$level'"
 fi
 for file in "${sources[@]}"; do
@@ -39,17 +43,57 @@ TMPDIR=/tmp yosys -q -l "$out/models.log" -p "
   write_verilog -blackboxes -noattr $out/srams.v" > /dev/null 2>&1 \
   || fail "no cell models (see $out/models.log)"
 
-# expected lengths: each level splits its own scan flops evenly over its two
-# chains, and its spare flops (spare_*) stay off them
-count_scan_flops() {
-  grep -E '^\s*sg13g2_sdf[a-z0-9_]+\s' "$1" | grep -cvE '^\s*\S+\s+spare_'
-}
-count_spare_flops() {
-  grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s+spare_' "$1"
-}
-lane_flops=$(count_scan_flops "$lane_netlist")
-expected=("$lane_flops")
-echo "      spare flops off the chains: $(count_spare_flops "$lane_netlist") in the lane netlist"
+# each chain traced in the netlists from scan_in through the scan flops to scan_out
+timeout "${CHECK_TIMEOUT:-900}" tclsh scripts/scan_chains.tcl "$out/cells.v" "${sources[@]}" > "$out/trace.txt" 2>&1 \
+  || { tail -5 "$out/trace.txt"; fail "the chains could not be traced (see $out/trace.txt)"; }
+
+status=0
+modules=(gc_lane)
+[ "$level" = top ] && modules+=(sequim_gc)
+module=${modules[-1]}
+declare -A traced inverted
+for (( chain = 0; chain < chains; chain++ )); do
+  line=$(grep -E "^trace $module chain $chain " "$out/trace.txt")
+  if [[ "$line" =~ \ length\ ([0-9]+)\ inverted\ ([01])(\ through\ (.*))?$ ]]; then
+    traced[$chain]=${BASH_REMATCH[1]}
+    inverted[$chain]=${BASH_REMATCH[2]}
+    echo "      chain $chain traced: ${traced[$chain]} flops${BASH_REMATCH[4]:+ through ${BASH_REMATCH[4]}}$([ "${inverted[$chain]}" = 1 ] && echo ", inverted")"
+  else
+    reason=${line#* fails: }
+    echo "FAIL  chain $chain cannot be traced: ${reason:-no trace of it in $module}"
+    status=1
+  fi
+done
+if [ "$level" = top ]; then
+  while read -r line; do
+    echo "FAIL  lane chain ${line#trace gc_lane chain }"
+    status=1
+  done < <(grep -E '^trace gc_lane chain [0-9]+ fails' "$out/trace.txt")
+fi
+
+# traced lengths against those given, the lane's for each lane pair of the top
+if [ -n "$top_chains$lane_chains" ]; then
+  for (( chain = 0; chain < chains; chain += 2 )); do
+    if [ "$level" = top ] && [ $chain -eq 0 ]; then
+      name=CHECK_TOP_CHAINS
+      lengths=$top_chains
+    else
+      name=CHECK_LANE_CHAINS
+      lengths=$lane_chains
+    fi
+    [ -n "$lengths" ] || continue
+    read -r -a given <<< "$lengths"
+    [[ "${#given[@]}" -eq 2 && "${given[0]}${given[1]}" =~ ^[0-9]+$ ]] || fail "$name must give two lengths, not '$lengths'"
+    for index in 0 1; do
+      length=${traced[$(( chain + index ))]:-}
+      [ -n "$length" ] || continue
+      if [ "$length" -ne "${given[$index]}" ]; then
+        echo "FAIL  chain $(( chain + index )) traced through $length flops, where $name gives ${given[$index]}"
+        status=1
+      fi
+    done
+  done
+fi
 
 # spare flops that an ECO has put on the top's chains, each traced by name
 used_flops=()
@@ -76,17 +120,42 @@ if [ "${#used_flops[@]}" -gt 0 ]; then
   defines+=(-DSCAN_PROBES "-I$out")
 fi
 
-if [ "$level" = top ]; then
-  expected=("$(( $(count_scan_flops "$top_netlist") + ${#used_flops[@]} ))" "$lane_flops" "$lane_flops" "$lane_flops" "$lane_flops")
-  echo "      spare flops off the chains: $(( $(count_spare_flops "$top_netlist") - ${#used_flops[@]} )) in the top netlist"
-fi
+# Every scan flop must be on a chain, and no spare flop (spare_*) but those
+# that an ECO has used.
 longest=0
-for flops in "${expected[@]}"; do
-  [ "$flops" -gt 1 ] || fail "a netlist holds $flops scan flops"
-  longest=$(( flops > longest ? flops : longest ))
+for name in "${modules[@]}"; do
+  netlist=$([ "$name" = gc_lane ] && echo lane || echo top)
+  line=$(grep -E "^trace $name flops " "$out/trace.txt")
+  [[ "$line" =~ ^trace\ $name\ flops\ ([0-9]+)\ on\ chains\ ([0-9]+)\ spares\ off\ ([0-9]+)\ others\ off\ ([0-9]+)(,\ such\ as\ (.*))?$ ]] \
+    || fail "no count of the scan flops of $name in $out/trace.txt"
+  on_chains=${BASH_REMATCH[2]}
+  spares_off=${BASH_REMATCH[3]}
+  others_off=${BASH_REMATCH[4]}
+  examples=${BASH_REMATCH[6]}
+  echo "      spare flops off the chains: $spares_off in the $netlist netlist"
+  if [ "$others_off" -gt 0 ] && ! grep -qE "^trace $name chain [0-9]+ fails" "$out/trace.txt"; then
+    echo "FAIL  $others_off scan flops of the $netlist netlist are on no chain, such as $examples"
+    status=1
+  fi
+  while read -r spare; do
+    if [ "$name" = gc_lane ] || [[ ! " ${used_flops[*]} " =~ \ $spare\  ]]; then
+      echo "FAIL  spare flop $spare of the $netlist netlist is on a chain but not in the used spares"
+      status=1
+    fi
+  done < <(sed -n "s/^trace $name spare \(\S*\) on chain .*/\1/p" "$out/trace.txt")
+  longest=$(( on_chains > longest ? on_chains : longest ))
 done
+for length in "${traced[@]}"; do
+  longest=$(( length > longest ? length : longest ))
+done
+[ "$longest" -gt 1 ] || fail "the netlists hold $longest scan flops on their chains"
 longest=$(( longest + 64 ))
 
+# shift through every chain with its traced length
+plusargs=()
+for chain in "${!traced[@]}"; do
+  plusargs+=("+length$chain=${traced[$chain]}" "+invert$chain=${inverted[$chain]}")
+done
 start=$(date +%s)
 timeout "${CHECK_TIMEOUT:-900}" verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique "${defines[@]}" --top-module scan_shift_tb \
@@ -94,55 +163,25 @@ timeout "${CHECK_TIMEOUT:-900}" verilator --binary --timing -j 4 -Wno-fatal -Wno
   --Mdir "$out/obj" -o shift > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; fail "the bench did not build (see $out/build.log)"; }
 built=$(date +%s)
-timeout "${CHECK_TIMEOUT:-900}" "$out/obj/shift" +longest=$longest +verilator+rand+reset+2 +verilator+seed+1 \
+timeout "${CHECK_TIMEOUT:-900}" "$out/obj/shift" +longest=$longest "${plusargs[@]}" +verilator+rand+reset+2 +verilator+seed+1 \
   > "$out/run.log" 2>&1 || fail "the bench did not run to its end (see $out/run.log)"
 grep -q '^SCAN DONE' "$out/run.log" || fail "the bench stopped early (see $out/run.log)"
 echo "built in $(( built - start )) s, shifted in $(( $(date +%s) - built )) s"
 
-status=0
-pair=0
-for flops in "${expected[@]}"; do
-  first=$(( 2 * pair ))
-  second=$(( first + 1 ))
-  lengths=()
-  for chain in $first $second; do
-    line=$(grep -E "^SCAN chain $chain " "$out/run.log")
-    length=$(echo "$line" | sed -n 's/^SCAN chain [0-9]* length \([0-9]*\)$/\1/p')
-    if [ -z "$length" ]; then
-      echo "FAIL  ${line#SCAN }"
-      status=1
-      length=0
-    fi
-    lengths+=("$length")
-  done
-  low=$(( flops / 2 ))
-  high=$(( flops - low ))
-  given=()
-  if [ "$pair" -eq 0 ] && [ "$level" = top ] && [ -n "$top_chains" ]; then
-    read -r -a given <<< "$top_chains"
-    [ "${#given[@]}" -eq 2 ] || fail "CHECK_TOP_CHAINS must give two lengths, not '$top_chains'"
-    [ $(( given[0] + given[1] )) -eq "$flops" ] \
-      || fail "the top's chain lengths ${given[*]} do not add up to its $flops scan flops"
+for (( chain = 0; chain < chains; chain++ )); do
+  line=$(grep -E "^SCAN chain $chain " "$out/run.log")
+  length=$(echo "$line" | sed -n 's/^SCAN chain [0-9]* length \([0-9]*\)$/\1/p')
+  if [ -z "$length" ]; then
+    echo "FAIL  ${line#SCAN }"
+    status=1
+  elif [ -z "${traced[$chain]:-}" ]; then
+    echo "      chain $chain shifts through $length flops, untraced"
+  elif [ "$length" -ne "${traced[$chain]}" ]; then
+    echo "FAIL  chain $chain shifts through $length flops, where the trace gives ${traced[$chain]}"
+    status=1
+  else
+    echo "      chain $chain shifts through $length flops"
   fi
-  for index in 0 1; do
-    chain=$(( first + index ))
-    length=${lengths[$index]}
-    [ "$length" -eq 0 ] && continue
-    if [ "${#given[@]}" -eq 2 ]; then
-      if [ "$length" -ne "${given[$index]}" ]; then
-        echo "FAIL  chain $chain shifts through $length flops, where it holds ${given[$index]}"
-        status=1
-      else
-        echo "      chain $chain shifts through $length flops"
-      fi
-    elif [ $(( lengths[0] + lengths[1] )) -ne "$flops" ] || { [ "$length" -ne $low ] && [ "$length" -ne $high ]; }; then
-      echo "FAIL  chain $chain shifts through $length flops, where its pair of chains holds $flops ($low and $high)"
-      status=1
-    else
-      echo "      chain $chain shifts through $length flops"
-    fi
-  done
-  pair=$(( pair + 1 ))
 done
 for name in "${used_flops[@]}"; do
   line=$(grep -E "^SCAN probe $name " "$out/run.log")
@@ -154,5 +193,5 @@ for name in "${used_flops[@]}"; do
     status=1
   fi
 done
-[ $status -eq 0 ] || fail "a chain is broken, crossed or of the wrong length, or a used spare flop is off the chains"
+[ $status -eq 0 ] || fail "a chain is untraced, broken, crossed or of another length than given, or a scan flop is off the chains"
 echo "scan shift check of the $level passed: every chain shifts its pattern through in order"

@@ -44,22 +44,26 @@ module scan_shift_tb;
 
   always #20 clk = ~clk;
 
+  // a stream that repeats a chain input after the given number of cycles
+  function automatic bit in_step(input bit [MaxCycles-1:0] stream, input int input_chain, input int length,
+                                 input bit invert, input int cycles);
+    for (int t = length + Settle; t < cycles; t++) begin
+      if (stream[t] != (sent[input_chain][t - length] ^ invert)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // the chain input and delay that a stream repeats, source -1 for none
   function automatic void repeats(input bit [MaxCycles-1:0] stream, input int first, input int longest,
                                   input int cycles, output int source, output int lag);
-    bit in_step;
     source = -1;
     lag = 0;
     for (int from = 0; from < Chains && lag == 0; from++) begin
       automatic int input_chain = (first + from) % Chains;
       for (int length = 1; length <= longest && lag == 0; length++) begin
-        in_step = 1'b1;
-        for (int t = length + Settle; t < cycles && in_step; t++) begin
-          if (stream[t] != sent[input_chain][t - length]) begin
-            in_step = 1'b0;
-          end
-        end
-        if (in_step) begin
+        if (in_step(stream, input_chain, length, 1'b0, cycles)) begin
           lag = length;
           source = input_chain;
         end
@@ -98,8 +102,20 @@ module scan_shift_tb;
 `endif
     end
 
-    // a chain of length L gives back at cycle t what went in at t - L
+    // A chain of length L gives back at cycle t what went in at t - L. Each
+    // chain is held to the length traced in the netlist, and searched for
+    // where it is untraced or out of step.
     for (int chain = 0; chain < Chains; chain++) begin
+      int traced;
+      int invert;
+      traced = 0;
+      invert = 0;
+      void'($value$plusargs($sformatf("length%0d=%%d", chain), traced));
+      void'($value$plusargs($sformatf("invert%0d=%%d", chain), invert));
+      if (traced > 0 && traced <= longest && in_step(seen[chain], chain, traced, invert[0], cycles)) begin
+        $display("SCAN chain %0d length %0d", chain, traced);
+        continue;
+      end
       repeats(seen[chain], chain, longest, cycles, source, lag);
       if (source == chain) begin
         $display("SCAN chain %0d length %0d", chain, lag);

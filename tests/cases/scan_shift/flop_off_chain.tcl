@@ -39,3 +39,7 @@ puts "[$skipped getName] off chain 0, [[$after getInst] getName] takes its scan 
 write_db $out_dir/lane_flop_off_chain.odb
 write_def $out_dir/lane_flop_off_chain.def
 write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $out_dir/lane_flop_off_chain.v
+
+# the bypassed flop's scan data left open, so that the chain no longer splits
+$scan_input disconnect
+write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $out_dir/lane_flop_dropped.v
