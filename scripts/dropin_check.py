@@ -205,7 +205,8 @@ def parse_lef(path):
             if token in ("UNITS", "PROPERTYDEFINITIONS"):
                 stream.skip_block(token)
             elif token == "BEGINEXT":
-                stream.skip_block("EXT")
+                while stream.take() != "ENDEXT":
+                    pass
             elif token == "SPACING":
                 stream.skip_block("SPACING")
             else:
