@@ -43,3 +43,28 @@ $(G125_TOP)/synth.v: SYNTH_TOP := sequim_gc
 
 .PHONY: g125-synth
 g125-synth: $(G125_LANE)/synth.v $(G125_TOP)/synth.v
+
+# Both levels by the flow of release 1.0 in builds of their own, with the
+# grade's netlists, constraints and settings. The top is built against the
+# grade's spared lane.
+G125_LANE_SPARES := build/gc_lane_g125_spares
+G125_TOP_SPARES := build/sequim_gc_g125_spares
+G125_TOP_LANE_VIEWS ?= $(G125_LANE_SPARES)
+
+g125_lane_vars := LANE_BUILD=$(G125_LANE) LANE_NETLIST=$(G125_LANE)/synth.v LANE_SDC=constraints/gc_lane_g125.func.sdc \
+  LANE_SETTINGS=flow/g125/lane.tcl
+g125_top_vars := TOP_BUILD=$(G125_TOP) TOP_NETLIST=$(G125_TOP)/synth.v TOP_SDC=constraints/sequim_gc_g125.func.sdc \
+  TOP_LANE_VIEWS=$(G125_TOP_LANE_VIEWS) TOP_SETTINGS=flow/g125/top.tcl
+
+.PHONY: g125-lane-place g125-lane-final g125-top-place g125-top-final
+g125-lane-place: $(G125_LANE)/synth.v
+	$(MAKE) --no-print-directory place-lane $(g125_lane_vars)
+
+g125-lane-final: $(G125_LANE)/synth.v
+	$(MAKE) --no-print-directory final-lane $(g125_lane_vars)
+
+g125-top-place: $(G125_TOP)/synth.v
+	$(MAKE) --no-print-directory place-top $(g125_top_vars)
+
+g125-top-final: $(G125_TOP)/synth.v
+	$(MAKE) --no-print-directory final-top gds-top $(g125_top_vars)

@@ -8,7 +8,9 @@ LANE_SDC := constraints/gc_lane.func.sdc
 LANE_ECO_SPEF ?=
 export LANE_BUILD LANE_NETLIST LANE_SDC LANE_ECO_SPEF
 
-lane_shared := flow/lane/open.tcl flow/lane/config.tcl $(wildcard flow/common/*.tcl)
+LANE_SETTINGS ?=
+export LANE_SETTINGS
+lane_shared := flow/lane/open.tcl flow/lane/config.tcl $(wildcard flow/common/*.tcl) $(LANE_SETTINGS)
 lane_corners := slow typ fast
 
 platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -6,7 +6,9 @@ TOP_SDC := constraints/sequim_gc.func.sdc
 TOP_LANE_VIEWS := build/gc_lane
 export TOP_BUILD TOP_NETLIST TOP_SDC TOP_LANE_VIEWS
 
-top_shared := flow/top/open.tcl flow/top/config.tcl $(wildcard flow/common/*.tcl) \
+TOP_SETTINGS ?=
+export TOP_SETTINGS
+top_shared := flow/top/open.tcl flow/top/config.tcl $(wildcard flow/common/*.tcl) $(TOP_SETTINGS) \
   $(TOP_SDC) $(TOP_LANE_VIEWS)/gc_lane.lef $(TOP_LANE_VIEWS)/gc_lane_slow.lib
 top_corners := $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/gc_lane_$(corner).lib)
 top_timed := flow/top/clocks.tcl $(top_corners) \

@@ -152,8 +152,29 @@ proc hang_macro_clock_pins {clock_net pins root_cell end_cells lead {clearance 1
     if {[$driver isDoNotTouch]} {
       continue
     }
+
+    # A macro's root buffer on a leaf net delays that leaf's registers and
+    # widens their spread, so with taps "trunk" only nets that drive tree
+    # buffers alone are taken.
+    if {[info exists ::macro_clock_taps] && $::macro_clock_taps eq "trunk"} {
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 1
+        }
+      }
+      if {$leaf} {
+        continue
+      }
+    }
     lassign [$driver getLocation] root_x root_y
     set distance [ord::dbu_to_microns [expr {abs($root_x - $end_x) + abs($root_y - $end_y)}]]
+
+    # a far tap runs the macro's clock wire through the narrow strips between
+    # the bands of memories
+    if {[info exists ::macro_clock_reach] && $distance > $::macro_clock_reach} {
+      continue
+    }
     set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
     set arrival [clock_arrival $output]
     foreach length {1 2} {

@@ -95,3 +95,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set scan_enable scan_en
 set scan_inputs {scan_in[0] scan_in[1]}
 set scan_outputs {scan_out[0] scan_out[1]}
+
+# a later implementation's own settings
+if {[info exists ::env(LANE_SETTINGS)] && $::env(LANE_SETTINGS) ne ""} {
+  source $::env(LANE_SETTINGS)
+}

@@ -109,3 +109,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The stages read the same parasitics as sign-off, so the margin only covers
 # the change of the ECO's own routes.
 set eco_hold_margin 0.05
+
+# a later implementation's own settings
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+}

@@ -61,6 +61,11 @@ set placed_area [expr {($cell_area + $scan_area) * $expected_growth}]
 set block_area [expr {4 * $lane_width * $lane_height + 3 * $sram_length * $sram_depth}]
 set spine_exact [expr {($placed_area / $target_utilization + $block_area) / $die_height - 2 * $lane_width}]
 set die_width [expr {ceil((2 * $lane_width + $spine_exact) / $site_width - 1e-6) * $site_width}]
+
+# a later implementation keeps the released outline, so that it drops in
+if {[info exists fixed_die_width]} {
+  set die_width $fixed_die_width
+}
 set spine [expr {$die_width - 2 * $lane_width}]
 set free_area [expr {$die_width * $die_height - $block_area}]
 
@@ -270,7 +275,7 @@ foreach {part modules} $module_parts {
   foreach module $modules {
     set found 0
     foreach inst [$block getInsts] {
-      if {[string match "$module\[./\]*" [$inst getName]]} {
+      if {[in_module [$inst getName] $module]} {
         incr found
       }
     }

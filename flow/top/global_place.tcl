@@ -6,6 +6,26 @@ check_supply_pins
 
 set block [ord::get_db_block]
 
+# fences, which the placer closes to all other cells
+if {[info exists fences]} {
+  foreach {name box modules} $fences {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      foreach module $modules {
+        if {[in_module [$inst getName] $module]} {
+          $group addInst $inst
+          incr members
+        }
+      }
+    }
+    puts "fence $name: $members cells in $box"
+  }
+}
+
 # wire length alone first, then each module group is pulled into its part
 # of the spine, and the full placement starts from there
 global_placement -skip_nesterov_place

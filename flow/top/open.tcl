@@ -31,11 +31,20 @@ proc check_top_constraints {} {
 }
 
 # part of the spine that a cell's module belongs in, or none
+# A module is named by its instance path. A register of a module can be named
+# too, and then matches its bits as well, whose brackets the database escapes.
+proc in_module {name module} {
+  if {[string first $module $name] != 0} {
+    return 0
+  }
+  return [expr {[string index $name [string length $module]] in {. / [ \\ $}}]
+}
+
 proc module_part {inst} {
   set name [$inst getName]
   foreach {part modules} $::module_parts {
     foreach module $modules {
-      if {[string match "$module\[./\]*" $name]} {
+      if {[in_module $name $module]} {
         return $part
       }
     }
