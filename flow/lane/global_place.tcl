@@ -29,42 +29,7 @@ if {[info exists fences]} {
   }
 }
 
-# Modules with a band are pulled into it after a first placement by wire
-# length alone, and the full placement starts from there. The strip east of
-# the lower bitmap is the only way between the bands, so logic that strays
-# into the wrong band crowds it.
-if {[info exists module_bands]} {
-  set block [ord::get_db_block]
-  global_placement -skip_nesterov_place
-  set pulled 0
-  foreach {box members} $module_bands {
-    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
-    foreach inst [$block getInsts] {
-      set inst_name [$inst getName]
-      set member 0
-      foreach module $members {
-        if {[string first $module $inst_name] == 0
-            && [string index $inst_name [string length $module]] in {. / [ \\ $}} {
-          set member 1
-        }
-      }
-      if {!$member || [$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set inside_x [expr {min(max($x, $x1), $x2 - [[$inst getMaster] getWidth])}]
-      set inside_y [expr {min(max($y, $y1), $y2 - [[$inst getMaster] getHeight])}]
-      if {$inside_x != $x || $inside_y != $y} {
-        $inst setLocation $inside_x $inside_y
-        incr pulled
-      }
-    }
-  }
-  puts "bands: $pulled cells pulled into their band"
-  global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
-} else {
-  global_placement -timing_driven -routability_driven -density $place_density
-}
+global_placement -timing_driven -routability_driven -density $place_density
 
 check_macros
 write_db $lane_build/4_global_place.odb
