@@ -68,3 +68,67 @@ g125-top-place: $(G125_TOP)/synth.v
 
 g125-top-final: $(G125_TOP)/synth.v
 	$(MAKE) --no-print-directory final-top gds-top $(g125_top_vars)
+
+# Spare clusters by release 1.2's derivation and all-layer stages: the plans
+# are derived from the grade's routed databases and committed.
+G125_LANE_PLAN := flow/spares/gc_lane_g125.plan.csv
+G125_TOP_PLAN := flow/spares/sequim_gc_g125.plan.csv
+
+.PHONY: g125-spares-plan g125-spares-plan-lane g125-spares-plan-top
+g125-spares-plan: g125-spares-plan-lane g125-spares-plan-top
+g125-spares-plan-lane: $(G125_LANE)/final.def
+	@mkdir -p build/spares_plan
+	SPARE_START=$(G125_LANE)/final.odb SPARE_CELLS=build/spares_plan/gc_lane_g125_cells.csv \
+	  $(PNR) -no_init flow/spares/cells.tcl > build/spares_plan/gc_lane_g125_cells.log 2>&1
+	python3 flow/spares/plan.py build/spares_plan/gc_lane_g125_cells.csv flow/spares/cluster.csv gc_lane \
+	  build/spares_plan/gc_lane_g125.plan.csv
+	diff $(G125_LANE_PLAN) build/spares_plan/gc_lane_g125.plan.csv
+
+g125-spares-plan-top: $(G125_TOP)/final.def
+	@mkdir -p build/spares_plan
+	SPARE_START=$(G125_TOP)/final.odb SPARE_CELLS=build/spares_plan/sequim_gc_g125_cells.csv \
+	  $(PNR) -no_init flow/spares/cells.tcl > build/spares_plan/sequim_gc_g125_cells.log 2>&1
+	python3 flow/spares/plan.py build/spares_plan/sequim_gc_g125_cells.csv flow/spares/cluster.csv sequim_gc \
+	  build/spares_plan/sequim_gc_g125.plan.csv
+	diff $(G125_TOP_PLAN) build/spares_plan/sequim_gc_g125.plan.csv
+
+# the top's final stage writes its database beside the DEF
+$(G125_TOP)/final.odb: $(G125_TOP)/final.def
+
+$(eval $(call spare_stages,$(G125_LANE_SPARES),$(G125_LANE)/final.odb,$(G125_LANE_PLAN),$(spare_lane_macros),,Metal2-Metal5,14_eco))
+$(eval $(call spare_stages,$(G125_TOP_SPARES),$(G125_TOP)/final.odb,$(G125_TOP_PLAN),$(spare_top_macros),$(G125_LANE_SPARES)/gc_lane.lef,Metal2-Metal5,15_eco))
+
+# the spared lane: the lane's final stage, views and layout
+g125_spared_lane_env := LANE_BUILD=$(G125_LANE_SPARES) LANE_SDC=constraints/gc_lane_g125.func.sdc LANE_SETTINGS=flow/g125/lane.tcl
+$(G125_LANE_SPARES)/final.odb $(G125_LANE_SPARES)/final.def $(G125_LANE_SPARES)/final.v \
+  $(foreach corner,slow typ fast,$(G125_LANE_SPARES)/final_$(corner).spef) &: flow/lane/final.tcl $(G125_LANE_SPARES)/14_eco.odb
+	$(g125_spared_lane_env) $(PNR) -no_init $< > $(G125_LANE_SPARES)/logs/final.log 2>&1 \
+	  || { tail -n 40 $(G125_LANE_SPARES)/logs/final.log; exit 1; }
+
+$(G125_LANE_SPARES)/final.gds: flow/lane/gds.py $(G125_LANE_SPARES)/final.def
+	$(GDS_MERGE) -r $< -rd def_file=$(G125_LANE_SPARES)/final.def -rd gds_file=$@ \
+	  -rd map_file=$(platform_dir)/sg13g2.map -rd "lef_files=$(lane_lefs)" -rd "cell_gds_files=$(lane_cell_gds)" \
+	  > $(G125_LANE_SPARES)/logs/gds.log 2>&1 || { tail -n 40 $(G125_LANE_SPARES)/logs/gds.log; exit 1; }
+	@tail -n 1 $(G125_LANE_SPARES)/logs/gds.log
+
+$(G125_LANE_SPARES)/gc_lane.lef: flow/lane/abstract.tcl $(G125_LANE_SPARES)/final.odb
+	$(g125_spared_lane_env) $(PNR) -no_init $< > $(G125_LANE_SPARES)/logs/abstract.log 2>&1 \
+	  || { tail -n 40 $(G125_LANE_SPARES)/logs/abstract.log; exit 1; }
+
+# each corner's timing view in a session of its own
+$(G125_LANE_SPARES)/gc_lane_%.lib: flow/lane/timing_model.tcl $(G125_LANE_SPARES)/final.odb
+	$(g125_spared_lane_env) LANE_CORNER=$* $(PNR) -no_init $< > $(G125_LANE_SPARES)/logs/timing_model_$*.log 2>&1 \
+	  || { tail -n 40 $(G125_LANE_SPARES)/logs/timing_model_$*.log; exit 1; }
+
+$(G125_LANE_SPARES)/reports/final_%.rpt: flow/lane/clock_report.tcl $(G125_LANE_SPARES)/final.odb
+	$(g125_spared_lane_env) LANE_CORNER=$* $(PNR) -no_init $< > $(G125_LANE_SPARES)/logs/clock_report_$*.log 2>&1 \
+	  || { tail -n 40 $(G125_LANE_SPARES)/logs/clock_report_$*.log; exit 1; }
+
+$(G125_LANE_SPARES)/reports/compare.rpt: flow/spares/compare.py $(G125_LANE)/final.def $(G125_LANE_SPARES)/final.def
+	python3 $< $(G125_LANE)/final.def $(G125_LANE_SPARES)/final.def spare_ sg13g2_fill_ > $@ || { cat $@; exit 1; }
+	@tail -n 1 $@
+
+.PHONY: g125-lane
+g125-lane: $(G125_LANE_SPARES)/final.gds $(G125_LANE_SPARES)/gc_lane.lef $(G125_LANE_SPARES)/reports/compare.rpt \
+  $(G125_LANE_SPARES)/reports/route_check.rpt \
+  $(foreach corner,slow typ fast,$(G125_LANE_SPARES)/gc_lane_$(corner).lib $(G125_LANE_SPARES)/reports/final_$(corner).rpt)
