@@ -27,6 +27,13 @@ $(G125_COPY)/design.json: design.json flow/g125/design.py $(wildcard $(ECO_PATCH
 	rm -rf $(G125_COPY).new
 	touch $@
 
+# the lane's design file at the grade's period; the lane's RTL is release 1.0's
+$(G125_COPY)/gc_lane.json: designs/gc_lane.json flow/g125/design.py
+	mkdir -p $(@D)
+	python3 flow/g125/design.py $< $@ clk=8.00 sdc=constraints/gc_lane_g125.func.sdc
+
+g125-copy: $(G125_COPY)/gc_lane.json
+
 # synthesis of both levels at 8.00 ns
 G125_LANE := build/gc_lane_g125
 G125_TOP := build/sequim_gc_g125

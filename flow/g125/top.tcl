@@ -6,8 +6,8 @@ set fixed_die_width 2099.04
 # the port's logic. The register file's read mux otherwise pulls them north,
 # 2 mm away, and that wire cost the completion count about 0.7 ns.
 set fences {
-  err_cpl_fence {960 230 1040 290} {u_event_counters.err_cpl}
-  moves_issued_fence {860 360 940 420} {u_event_counters.moves_issued}
+  err_cpl_fence {960 330 1040 390} {u_event_counters.err_cpl}
+  moves_issued_fence {860 450 940 510} {u_event_counters.moves_issued}
 }
 
 # clock tree
