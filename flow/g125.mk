@@ -135,7 +135,94 @@ $(G125_LANE_SPARES)/reports/compare.rpt: flow/spares/compare.py $(G125_LANE)/fin
 	python3 $< $(G125_LANE)/final.def $(G125_LANE_SPARES)/final.def spare_ sg13g2_fill_ > $@ || { cat $@; exit 1; }
 	@tail -n 1 $@
 
-.PHONY: g125-lane
-g125-lane: $(G125_LANE_SPARES)/final.gds $(G125_LANE_SPARES)/gc_lane.lef $(G125_LANE_SPARES)/reports/compare.rpt \
+# the level's own flow runs in a make of its own, with the grade's settings
+.PHONY: g125-lane g125-lane-spares
+g125-lane: g125-lane-final
+	$(MAKE) --no-print-directory g125-lane-spares
+
+g125-lane-spares: $(G125_LANE_SPARES)/final.gds $(G125_LANE_SPARES)/gc_lane.lef $(G125_LANE_SPARES)/reports/compare.rpt \
   $(G125_LANE_SPARES)/reports/route_check.rpt \
   $(foreach corner,slow typ fast,$(G125_LANE_SPARES)/gc_lane_$(corner).lib $(G125_LANE_SPARES)/reports/final_$(corner).rpt)
+
+# the spared top: the top's final stage, views and layout, with the grade's
+# spared lane
+g125_spared_top_env := TOP_BUILD=$(G125_TOP_SPARES) TOP_LANE_VIEWS=$(G125_LANE_SPARES) \
+  TOP_SDC=constraints/sequim_gc_g125.func.sdc TOP_SETTINGS=flow/g125/top.tcl
+$(G125_TOP_SPARES)/final.odb $(G125_TOP_SPARES)/final.def $(G125_TOP_SPARES)/final.v $(G125_TOP_SPARES)/final.spef \
+  $(foreach corner,slow typ fast,$(G125_TOP_SPARES)/final_$(corner).spef) &: flow/top/final.tcl $(G125_TOP_SPARES)/15_eco.odb \
+  $(foreach corner,slow typ fast,$(G125_LANE_SPARES)/gc_lane_$(corner).lib)
+	$(g125_spared_top_env) $(PNR) -no_init $< > $(G125_TOP_SPARES)/logs/final.log 2>&1 \
+	  || { tail -n 40 $(G125_TOP_SPARES)/logs/final.log; exit 1; }
+	@cat $(G125_TOP_SPARES)/reports/final.rpt
+
+$(G125_TOP_SPARES)/reports/final_timing_%.rpt: flow/top/route_timing.tcl $(G125_TOP_SPARES)/final.def
+	$(g125_spared_top_env) TOP_MODE=$* $(PNR) -no_init $< > $(G125_TOP_SPARES)/logs/route_timing_$*.log 2>&1 \
+	  || { tail -n 40 $(G125_TOP_SPARES)/logs/route_timing_$*.log; exit 1; }
+	@head -n 4 $@
+
+$(G125_TOP_SPARES)/final.gds: flow/top/gds.py $(G125_TOP_SPARES)/final.def $(G125_LANE_SPARES)/final.gds $(G125_LANE_SPARES)/gc_lane.lef
+	klayout -b -r $< -rd layout_def=$(G125_TOP_SPARES)/final.def -rd lane_gds=$(G125_LANE_SPARES)/final.gds \
+	  -rd lane_lef=$(G125_LANE_SPARES)/gc_lane.lef -rd out=$@ > $(G125_TOP_SPARES)/logs/gds.log 2>&1 \
+	  || { tail -n 40 $(G125_TOP_SPARES)/logs/gds.log; exit 1; }
+	@tail -n 3 $(G125_TOP_SPARES)/logs/gds.log
+
+$(G125_TOP_SPARES)/reports/compare.rpt: flow/spares/compare.py $(G125_TOP)/final.def $(G125_TOP_SPARES)/final.def
+	python3 $< $(G125_TOP)/final.def $(G125_TOP_SPARES)/final.def spare_ sg13g2_fill_ > $@ || { cat $@; exit 1; }
+	@tail -n 1 $@
+
+# hand-off abstract and timing views, one corner a session
+$(G125_TOP_SPARES)/sequim_gc_%.lib: flow/top/abstract.tcl $(G125_TOP_SPARES)/final.def $(G125_TOP_SPARES)/final_%.spef \
+  $(G125_LANE_SPARES)/gc_lane_%.lib
+	$(g125_spared_top_env) TOP_CORNER=$* $(PNR) -no_init $< > $(G125_TOP_SPARES)/logs/abstract_$*.log 2>&1 \
+	  || { tail -n 20 $(G125_TOP_SPARES)/logs/abstract_$*.log; exit 1; }
+
+$(G125_TOP_SPARES)/sequim_gc.lef: $(G125_TOP_SPARES)/sequim_gc_slow.lib
+
+.PHONY: g125-top g125-top-spares
+g125-top: g125-lane
+	$(MAKE) --no-print-directory g125-top-final
+	$(MAKE) --no-print-directory g125-top-spares
+
+g125-top-spares: $(G125_TOP_SPARES)/final.gds $(G125_TOP_SPARES)/reports/compare.rpt \
+  $(G125_TOP_SPARES)/reports/route_check.rpt $(G125_TOP_SPARES)/sequim_gc.lef \
+  $(G125_TOP_SPARES)/reports/final_timing_func.rpt $(G125_TOP_SPARES)/reports/final_timing_shift.rpt
+
+# Release 1.2's top pins, taken by the grade's floorplan. The table is
+# committed; this target derives it again from release 1.2's abstract and
+# compares.
+$(G125_TOP)/1_floorplan.odb: flow/g125/sequim_gc.pins.csv
+
+.PHONY: g125-pins
+g125-pins: flow/g125/pins.py $(SPARE_TOP)/sequim_gc.lef
+	@mkdir -p build/g125_pins
+	python3 $< $(SPARE_TOP)/sequim_gc.lef build/g125_pins/sequim_gc.pins.csv
+	diff flow/g125/sequim_gc.pins.csv build/g125_pins/sequim_gc.pins.csv
+
+# The project's own checks on both grade levels, with sign-off's parasitics.
+# The chain lengths are the grade's own, traced in its netlists. The masks
+# all change in a new implementation, so the mask check is not run.
+G125_TOP_CHAINS ?=
+G125_LANE_CHAINS ?=
+G125_CHECK_OUT := build/checks/g125
+g125_checks := CHECK_OUT=$(G125_CHECK_OUT) \
+  CHECK_LANE_BUILD=$(G125_LANE_SPARES) CHECK_TOP_BUILD=$(G125_TOP_SPARES) \
+  CHECK_LANE_CONSTRAINTS=gc_lane_g125 CHECK_TOP_CONSTRAINTS=sequim_gc_g125 CHECK_LANE_VIEWS=$(G125_LANE_SPARES) \
+  CHECK_LANE_SPEF='build/signoff/gc_lane_g125/parasitics/{corner}.spef' \
+  CHECK_TOP_SPEF='build/signoff/sequim_gc_g125/parasitics/{corner}.spef' \
+  CHECK_RTL_DIR=$(G125_COPY)/rtl CHECK_LANE_CHAINS="$(G125_LANE_CHAINS)" CHECK_TOP_CHAINS="$(G125_TOP_CHAINS)" \
+  CHECK_LANE_SPARES_DEF=$(G125_LANE_SPARES)/final.def CHECK_TOP_SPARES_DEF=$(G125_TOP_SPARES)/final.def \
+  CHECK_LANE_SPARES_ODB=$(G125_LANE_SPARES)/final.odb CHECK_SPARES_LANE_LEF=$(G125_LANE_SPARES)/gc_lane.lef \
+  CHECK_LANE_SPARES_PLAN=$(G125_LANE_PLAN) CHECK_TOP_SPARES_PLAN=$(G125_TOP_PLAN) \
+  CHECK_ANTENNA_GDS=$(G125_TOP_SPARES)/final.gds
+
+.PHONY: g125-checks
+g125-checks: $(G125_LANE_SPARES)/reports/compare.rpt $(G125_LANE_SPARES)/reports/route_check.rpt \
+  $(G125_TOP_SPARES)/reports/compare.rpt $(G125_TOP_SPARES)/reports/route_check.rpt $(SPARE_TOP)/sequim_gc.lef
+	$(MAKE) --no-print-directory -k checks check-spares check-dropin lockstep lockstep-faults bench-g125 \
+	  bench-hold-mutant $(g125_checks)
+
+# hand-off views of the grade, beside release 1.3's in build/handoff
+.PHONY: g125-handoff
+g125-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_g125 \
+	  HANDOFF_TOP_BUILD=$(G125_TOP_SPARES) HANDOFF_LANE_BUILD=$(G125_LANE_SPARES) $(g125_checks) CHECK_OUT=build/checks/g125_handoff

@@ -229,6 +229,40 @@ foreach entry $south_pins {
   incr index
 }
 
+# A later implementation takes every signal pin from the released abstract
+# and checks that each lands exactly there.
+if {[info exists fixed_pin_table]} {
+  set table [open $fixed_pin_table]
+  set placed 0
+  foreach line [split [read $table] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+      continue
+    }
+    lassign [split $line ,] name layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    foreach want [list $x1 $y1 $x2 $y2] have $found {
+      if {abs($want - $have) > 0.0005} {
+        error "pin $name landed at $found, not at $x1 $y1 $x2 $y2"
+      }
+    }
+    incr placed
+  }
+  close $table
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$placed != $signal_pins} {
+    error "$placed pins in $fixed_pin_table, $signal_pins signal pins in the design"
+  }
+  puts $report "pins: all $placed taken from $fixed_pin_table"
+}
+
 # pins by edge and layer
 set edges {}
 set top_dbu [ord::microns_to_dbu $die_height]
