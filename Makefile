@@ -63,7 +63,12 @@ CI_STEPS := \
   "placed lane equivalence:$(MAKE) --no-print-directory eq-lane-placed" \
   "lane early checks:signoff run signoff/gc_lane.toml --early build/gc_lane/placed.def --out build/signoff/ci_gc_lane_early" \
   "top early checks:signoff run signoff/sequim_gc.toml --early build/sequim_gc/placed.def --out build/signoff/ci_sequim_gc_early" \
-  "floorplan and scan targets:$(MAKE) --no-print-directory check-floorplan CHECK_DATA=placed"
+  "floorplan and scan targets:$(MAKE) --no-print-directory check-floorplan CHECK_DATA=placed" \
+  "release 1.4 lane function:$(MAKE) --no-print-directory g125-copy && signoff run signoff/gc_lane_g125.toml --only lock,design,bench -j 8 --out build/signoff/ci_gc_lane_g125" \
+  "release 1.4 top function:$(MAKE) --no-print-directory g125-copy && signoff run signoff/sequim_gc_g125.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_g125" \
+  "release 1.4 lane and top placed:$(MAKE) --no-print-directory g125-lane && $(MAKE) --no-print-directory g125-top-place" \
+  "release 1.4 lane early checks:signoff run signoff/gc_lane_g125.toml --early build/gc_lane_g125/placed.def --out build/signoff/ci_gc_lane_g125_early" \
+  "release 1.4 top early checks:signoff run signoff/sequim_gc_g125.toml --early build/sequim_gc_g125/placed.def --out build/signoff/ci_sequim_gc_g125_early"
 
 .PHONY: ci
 ci:
@@ -155,20 +160,43 @@ SIGNOFF_ARGS ?=
 signoff-lane: final-lane
 	signoff run signoff/gc_lane.toml -j 8 $(SIGNOFF_ARGS)
 
-# Release 1.3: every level is built through its releases (the lane of 1.0
-# and its spares, the top of 1.0, its 1.1 ECO, its spares and the 1.3 ECO),
-# the spared lane and the release 1.3 top are signed off, and the project's
-# own checks run on them. Releases 1.0, 1.1 and 1.2 keep their own
-# sign-offs: make signoff-lane, signoff-top, signoff-eco and signoff-spares.
-.PHONY: signoff-eco signoff-spares
+# Release 1.4: every level is built through its releases (the lane of 1.0
+# and its spares, the top of 1.0, its 1.1 ECO, its spares and the 1.3 ECO)
+# and the 125 MHz grade of both levels; the spared lane, the release 1.3 top
+# and both grade levels are signed off, one at a time, and the project's own
+# checks run on them. Releases 1.0 to 1.2 keep their own sign-offs (make
+# signoff-lane, signoff-top, signoff-eco, signoff-spares) and release 1.3
+# its own (make signoff-hold).
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff-eco signoff-spares signoff-hold signoff-g125
 signoff: final-lane
+	$(MAKE) --no-print-directory spares-lane
+	$(MAKE) --no-print-directory final-top gds-top
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory spares-top $(SPARE_TOP)/sequim_gc.lef
+	$(MAKE) --no-print-directory hold-top
+	$(MAKE) --no-print-directory g125-top
+	signoff run signoff/gc_lane_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_hold.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/gc_lane_g125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_g125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -k hold-checks
+	$(MAKE) --no-print-directory -k g125-checks
+
+# the grade alone, on builds of its releases already made
+signoff-g125: g125-top $(SPARE_TOP)/sequim_gc.lef
+	signoff run signoff/gc_lane_g125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_g125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -k g125-checks
+
+signoff-hold: final-lane
 	$(MAKE) --no-print-directory spares-lane
 	$(MAKE) --no-print-directory final-top gds-top
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory spares-top
 	$(MAKE) --no-print-directory hold-top
-	signoff run signoff/gc_lane_spares.toml -j 8 $(SIGNOFF_ARGS)
-	signoff run signoff/sequim_gc_hold.toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/gc_lane_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_hold.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -k hold-checks
 
 signoff-spares: final-lane

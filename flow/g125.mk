@@ -226,3 +226,17 @@ g125-checks: $(G125_LANE_SPARES)/reports/compare.rpt $(G125_LANE_SPARES)/reports
 g125-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_g125 \
 	  HANDOFF_TOP_BUILD=$(G125_TOP_SPARES) HANDOFF_LANE_BUILD=$(G125_LANE_SPARES) $(g125_checks) CHECK_OUT=build/checks/g125_handoff
+
+# The first placed run at 8.00 ns, with release 1.3's settings, and the
+# endpoints it leaves below 0.3 ns.
+G125_FIRST := build/sequim_gc_g125_first
+.PHONY: g125-first-run
+g125-first-run: $(G125_TOP)/synth.v
+	mkdir -p $(G125_FIRST)
+	cp $(G125_TOP)/synth.v $(G125_FIRST)/synth.v
+	$(MAKE) --no-print-directory place-top $(g125_top_vars) TOP_BUILD=$(G125_FIRST) TOP_NETLIST=$(G125_FIRST)/synth.v \
+	  TOP_SETTINGS=flow/g125/top_first.tcl
+	$(g125_top_vars) TOP_BUILD=$(G125_FIRST) TOP_SETTINGS=flow/g125/top_first.tcl PATHS_LIMIT=0.3 \
+	  PATHS_REPORT=$(G125_FIRST)/reports/paths.rpt $(PNR) -no_init flow/g125/paths.tcl > $(G125_FIRST)/logs/paths.log 2>&1 \
+	  || { tail -n 20 $(G125_FIRST)/logs/paths.log; exit 1; }
+	@head -n 30 $(G125_FIRST)/reports/paths.rpt

@@ -26,3 +26,11 @@ set macro_clock_reach 450
 set fences {
   scanner_counts {60 535 170 645} {u_scanner.count_live u_scanner.count_group u_scanner.count_step u_scanner.count_last}
 }
+
+# repair
+# The reset synchronizer drives a tree built by place, which the repairs
+# leave alone (the plan, section Release 1.4).
+set reset_trees {lane_rst_n$_DFF_P_}
+set reset_fanout 8
+set reset_leaf_cell sg13g2_buf_4
+set reset_upper_cell sg13g2_buf_8

@@ -30,3 +30,11 @@ set sram_leads {
   u_stage_lba 0.30
   u_stage_dst 0.30
 }
+
+# repair
+# Each reset synchronizer drives a tree built by place, which the repairs
+# leave alone (the plan, section Release 1.4).
+set reset_trees {u_reset_sync_clk.stage2_n$_DFF_P_ u_reset_sync_cfg.stage2_n$_DFF_P_}
+set reset_fanout 8
+set reset_leaf_cell sg13g2_buf_4
+set reset_upper_cell sg13g2_buf_8

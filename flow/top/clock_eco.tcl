@@ -200,13 +200,23 @@ for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
 
   # lanes first: each at the drive size that comes closest to the fastest
   # arrival of the latest lane
+  # A branch that was the latest at the tree has no drive buffer and keeps
+  # its arrival.
   set fastest {}
   foreach lane $lanes {
+    if {![dict exists $drives $lane]} {
+      lappend fastest [branch_time $lane]
+      continue
+    }
     set times [size_drive $lane 0.0]
     lappend fastest [tcl::mathfunc::min {*}[dict values $times]]
   }
   set reference [tcl::mathfunc::max {*}$fastest]
   foreach lane $lanes {
+    if {![dict exists $drives $lane]} {
+      lappend report_lines [format "  %-22s no drive buffer, %+.3f ns off" $lane [expr {[branch_time $lane] - $reference}]]
+      continue
+    }
     size_drive $lane $reference
     lappend report_lines [format "  %-22s drive %s, %+.3f ns off" $lane \
       [[[$block findInst [drive_cell $lane]] getMaster] getName] [expr {[branch_time $lane] - $reference}]]
@@ -214,6 +224,10 @@ for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
 
   dict for {branch time} $start {
     if {$branch in $lanes} {
+      continue
+    }
+    if {![dict exists $drives $branch]} {
+      lappend report_lines [format "  %-22s no drive buffer, %+.3f ns off" $branch [expr {$time - $reference}]]
       continue
     }
     set now [branch_time $branch]
