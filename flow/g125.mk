@@ -218,7 +218,7 @@ g125_checks := CHECK_OUT=$(G125_CHECK_OUT) \
 .PHONY: g125-checks
 g125-checks: $(G125_LANE_SPARES)/reports/compare.rpt $(G125_LANE_SPARES)/reports/route_check.rpt \
   $(G125_TOP_SPARES)/reports/compare.rpt $(G125_TOP_SPARES)/reports/route_check.rpt $(SPARE_TOP)/sequim_gc.lef
-	$(MAKE) --no-print-directory -k checks check-spares check-dropin lockstep lockstep-faults bench-g125 \
+	$(MAKE) --no-print-directory -k checks check-spares check-dropin g125-reset-report lockstep lockstep-faults bench-g125 \
 	  bench-hold-mutant $(g125_checks)
 
 # hand-off views of the grade, beside release 1.3's in build/handoff
@@ -240,3 +240,26 @@ g125-first-run: $(G125_TOP)/synth.v
 	  PATHS_REPORT=$(G125_FIRST)/reports/paths.rpt $(PNR) -no_init flow/g125/paths.tcl > $(G125_FIRST)/logs/paths.log 2>&1 \
 	  || { tail -n 20 $(G125_FIRST)/logs/paths.log; exit 1; }
 	@head -n 30 $(G125_FIRST)/reports/paths.rpt
+
+# the reset trees of both grade levels with sign-off's parasitics, and
+# release 1.3's with the flow's own for comparison
+.PHONY: g125-reset-report
+g125-reset-report:
+	@mkdir -p $(G125_CHECK_OUT)/reset
+	RESET_LEVEL=lane LANE_BUILD=$(G125_LANE_SPARES) LANE_SDC=constraints/gc_lane_g125.func.sdc LANE_SETTINGS=flow/g125/lane.tcl \
+	  RESET_SPEF='build/signoff/gc_lane_g125/parasitics/{corner}.spef' RESET_REPORT=$(G125_CHECK_OUT)/reset/gc_lane.rpt \
+	  $(PNR) -no_init flow/g125/reset_report.tcl > $(G125_CHECK_OUT)/reset/gc_lane.log 2>&1 \
+	  || { tail -n 20 $(G125_CHECK_OUT)/reset/gc_lane.log; exit 1; }
+	RESET_LEVEL=top $(g125_spared_top_env) \
+	  RESET_SPEF='build/signoff/sequim_gc_g125/parasitics/{corner}.spef' RESET_REPORT=$(G125_CHECK_OUT)/reset/sequim_gc.rpt \
+	  $(PNR) -no_init flow/g125/reset_report.tcl > $(G125_CHECK_OUT)/reset/sequim_gc.log 2>&1 \
+	  || { tail -n 20 $(G125_CHECK_OUT)/reset/sequim_gc.log; exit 1; }
+	RESET_LEVEL=lane LANE_BUILD=$(SPARE_LANE) LANE_SETTINGS=flow/g125/lane.tcl \
+	  RESET_SPEF='$(SPARE_LANE)/final_%.spef' RESET_REPORT=$(G125_CHECK_OUT)/reset/gc_lane_release13.rpt \
+	  $(PNR) -no_init flow/g125/reset_report.tcl > $(G125_CHECK_OUT)/reset/gc_lane_release13.log 2>&1 \
+	  || { tail -n 20 $(G125_CHECK_OUT)/reset/gc_lane_release13.log; exit 1; }
+	RESET_LEVEL=top TOP_BUILD=$(HOLD_BUILD) TOP_LANE_VIEWS=$(SPARE_LANE) TOP_SETTINGS=flow/g125/top.tcl \
+	  RESET_SPEF='$(HOLD_BUILD)/final_%.spef' RESET_REPORT=$(G125_CHECK_OUT)/reset/sequim_gc_release13.rpt \
+	  $(PNR) -no_init flow/g125/reset_report.tcl > $(G125_CHECK_OUT)/reset/sequim_gc_release13.log 2>&1 \
+	  || { tail -n 20 $(G125_CHECK_OUT)/reset/sequim_gc_release13.log; exit 1; }
+	@cat $(G125_CHECK_OUT)/reset/*.rpt

@@ -21,10 +21,10 @@ set fences {
 }
 
 # clock tree
-# Each staging SRAM leads the register mean by 0.30 ns. The reads had
-# 0.50 ns at the first placed run with ideal clocks, and the lead is the
-# largest that keeps the earliest SRAM pin 0.45 ns ahead of the mean with
-# 0.15 ns left for the lanes' latest registers (the plan, section Release 1.4).
+# Each staging SRAM leads the register mean by 0.30 ns. With ideal clocks the
+# reads had 0.13 to 0.25 ns in the first placed run, and the skew target caps
+# a lead at about 0.45 ns, of which 0.30 ns leaves 0.15 ns for the lanes'
+# latest registers (the plan, section Release 1.4).
 set sram_leads {
   u_stage_src 0.30
   u_stage_lba 0.30
