@@ -542,3 +542,112 @@ in the testbench notes of the patched copy.
      - the splice step of the ECO (every start statement of each tapped
        net kept), ``frozen`` layer items of the release 1.3 sign-off, and
        the mask check
+
+Release 1.4: the 125 MHz grade
+------------------------------
+
+Rows G1 to G7 are the findings on the plan for the grade, and rows R1 to R3
+the findings on release 1.3 that the grade settles. Each names the test or
+run of the release 1.4 build that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan named the lane's 512x32 read as the bound of the grade and
+       gave the staging reads the same margin. Release 1.3's lane has no
+       internal path below 1.2 ns, but the top's staging reads have +0.642 to
+       +0.704 ns at 8.70 ns with leads of 0.15 to 0.20 ns, so at 8.00 ns they
+       sit at -0.06 to 0.00 ns. The released lead rule asks for leads near
+       0.9 ns at 8.00 ns, which would take the flat skew to about 1.1 ns.
+     - serious
+     - The plan derives the read margin from the read's own 7.30 ns, caps a
+       lead at about 0.45 ns by the skew target, names the known failures,
+       and derives the leads again from the first placed run: 0.30 ns for
+       the staging SRAMs, 0.15 ns for the lane's.
+     - first placed run g125-p1 and its path table; flat timing and the flat
+       clock report of the grade (``make g125-checks``)
+   * - G2
+     - 4.3 x 8.00 / 8.70 = 3.954 ns, which the plan rounded down to 3.95 ns
+       in the block's favour.
+     - moderate
+     - 4.00 ns for ``load_*``, ``move_*`` and the top's scan data ports in
+       ``func``.
+     - the grade's locked limits and sign-off ``sdc`` (run g125-top-s2)
+   * - G3
+     - A grade RTL that adds a register in the packer moves every move
+       command one cycle later and still passes the bench, which checks
+       moves by order and gives ``DST_NEXT``, ``DST_LEFT`` and ``ERR_BEAT`` a
+       window. Release 1.1's RTL, the comparison's only fault, fails at the
+       first ``ID`` read and shows nothing about cycles.
+     - moderate
+     - The lockstep comparison judges cycles and is seen to fail on a packer
+       that allocates one cycle late and on an ``ERR_BEAT`` that counts one
+       cycle late. The bench fault is planted on ``ERR_CPL``.
+     - faults ``lockstep_packer_late``, ``lockstep_err_beat_late``,
+       ``lockstep_release_1p1_rtl`` and ``err_cpl_one_cycle_late`` of
+       ``signoff/sequim_gc_g125.toml``; ``make lockstep-faults``
+   * - G4
+     - A restructured counter that drops the carry at 0xFFFF_FFFF, or sets
+       no flag on a wrap, passes the bench and random traffic, which never
+       reach 2^32 events.
+     - moderate
+     - The lockstep comparison presets both designs' counters near
+       2^32 - 1 in the same cycle. The grade restructures no counter.
+     - ``make lockstep`` (every counter wraps 18 to 37 times a seed)
+   * - G5
+     - The plan quoted the destination count's path from the top's own
+       sign-off (+0.409 ns), where the flat check reads +0.123 ns.
+     - moderate
+     - The grade is judged on flat figures, quoted beside each level's.
+     - flat timing of the grade in every mode and corner (``make
+       g125-checks``)
+   * - G6
+     - A new synthesis and scan stitch change the chain lengths that the
+       chip's scan test uses, while the plan said nothing changes at the
+       pins.
+     - minor
+     - The integration notes list the grade's chain lengths, and the scan
+       shift check traces them in the grade's netlists.
+     - scan shift check on the grade (``make g125-checks``)
+   * - G7
+     - The outlines are fixed, and with the spares in the lane has about 1.1
+       points and the top 0.9 points below the ceiling of 58%, which any
+       upsizing must fit in.
+     - minor
+     - The plan states the headroom, and each run record gives its
+       utilization.
+     - utilization in the floorplan and scan target check of the grade
+   * - R1
+     - A hand-made mutant that drops the ``spine_move_valid`` term of
+       ``HOLDING`` survives the bench, because the term cannot be seen at
+       the ports.
+     - moderate
+     - A check bound into the top (``bench/gc_holding_check.sv``) stops
+       the run when ``HOLDING`` reads 1 with a formed move command in either
+       relay. It is built into the project's bench runs of release 1.3 and
+       the grade, since sign-off refuses a bench that reaches inside the
+       block.
+     - ``make bench-hold-mutant`` (the workload run fails on the check),
+       ``make bench-hold13`` and ``make bench-g125`` (twelve of twelve pass)
+   * - R2
+     - Committed sign-off excerpts began with the build machine's absolute
+       log path.
+     - minor
+     - The excerpts carry ``build/`` paths.
+     - the excerpts under ``runs/``
+   * - R3
+     - The README gave 26 min 31 s for the release 1.3 run, where a clean
+       clone on another 15-core machine took 66 min 28 s, the top's mutants
+       alone about 20 minutes.
+     - minor
+     - Each run time is stated with the machine's core count and the job
+       counts, and ``make signoff`` with the grade is kept inside a six-hour
+       session.
+     - the release record, section Release 1.4

@@ -585,3 +585,141 @@ from the RTL. Its twelve runs are listed in the testbench's own document. The
 compare-and-swap protocol was model-checked in Murphi (``make model``), as
 described in the model checking document, and each counterexample is a
 directed case of the ``hazards`` run.
+
+Release 1.4: the 125 MHz grade
+------------------------------
+
+The grade implements both levels of release 1.3 again with ``clk`` at 8.00 ns
+and ``clk_cfg`` at 16.00 ns, divided from ``clk`` with rising edges aligned.
+Its function is release 1.3's RTL as patched, cycle for cycle, and it drops
+into the chip in place of release 1.3: the outlines, pins and pin order of
+both levels, the lane instances and orientations, the SRAM placements and the
+power grid are release 1.2's. Cells, clock trees, reset trees and routing
+are new. The build is ``flow/g125.mk`` with the settings
+``flow/g125/lane.tcl`` and ``flow/g125/top.tcl`` on the release 1.0 flow.
+
+Budgets
+~~~~~~~
+
+Each top interface keeps its share of the period, rounded up to 0.05 ns
+against the block: 4.3 x 8.00 / 8.70 = 3.954 ns gives 4.00 ns for loads and
+move commands, and likewise 3.60 ns for completions, 3.25 ns for the map cache
+and 6.45 ns of 16.00 ns for AXI4-Lite. The top's scan data ports in ``func``
+keep the load stream's 4.00 ns, and the scan ports in ``shift`` keep 16.0 ns
+of 40.0 ns. Uncertainty, derates, drivers and loads are release 1.3's.
+
+The lane budgets are one set for all four placements, counted from the mean
+clock arrival at the lane's registers. The spine's share of each group does
+not shrink with the period, so the groups keep their release 1.3 budgets
+where the lane's own share still fits in 8.00 ns, and two are cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pins
+     - Release 1.3
+     - Largest flat delay outside, release 1.3
+     - Grade
+     - Reason
+   * - ``rst_n`` input
+     - 1.0 ns
+     - 0.63 ns
+     - 1.0 ns
+     -
+   * - ``fill_*`` input
+     - 1.5 ns
+     - 0.85 ns
+     - 1.5 ns
+     -
+   * - ``fill_*`` output
+     - 6.5 ns
+     - 5.21 ns
+     - 6.0 ns
+     - synthesis at 8.00 ns missed ``fill_ready`` by 0.09 ns at 6.5 ns
+   * - ``desc_*`` input
+     - 3.5 ns
+     - 2.09 ns
+     - 3.5 ns
+     -
+   * - ``desc_*`` output
+     - 4.0 ns
+     - 2.94 ns
+     - 4.0 ns
+     -
+   * - ``scan_*``, in ``func``
+     - 6.5 ns
+     - 5.70 ns
+     - 6.2 ns
+     - the lane's scan inputs had +0.624 ns at 8.70 ns, -0.08 ns at 8.00 ns
+   * - ``scan_*``, in ``shift``
+     - 18.0 ns
+     -
+     - 18.0 ns
+     -
+
+SRAM read margin and clock leads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 512x32 read registered at the SRAM's pins takes 6.70 ns at the slow corner,
+7.04 ns with the 5% derate and 7.30 ns with the setup uncertainty, which
+leaves about 0.7 ns of 8.00 ns for wire and the capturing register's setup
+before any lead. The lead that an SRAM clock pin may take is capped by the
+skew target: the latest registers arrive up to about 0.15 ns after their
+level's mean, so the earliest SRAM pin may lead the mean by about 0.45 ns.
+The leads of release 1.3 were derived at 8.70 ns and are not used.
+
+In the first placed run (g125-p1 in the grade's run record), with ideal
+clocks, the staging reads had +0.133 ns (``u_stage_src``), +0.193 ns
+(``u_stage_dst``) and +0.253 ns (``u_stage_lba``), and the lane's reads
++0.50 ns (``u_revmap``), +0.85 ns (``u_bitmap_lo``) and +1.15 ns
+(``u_bitmap_hi``). The rule of release 1.0, what a read lacks of 0.6 ns and
+at least 0.15 ns, asks 0.35 to 0.47 ns of the staging SRAMs, near the cap.
+They take 0.30 ns, which leaves 0.15 ns of the cap for the spread of the
+lanes' registers and of the top's branches. The lane's SRAMs take 0.15 ns,
+within 0.10 ns.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the repairs buffered each reset net as timing asked, and the
+top's ``clk`` reset reached the tag pool's busy flops through chains up to 24
+buffers deep. In the grade each synchronizer's output (``u_reset_sync_clk``,
+``u_reset_sync_cfg`` and the lane's ``lane_rst_n``) drives a tree built by
+place right after scan stitching: the buffers of synthesis and placement are
+taken out, the loads are split along the longer side of their spread into
+groups of eight, each group gets a ``sg13g2_buf_4`` at its centre, and the
+groups are grouped again with ``sg13g2_buf_8`` up to the synchronizer. The
+tree's cells and nets are marked so that the repairs leave them, and the
+detailed placement legalizes them. Recovery and removal are timed at every
+corner by sign-off, and ``make g125-reset-report`` gives each tree's depth,
+buffers and worst slack.
+
+Area headroom
+~~~~~~~~~~~~~
+
+With the spares in, release 1.3 stands at 56.9% (lane) and 57.1% (top) of
+the free area, about 1.1 and 0.9 points under the project's ceiling of 58%,
+that is about 5,800 um2 in the lane and 8,300 um2 in the top. Any upsizing
+for 8.00 ns must fit there. The grade needed no RTL change, the hold term is
+synthesized rather than mapped onto spares, and the planned reset trees take
+fewer buffers than the repair chains did, so the grade keeps to that headroom
+without recovering area.
+
+Placement of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists synthesized at 8.00 ns place differently from release 1.0's, and
+both levels needed settings of their own:
+
+- In the lane the lower bitmap nearly spans the die, so every net between the
+  bands passes the 63 um strip east of it. The placement density is 0.55
+  (0.60 in release 1.0), and the 105 registers of the scanner's count stage,
+  which one clock gate clocks, are fenced north of the lower bitmap beside
+  their capture registers. The memory clock chains hang on trunk nets within
+  450 um of their pins.
+- In the top the ``ERR_CPL`` and ``MOVES_ISSUED`` counters are fenced beside
+  the completion and move logic, clear of the tag pool's rows. The register
+  file's read mux otherwise pulls them 2 mm north, which cost the completion
+  count about 0.7 ns. The west channel's mouth is kept at 25% density, because
+  release 1.2's pins bring the map cache wires in there. Every signal pin is
+  taken from release 1.2's abstract.

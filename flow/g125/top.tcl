@@ -38,3 +38,11 @@ set reset_trees {u_reset_sync_clk.stage2_n$_DFF_P_ u_reset_sync_cfg.stage2_n$_DF
 set reset_fanout 8
 set reset_leaf_cell sg13g2_buf_4
 set reset_upper_cell sg13g2_buf_8
+
+# eco
+# The repairs of this netlist took the buffers of two ports out, and the
+# reset synchronizers' reset net read 2.54 ns of slew at sign-off against a
+# limit of 2.51 ns, under the limit by the flow's extraction. The routed
+# database gets port buffers back and a slew repair with 10% in hand.
+set eco_port_buffer_cell sg13g2_buf_2
+set eco_slew_margin 10

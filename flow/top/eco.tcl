@@ -20,6 +20,34 @@ foreach scene {slow typ fast} {
   }
 }
 
+# Inputs whose port meets logic with no buffer of its own, where a setting
+# asks for port buffers. Timing repair takes a port's buffer out when that
+# gains slack, and sign-off wants one at every port.
+set unbuffered [dict create]
+if {[info exists eco_port_buffer_cell]} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [$bterm getName] in {clk clk_cfg}} {
+      continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]
+          && $master ne $antenna_cell} {
+        lappend logic [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $logic] > 0} {
+      dict set unbuffered [$bterm getName] $logic
+    }
+  }
+}
+if {[dict size $unbuffered] > 0 || [info exists eco_slew_margin]} {
+  incr misses
+}
+
 if {$misses == 0} {
   lappend summary "eco: nothing to repair"
 } else {
@@ -27,6 +55,23 @@ if {$misses == 0} {
   remove_fillers
   set_route_adjustments
   global_route -start_incremental
+  dict for {port pins} $unbuffered {
+    set box [[$block findBTerm $port] getBBox]
+    set core [$block getCoreArea]
+    set inset [ord::microns_to_dbu 5.0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    insert_buffer -load_pins $pins -buffer_cell $eco_port_buffer_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_port_buffer_ -net_name eco_port_net_
+    lappend summary "eco: buffer put at port $port before [llength $pins] loads"
+  }
+
+  # Slew is repaired with some of each limit in hand where a setting asks,
+  # since the flow's extraction can read a long net under sign-off's.
+  if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+  }
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

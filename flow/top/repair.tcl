@@ -15,6 +15,9 @@ report_design_area
 # A buffer at each port, then slew, load and fanout. scan_en is held by case
 # analysis in this mode, which repair would otherwise leave with all of its
 # loads.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set_opt_config -keep_port_buffers 1
+}
 buffer_ports
 repair_design {*}$repair_design_options
 repair_timing -setup -skip_pin_swap
