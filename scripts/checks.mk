@@ -313,6 +313,7 @@ check-selftest: check-placed-views build/sequim_gc_eco/final.v
 	$(call expect_failure,x_reset,$(case_x_reset),'X_RESET unknown axil_rvalid')
 	@$(MAKE) --no-print-directory check-selftest-spares
 	@$(MAKE) --no-print-directory check-selftest-masks
+	@$(MAKE) --no-print-directory check-selftest-dropin
 	@echo "check-selftest: every check failed on its bad input"
 
 # Release 1.2's top against release 1.1's, where the spare cells change
