@@ -18,13 +18,13 @@ gc_lane_g125,core_area_um2,874250
 gc_lane_g125,die_area_um2,891106
 gc_lane_g125,excepted_endpoints,0
 gc_lane_g125,exceptions,3
-gc_lane_g125,hold_slack_ns,0.101001
+gc_lane_g125,hold_slack_ns,0.100979
 gc_lane_g125,period_ns,8
-gc_lane_g125,power_mw,10.7582
-gc_lane_g125,setup_slack_ns,0.247456
+gc_lane_g125,power_mw,10.7597
+gc_lane_g125,setup_slack_ns,0.246657
 gc_lane_g125,synth_cells,14171
 gc_lane_g125,timed_endpoints,11241
-gc_lane_g125,wire_length_um,1.12738e+06
+gc_lane_g125,wire_length_um,1.12792e+06
 gc_lane_spares,bench_retired_per_kcycle,500
 gc_lane_spares,cell_area_um2,302110
 gc_lane_spares,core_area_um2,874250
@@ -67,19 +67,19 @@ sequim_gc_eco,synth_cells,22038
 sequim_gc_eco,timed_endpoints,23302
 sequim_gc_eco,wire_length_um,1.84856e+06
 sequim_gc_g125,bench_retired_per_kcycle,500
-sequim_gc_g125,cell_area_um2,529235
+sequim_gc_g125,cell_area_um2,530480
 sequim_gc_g125,core_area_um2,4.93518e+06
 sequim_gc_g125,die_area_um2,4.93518e+06
 sequim_gc_g125,excepted_endpoints,4
 sequim_gc_g125,exceptions,8
-sequim_gc_g125,hold_slack_ns,0.113936
+sequim_gc_g125,hold_slack_ns,0.109433
 sequim_gc_g125,max_delays_ns,24
 sequim_gc_g125,period_ns,8
-sequim_gc_g125,power_mw,90.187
-sequim_gc_g125,setup_slack_ns,0.112798
+sequim_gc_g125,power_mw,90.1201
+sequim_gc_g125,setup_slack_ns,0.448336
 sequim_gc_g125,synth_cells,22145
 sequim_gc_g125,timed_endpoints,23306
-sequim_gc_g125,wire_length_um,2.11141e+06
+sequim_gc_g125,wire_length_um,2.0903e+06
 sequim_gc_hold,bench_retired_per_kcycle,500
 sequim_gc_hold,cell_area_um2,524980
 sequim_gc_hold,core_area_um2,4.93518e+06
