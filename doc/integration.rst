@@ -221,6 +221,39 @@ to an unused spare of that function:
      - 60
      - 177.4
 
+Release 1.4
+-----------
+
+Release 1.4 is a 125 MHz speed grade of release 1.3: the same function,
+cycle for cycle, with ``clk`` at 8.00 ns and ``clk_cfg`` at 16.00 ns, divided
+from ``clk`` with rising edges aligned as before. Both levels are implemented
+again on every layer, and the grade drops into the chip in place of release
+1.3. Nothing differs at the pins: the outlines, pin names, shapes, layers and
+order of both levels, the lane instances and their orientations and the SRAM
+placements are release 1.2's, which ``make check-dropin`` compares. Software
+sees no change, and ``ID`` still reads 0x5347_4303.
+
+What differs for integration:
+
+- Every view is new: GDS, netlists, parasitics at three corners, LEF (equal
+  to release 1.2's at the pins) and Liberty at three corners of both levels.
+  ``make g125-handoff`` writes them to ``build/handoff_g125``, beside release
+  1.3's in ``build/handoff``.
+- The top's budgets follow the period: loads, move commands and the scan
+  data ports in ``func`` 4.00 ns, completions 3.60 ns, map cache 3.25 ns,
+  AXI4-Lite 6.45 ns of 16.00 ns. The hand-off constraints of the grade name
+  them.
+- The lane's budgets for ``fill_*`` outputs and for the scan ports in
+  ``func`` are 6.0 and 6.2 ns (6.5 ns in release 1.3), as the implementation
+  plan derives.
+- The scan chains are the grade's own: the top's two chains hold
+  TOP_CHAINS flops and each lane's LANE_CHAINS, traced in the grade's
+  netlists by the scan shift check.
+- The lane carries 21 spare clusters (release 1.2's lane 20) and the top 30,
+  by release 1.2's derivation on the grade's own placement. None is used.
+- Each reset synchronizer drives a planned buffer tree. Recovery and removal
+  are timed at every corner.
+
 Hand-off views
 --------------
 

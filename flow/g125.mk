@@ -103,7 +103,9 @@ g125-spares-plan-top: $(G125_TOP)/final.def
 $(G125_TOP)/final.odb: $(G125_TOP)/final.def
 
 $(eval $(call spare_stages,$(G125_LANE_SPARES),$(G125_LANE)/final.odb,$(G125_LANE_PLAN),$(spare_lane_macros),,Metal2-Metal5,14_eco))
-$(eval $(call spare_stages,$(G125_TOP_SPARES),$(G125_TOP)/final.odb,$(G125_TOP_PLAN),$(spare_top_macros),$(G125_LANE_SPARES)/gc_lane.lef,Metal2-Metal5,15_eco))
+# The top's ECO leaves patches a grid wide, which the tie router passed over
+# in the held copy, so the held copy widens them to their layer's width.
+$(eval $(call spare_stages,$(G125_TOP_SPARES),$(G125_TOP)/final.odb,$(G125_TOP_PLAN),$(spare_top_macros),$(G125_LANE_SPARES)/gc_lane.lef,Metal2-Metal5,15_eco,SPARE_PATCH_WIDTH=layer))
 
 # the spared lane: the lane's final stage, views and layout
 g125_spared_lane_env := LANE_BUILD=$(G125_LANE_SPARES) LANE_SDC=constraints/gc_lane_g125.func.sdc LANE_SETTINGS=flow/g125/lane.tcl

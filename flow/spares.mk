@@ -9,7 +9,8 @@ spare_scripts := flow/spares/tables.tcl flow/spares/cluster.csv $(wildcard flow/
 # every start net held, the routed ties spliced into the placed layout, and
 # the fillers put back. $(1) is the build, $(2) the start database, $(3) the
 # plan, $(4) the macros, $(5) the block abstracts, $(6) the layers of the tie
-# routes and $(7) the name that the level's final stage reads.
+# routes, $(7) the name that the level's final stage reads and $(8) settings
+# of the held copy.
 define spare_stages
 $(1)/spares_placed.def: flow/spares/insert.tcl $(2) $(3) $(spare_scripts)
 	@mkdir -p $(1)/logs $(1)/reports
@@ -18,7 +19,7 @@ $(1)/spares_placed.def: flow/spares/insert.tcl $(2) $(3) $(spare_scripts)
 	@grep '^spares:' $(1)/logs/insert.log
 
 $(1)/spares_held.def: flow/spares/hold.py $(1)/spares_placed.def
-	python3 $$< $(spare_tech_lef) $(1)/spares_placed.def $$@ spare_
+	$(8) python3 $$< $(spare_tech_lef) $(1)/spares_placed.def $$@ spare_
 
 $(1)/spares_ties.def: flow/spares/route_ties.tcl $(1)/spares_held.def $(5)
 	SPARE_BUILD=$(1) SPARE_PLAN=$(3) SPARE_MACROS="$(4)" SPARE_BLOCK_LEFS="$(5)" SPARE_LAYERS=$(6) \

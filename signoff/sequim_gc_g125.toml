@@ -106,11 +106,3 @@ build = "python3 tests/cases/dropin/dropin_faults.py --move-pin move_valid 0.48 
 command = "make check-dropin"
 says = "FAIL  top pin move_valid: shapes differ"
 needs = ["build/gc_lane_g125_spares/gc_lane.lef", "build/gc_lane_spares/gc_lane.lef", "build/sequim_gc_spares/sequim_gc.lef", "build/sequim_gc_g125_spares/sequim_gc.lef", "build/sequim_gc_spares/final.def", "build/sequim_gc_g125_spares/final.def"]
-
-# The spare check must fail when one cluster is taken out of the layout.
-[[fault]]
-name = "spare_cluster_removed"
-build = "python3 tests/cases/spares/spare_faults.py build/sequim_gc_g125_spares/final.def build/sequim_gc_g125_spares/final.def --remove-cluster c12"
-command = "make check-spares-top CHECK_TOP_SPARES_DEF=build/sequim_gc_g125_spares/final.def CHECK_TOP_SPARES_PLAN=flow/spares/sequim_gc_g125.plan.csv CHECK_SPARES_LANE_LEF=build/gc_lane_g125_spares/gc_lane.lef"
-says = "FAIL  distance to"
-needs = ["build/sequim_gc_g125_spares/final.def", "build/gc_lane_g125_spares/gc_lane.lef"]

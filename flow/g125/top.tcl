@@ -14,10 +14,14 @@ set mouth_density 25
 
 # Counters whose increment follows a port within the cycle are fenced beside
 # the port's logic. The register file's read mux otherwise pulls them north,
-# 2 mm away, and that wire cost the completion count about 0.7 ns.
+# 2 mm away, and that wire cost the completion count about 0.7 ns. The relays
+# that feed the south lanes are fenced beside those lanes' pins, since left
+# free they went 600 um north and broke the lanes' fill_* input budget.
 set fences {
   err_cpl_fence {960 330 1040 390} {u_event_counters.err_cpl}
   moves_issued_fence {860 450 940 510} {u_event_counters.moves_issued}
+  fill_south2_fence {785 480 865 700} {u_fill_relay_south2}
+  fill_south3_fence {1005 480 1085 700} {u_fill_relay_south3}
 }
 
 # clock tree
@@ -30,6 +34,12 @@ set sram_leads {
   u_stage_lba 0.30
   u_stage_dst 0.30
 }
+
+# The staging capture registers' clock gate spans the SRAM column, and its
+# subtree ended 0.45 ns after the register mean, over the skew target. The
+# routed clock ECO hangs the gate on its branch's drive buffer, ahead of the
+# branch's tap and leaf buffers.
+set gate_leads {u_stage_capture.u_gate.u_cell clk_tap_middle_gates}
 
 # repair
 # Each reset synchronizer drives a tree built by place, which the repairs
@@ -46,3 +56,16 @@ set reset_upper_cell sg13g2_buf_8
 # database gets port buffers back and a slew repair with 10% in hand.
 set eco_port_buffer_cell sg13g2_buf_2
 set eco_slew_margin 10
+
+# With the fences and the gate lead, hold repair in the ECO round took the
+# spared top to 58.0% of the free area, at the ceiling. The round first
+# gives back area off the critical paths, keeping 0.15 ns of setup slack.
+set eco_recover_power 30
+set eco_recover_margin 0.15
+
+# Each lane input must arrive within its budget of the lane's register mean,
+# which the top's constraints do not ask, and desc_ready reached u_lane3
+# 0.07 ns over its 3.5 ns. The ECO round takes that budget, 0.1 ns inside,
+# as a target of its repair. The lane pin's own setup arc counts on top, so
+# the target is stricter than the budget.
+set eco_lane_budgets {desc_ready 3.4}

@@ -6,6 +6,7 @@ name does not start with PREFIX is moved into SPECIALNETS, where the router
 takes it as fixed. Routing the copy then wires only the nets left regular.
 """
 
+import os
 import re
 import sys
 
@@ -76,6 +77,16 @@ def special_statement(layer, width, default_width, text):
         # half is on it too, since it only has to keep other wires away.
         left, bottom = on_grid(x + x1, -1), on_grid(y + y1, -1)
         right, top = on_grid(x + x2, 1), on_grid(y + y2, 1)
+        # Where asked, a patch is no narrower than its layer's wires, since
+        # the router passes over a held shape under the least width.
+        if os.environ.get("SPARE_PATCH_WIDTH") == "layer":
+            short = min(right - left, top - bottom)
+            grow = max(0, default_width - short)
+            grow += grow % (2 * GRID)
+            if right - left <= top - bottom:
+                left, right = left - grow // 2, right + grow // 2
+            else:
+                bottom, top = bottom - grow // 2, top + grow // 2
         if right - left >= top - bottom:
             top += (top - bottom) % (2 * GRID)
             middle = (bottom + top) // 2

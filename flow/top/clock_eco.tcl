@@ -165,6 +165,29 @@ set cell_delay [dict create \
   sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.26 sg13g2_dlygate4sd1_1 0.18 sg13g2_buf_1 0.085]
 set drive_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# A clock gate whose own subtree ends late is moved, where a setting names
+# it, up to its branch's drive buffer: its clock pin joins the drive
+# buffer's output net, ahead of the branch's tap and leaf buffers. The two
+# nets are routed again in the first round.
+set moved_nets {}
+if {[info exists gate_leads]} {
+  foreach {gate branch} $gate_leads {
+    set drive [lsearch -inline -regexp [lmap inst [$block getInsts] {$inst getName}] "^${branch}_drive_\\d+\$"]
+    if {$drive eq ""} {
+      error "gate lead: branch $branch has no drive buffer"
+    }
+    set target [[[$block findInst $drive] findITerm X] getNet]
+    set pin [[$block findInst $gate] findITerm CLK]
+    set source [$pin getNet]
+    unset_dont_touch [list [get_nets [$source getName]] [get_nets [$target getName]] [get_cells $gate]]
+    $pin disconnect
+    $pin connect $target
+    set_dont_touch [list [get_nets [$source getName]] [get_nets [$target getName]]]
+    lappend moved_nets $source $target
+    lappend report_lines "  $gate moved from [$source getName] to [$target getName], behind $drive"
+  }
+}
+
 for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
   set drives [dict create]
   foreach inst [$block getInsts] {
@@ -195,7 +218,7 @@ for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
     dict set probes $branch [branch_probe $branch]
     dict set probe_start $branch [probe_time [dict get $probes $branch] [branch_clock $branch]]
   }
-  set rerouted {}
+  set rerouted [expr {$round == 1 ? $moved_nets : {}}]
   set changes 0
 
   # lanes first: each at the drive size that comes closest to the fastest
@@ -298,8 +321,9 @@ for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
       }
     }
   }
+  # a moved gate's net may have gone with a chain cell taken out
   foreach net $rerouted {
-    if {[$net getWire] ne "NULL"} {
+    if {![catch {$net getWire} wire] && $wire ne "NULL"} {
       dict set touched [$net getName] $net
     }
   }

@@ -48,6 +48,29 @@ if {[dict size $unbuffered] > 0 || [info exists eco_slew_margin]} {
   incr misses
 }
 
+# The lanes' input budgets, where a setting gives them, are targets of this
+# round's repair: each input of a lane must arrive within its budget of the
+# lane's register mean at the slow corner. They are held in this session
+# only and are no constraint of the block.
+if {[info exists eco_lane_budgets]} {
+  set lane_mean [dict get [lane_insertion slow] mean]
+  foreach lane {0 1 2 3} {
+    lassign [clock_edge_arrival u_lane$lane/clk slow] early late
+    foreach {pattern budget} $eco_lane_budgets {
+      set pins [get_pins -quiet u_lane$lane/$pattern]
+      if {[llength $pins] == 0} {
+        error "lane budgets: no pin u_lane$lane/$pattern"
+      }
+      set_max_delay [expr {$late + $lane_mean + $budget}] -to $pins
+    }
+  }
+  lassign [scene_slack slow max] worst total
+  lappend summary [format "eco: lane input budgets as repair targets, worst slow setup %.3f ns" $worst]
+  if {$worst < 0.0} {
+    incr misses
+  }
+}
+
 if {$misses == 0} {
   lappend summary "eco: nothing to repair"
 } else {
@@ -73,6 +96,12 @@ if {$misses == 0} {
     repair_design -slew_margin $eco_slew_margin
   }
   repair_timing -setup -skip_pin_swap
+
+  # Area is given back off the critical paths, where a setting asks, before
+  # hold repair takes its share.
+  if {[info exists eco_recover_power]} {
+    repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental
