@@ -139,7 +139,7 @@ $(G125_LANE_SPARES)/reports/compare.rpt: flow/spares/compare.py $(G125_LANE)/fin
 
 # the level's own flow runs in a make of its own, with the grade's settings
 .PHONY: g125-lane g125-lane-spares
-g125-lane: g125-lane-final
+g125-lane: g125-copy g125-lane-final
 	$(MAKE) --no-print-directory g125-lane-spares
 
 g125-lane-spares: $(G125_LANE_SPARES)/final.gds $(G125_LANE_SPARES)/gc_lane.lef $(G125_LANE_SPARES)/reports/compare.rpt \
