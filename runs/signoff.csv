@@ -67,19 +67,19 @@ sequim_gc_eco,synth_cells,22038
 sequim_gc_eco,timed_endpoints,23302
 sequim_gc_eco,wire_length_um,1.84856e+06
 sequim_gc_g125,bench_retired_per_kcycle,500
-sequim_gc_g125,cell_area_um2,530480
+sequim_gc_g125,cell_area_um2,529337
 sequim_gc_g125,core_area_um2,4.93518e+06
 sequim_gc_g125,die_area_um2,4.93518e+06
 sequim_gc_g125,excepted_endpoints,4
 sequim_gc_g125,exceptions,8
-sequim_gc_g125,hold_slack_ns,0.109433
+sequim_gc_g125,hold_slack_ns,0.112574
 sequim_gc_g125,max_delays_ns,24
 sequim_gc_g125,period_ns,8
-sequim_gc_g125,power_mw,90.1201
-sequim_gc_g125,setup_slack_ns,0.448336
+sequim_gc_g125,power_mw,90.44
+sequim_gc_g125,setup_slack_ns,0.235286
 sequim_gc_g125,synth_cells,22145
 sequim_gc_g125,timed_endpoints,23306
-sequim_gc_g125,wire_length_um,2.0903e+06
+sequim_gc_g125,wire_length_um,2.11013e+06
 sequim_gc_hold,bench_retired_per_kcycle,500
 sequim_gc_hold,cell_area_um2,524980
 sequim_gc_hold,core_area_um2,4.93518e+06
