@@ -247,7 +247,7 @@ What differs for integration:
   ``func`` are 6.0 and 6.2 ns (6.5 ns in release 1.3), as the implementation
   plan derives.
 - The scan chains are the grade's own: the top's two chains hold
-  TOP_CHAINS flops and each lane's LANE_CHAINS, traced in the grade's
+  2,360 flops each and each lane's 1,305 and 1,306, traced in the grade's
   netlists by the scan shift check.
 - The lane carries 21 spare clusters (release 1.2's lane 20) and the top 30,
   by release 1.2's derivation on the grade's own placement. None is used.

@@ -265,3 +265,13 @@ g125-reset-report:
 	  $(PNR) -no_init flow/g125/reset_report.tcl > $(G125_CHECK_OUT)/reset/sequim_gc_release13.log 2>&1 \
 	  || { tail -n 20 $(G125_CHECK_OUT)/reset/sequim_gc_release13.log; exit 1; }
 	@cat $(G125_CHECK_OUT)/reset/*.rpt
+
+# picture of the grade's spared top, for the documents
+$(G125_TOP_SPARES)/final.png: flow/top/picture.tcl $(G125_TOP_SPARES)/final.def
+	QT_QPA_PLATFORM=offscreen $(g125_spared_top_env) TOP_PICTURE=final $(LAYOUT_VIEWER) -no_init $< \
+	  > $(G125_TOP_SPARES)/logs/picture_final.log 2>&1 || { tail -n 40 $(G125_TOP_SPARES)/logs/picture_final.log; exit 1; }
+
+.PHONY: g125-picture
+g125-picture: $(G125_TOP_SPARES)/final.png
+	mkdir -p doc/images
+	convert $< -resize 900x -colors 64 doc/images/sequim_gc_g125.png

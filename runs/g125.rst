@@ -173,22 +173,87 @@ Top
      -
      - 20 (the flow starts detailed routing at 20 or fewer)
      - 57.6% routed
-   * - reset trees (as signed off)
-     - planned reset trees
+   * - reset trees, port buffers and slew in the ECO (run g125-top-s2)
+     - planned reset trees; the routed ECO puts back the buffers of two
+       ports that repair took out and repairs slew with 10% in hand
      -
      - 20
-     - 57.6% routed
+     - 57.7% routed
 
 The pin placer of release 1.0 placed 367 of the grade's pins elsewhere than
 release 1.2 had them, which the drop-in check caught, so the floorplan takes
 every signal pin from a table generated from release 1.2's abstract
 (``flow/g125/pins.py``) and checks that each lands exactly there. With those
 pins the map cache wires crowd the west channel's mouth, which the sparser
-mouth relieves. The routed top has func slow setup +0.003 ns and fast hold
-+0.083 ns by the flow's extraction, hold cells 1.4% of cell area. The lane
-taps of ``u_lane1`` and ``u_lane3`` were the latest at the tree and got no
-drive buffer, so the routed clock ECO keeps them as built, 0.080 ns ahead
-of the reference.
+mouth relieves.
+
+Sign-off run g125-top-s2 of that layout passed (setup +0.448 ns, hold
++0.109 ns, with the lane's Liberty views), but three of the project's own
+checks failed on it:
+
+- The flat ``clk`` skew at the slow corner was 0.788 ns against 0.6 ns. The
+  82 staging capture registers sit behind one clock gate whose subtree spans
+  the SRAM column, five buffers deep, and arrived 0.45 ns after the register
+  mean.
+- The lanes' ``fill_*`` inputs arrived up to 2.157 ns after ``u_lane3``'s
+  register mean against a budget of 1.5 ns. The two relays that feed the
+  south lanes had drifted 600 um north of those lanes' pins.
+- ``desc_ready`` reached ``u_lane0`` 3.657 ns after its mean, against 3.5 ns.
+
+Each was fixed in the layout. Cutting the lane budgets instead would have
+meant synthesizing the lane again, and that netlist overflowed the lane's
+strip at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Global route overflow
+     - Flat ``clk`` skew, slow
+     - Lane budgets
+     - Spared utilization
+   * - run g125-top-s2
+     - 20
+     - 0.788 ns
+     - ``fill_*`` and ``desc_*`` inputs over
+     - 57.7%
+   * - south relays fenced beside their lanes' pins, staging capture gate
+       hung on its branch's drive buffer in the routed clock ECO
+     - 8
+     - 0.421 ns
+     - ``desc_ready`` into ``u_lane3`` 0.07 ns over
+     - 58.0%
+   * - ``desc_ready`` budget as a target of the ECO round's repair
+     - 8
+     - 0.421 ns
+     - held, worst ``desc_ready`` 2.640 ns against 3.5 ns
+     - 58.0% (hold repair added 73 cells)
+   * - area recovered in the ECO round, 0.15 ns of slack kept (as released)
+     - 8
+     - 0.421 ns
+     - held
+     - 57.6%
+
+The figures in this table are the flow's, with its own extraction. The
+relays' fences block free sites that the spare clusters beside them would
+take, and four functions of the top's spares now reach 203.5 to 217.6 um from
+the nearest logic cell against the 200 um rule (listed below). Two ways to
+close it were tried and both broke the spare stages. Taking the fences out
+before the spares go in let a tie route short a held wire, and treating the
+fences as keep-outs in the plan's derivation made the spares' placement fail
+to legalize. Area recovery with 0.1 ns of slack kept also let a tie route
+short a held wire. In both cases the router's rule check caught the short.
+
+Sign-off run g125-top-s3, on the layout released, ran in a clean clone of
+commit 294f105 with ``--record``, after the grade lane had passed its whole
+run there (``signoff run signoff/gc_lane_g125.toml``, the lane's recorded
+figures reproduced). Its figures: setup +0.235 ns (func, slow), hold
++0.113 ns (fast), shift setup +16.844 ns, lines 99.75% and branches 99.72%,
+mutants 100% and 95.0%, static drop 0.064%, 29,295 placed cells,
+529,337 um2 of cells. The top's power is 90.44 mW once each lane counts with
+its own run; before the lane's run in that clone the command counted the
+lanes by their Liberty alone and read 47.40 mW, so the power figure was
+recorded again after it (``--only power,lvs,levels``).
 
 Reset distribution
 ------------------
