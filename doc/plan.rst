@@ -702,8 +702,12 @@ the free area, about 1.1 and 0.9 points under the project's ceiling of 58%,
 that is about 5,800 um2 in the lane and 8,300 um2 in the top. Any upsizing
 for 8.00 ns must fit there. The grade needed no RTL change, the hold term is
 synthesized rather than mapped onto spares, and the planned reset trees take
-fewer buffers than the repair chains did, so the grade keeps to that headroom
-without recovering area.
+fewer buffers than the repair chains did. The lane ends at 55.8% before its
+spares. In the top, the fences and the moved clock gate below took the spared
+top to 58.0%, at the ceiling, mostly in hold cells of the last repair round,
+so that round first gives back area off the critical paths, keeping 0.15 ns
+of setup slack (``repair_timing -recover_power``): the spared top ends at
+57.6%.
 
 Placement of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -720,6 +724,17 @@ both levels needed settings of their own:
 - In the top the ``ERR_CPL`` and ``MOVES_ISSUED`` counters are fenced beside
   the completion and move logic, clear of the tag pool's rows. The register
   file's read mux otherwise pulls them 2 mm north, which cost the completion
-  count about 0.7 ns. The west channel's mouth is kept at 25% density, because
-  release 1.2's pins bring the map cache wires in there. Every signal pin is
-  taken from release 1.2's abstract.
+  count about 0.7 ns. The relays that feed the south lanes
+  (``u_fill_relay_south2`` and ``u_fill_relay_south3``) are fenced beside
+  those lanes' pins, since left free they went 600 um north and broke the
+  lanes' ``fill_*`` input budget. The west channel's mouth is kept at 25%
+  density, because release 1.2's pins bring the map cache wires in there.
+  Every signal pin is taken from release 1.2's abstract.
+- The staging capture registers sit behind one clock gate whose subtree
+  spans the SRAM column and ended 0.45 ns after the register mean. The routed
+  clock ECO hangs that gate on its branch's drive buffer, ahead of the
+  branch's tap and leaf buffers.
+- The top's constraints do not carry the lanes' budgets, and ``desc_ready``
+  reached ``u_lane3`` 0.07 ns over its 3.5 ns. The top's last repair round
+  takes that budget, 0.1 ns inside, as a repair target held in its own
+  session.
