@@ -702,7 +702,7 @@ the free area, about 1.1 and 0.9 points under the project's ceiling of 58%,
 that is about 5,800 um2 in the lane and 8,300 um2 in the top. Any upsizing
 for 8.00 ns must fit there. The grade needed no RTL change, the hold term is
 synthesized rather than mapped onto spares, and the planned reset trees take
-fewer buffers than the repair chains did. The lane ends at 55.8% before its
+fewer buffers than the repair chains did. The lane ends at 57.2% with its
 spares. In the top, the fences and the moved clock gate below took the spared
 top to 58.0%, at the ceiling, mostly in hold cells of the last repair round,
 so that round first gives back area off the critical paths, keeping 0.15 ns

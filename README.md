@@ -1,7 +1,7 @@
 # sequim-gc
 
 sequim-gc is the garbage-collection relocation sequencer of an SSD controller,
-implemented in IHP SG13G2 at 115 MHz. Four hardened lanes each scan a victim
+implemented in IHP SG13G2 at 115 MHz, and in release 1.4 as a 125 MHz grade. Four hardened lanes each scan a victim
 superblock's bitmap, compact its live units in order and look up their LBAs in
 a reverse-map window. A shared top merges the four descriptor streams, assigns
 destination addresses, issues move commands to the flash back end and, on each
@@ -15,6 +15,79 @@ and hold buffers are in (4 x 17,341 and 28,332), and 2,640 spare cells (4 x
 ![routed top](doc/images/sequim_gc_small.png)
 
 ## Status
+
+**Release 1.4** is a 125 MHz speed grade of release 1.3: the same function,
+cycle for cycle, with `clk` at 8.00 ns and `clk_cfg` at 16.00 ns, made as a
+new implementation of both levels on every layer and a drop-in replacement
+for release 1.3 (outlines, pins and pin order, lane instances, SRAM
+placements and the power grid of release 1.2, compared by `make
+check-dropin`). No RTL change was needed: the grade's RTL is release 1.3's
+patched copy (`make g125-copy`), synthesized again against the grade's
+constraints and laid out by the release 1.0 flow with the grade's settings
+(`flow/g125/`). The run record is `runs/g125.rst`, the derivation of the
+budgets, SRAM leads, reset trees and headroom is in the plan (section Release
+1.4), and the integration notes (section Release 1.4) list what differs.
+
+Both grade levels pass the sign-off command at 8.00 ns: the lane in run
+g125-lane-s2 (**SIGNOFF PASS**) and the top in run g125-top-s3, which ran in
+a clean clone of commit 294f105 and recorded the figures below after the
+grade lane had passed its whole run there. The release run of the grade
+(`make signoff SIGNOFF_ARGS=--release` in a clean clone of commit 7410a58,
+which builds every level through its releases and signs off the spared
+lane, the release 1.3 top and both grade levels) was started at 01:38 UTC on
+a 15-core machine with 4 threads for the flows and `-j 8` for the sign-off
+command; its record goes into `runs/release.rst`. Until that record is
+there, release 1.4 is not made. The figures of the project's own checks
+below are those of the flow's extraction on the released layouts, marked so;
+the release run repeats them with the sign-off parasitics. One own check
+misses: the top's spare reach (below).
+
+| Target | Limit | Release 1.3 (runs spares-lane-s2, hold-top-s1) | Release 1.4 grade | Run |
+|---|---|---|---|---|
+| `clk` period, func | 8.70 ns, then 8.00 ns | setup +0.624 ns (lane), +0.409 ns (top) at 8.70 ns | setup +0.247 ns (lane), +0.235 ns (top) at 8.00 ns, slow corner | g125-lane-s2, g125-top-s3 |
+| `clk_cfg` period, func | 17.40 ns, then 16.00 ns | met | met within the top's setup figure | g125-top-s3 |
+| scan shift, shift | 40.0 ns | setup +20.424 ns (lane), +17.163 ns (top) | setup +20.447 ns (lane), +16.844 ns (top) | g125-lane-s2, g125-top-s3 |
+| hold, every mode and corner | 0 | +0.110 ns (lane), +0.111 ns (top) | +0.101 ns (lane), +0.113 ns (top), fast corner | g125-lane-s2, g125-top-s3 |
+| port budgets of the top | loads, moves 4.3 / 4.00 ns, completions 3.9 / 3.60 ns, map cache 3.5 / 3.25 ns, AXI4-Lite 7.0 / 6.45 ns | held | held in the top's own timing | g125-top-s3 `sdc`, `slack` |
+| flat timing across both levels, func and shift, slow, typical and fast | 0 | setup +0.123 ns, hold +0.082 ns | setup +0.061 ns (func, slow), hold +0.096 ns (fast), flow extraction | `make check-flat-timing` on the released layouts |
+| flat insertion, `clk` | at most 5.1 ns | 2.065 ns (slow) | 2.468 ns (slow), flow extraction | `make check-clock-report` |
+| skew per clock across both levels, SRAM pins included | at most 0.6 ns | `clk` 0.366 ns (slow) | `clk` 0.421 ns (slow), 0.280 (typical), 0.214 (fast); `clk_cfg` 0.028 ns (slow); flow extraction | `make check-clock-report` |
+| SRAM clock leads | derived again, at most about 0.45 ns | 0.15 to 0.25 ns | 0.30 ns (staging SRAMs), 0.15 ns (lane SRAMs) as planned | plan, section Release 1.4 |
+| lane port budgets | one set for all four placements | held | held in all four, setup and hold (fill_* output 6.0 ns and scan_* in func 6.2 ns, others as release 1.3); flow extraction | `make check-lane-budgets` |
+| hold buffers | under 10% of cell area | lane 1.58%, top 1.14% | lane 1.80%, top 1.51% | `make check-hold-area` |
+| utilization | 56% +/- 2 at both levels | lane 56.9%, top 57.1% | lane 57.2%, top 57.6% (spares included) | `make check-floorplan` |
+| static IR drop | lane 1.2%, top 1.8% | lane 0.078%, top 0.057% | lane 0.063%, top 0.064% (ideal supplies at the strap pins) | g125-lane-s2, g125-top-s3 `ir` |
+| throughput at a quarter live | at least 450 per 1,000 cycles | 500 | 500 in every run that prints it | g125-top-s3 `bench` |
+| completion to `swap_req_valid` | within 6 cycles without contention | met | met (the release 1.3 bench, unchanged, at 8.00 ns) | g125-top-s3 `bench` |
+| cycles against release 1.3 | every port and register read equal in every cycle | | no mismatch in 16 seeds x 1,000,000 cycles, counters preset through their wrap | `make lockstep` |
+| SRAMs, scan chains | 15, ten | 15, ten | 15, ten (top chains 2,360 and 2,360 flops, lane 1,305 and 1,306; release 1.3: 2,368 and 2,352 at the top) | `macros`, scan shift check |
+| spare cells | 200 um reach, all unused | met | lane met (21 clusters); top misses at four functions, 203.5 to 217.6 um (30 clusters) | spare check |
+| drop-in | LEF and placements of release 1.2 | | equal | `make check-dropin` |
+| coverage, mutants | 90%; 85% and 70% | top lines 99.75%, branches 99.72%; mutants 100% and 95.0% | lane 100%, 100%; 100% and 100%. Top lines 99.75%, branches 99.72%; mutants 100% and 95.0% | g125-lane-s2, g125-top-s3 |
+| DRC, LVS, antennas | clean | clean | clean at both levels | g125-lane-s2, g125-top-s3 |
+| sign-off | SIGNOFF PASS at every level | PASS, PASS | lane SIGNOFF PASS; top passed every check in g125-top-s3 but `levels` and `lvs`, which wanted the lane signed off in the same clone, and `power`, all three passed on the partial run after the lane | g125-lane-s2, g125-top-s3 |
+
+Known limits of the grade, each written down where it is measured:
+
+- The top's spare clusters miss the 200 um reach at four functions beside
+  the fences of the south fill relays and beside the SRAM column (203.5 to
+  217.6 um, `make g125-checks`, spare check). The fences block free sites
+  that those clusters would take; two ways to close it broke the spare
+  stages (`runs/g125.rst`). The top's configuration therefore carries no
+  spare fault.
+- The lane spares by release 1.2's derivation give 21 clusters on the
+  grade's placement (20 in release 1.2), the top's 30.
+- The grade's layout rests on settings that its first trials needed
+  (fences, placement density, channel mouth density, a clock gate hung on
+  its branch's drive buffer, the ECO round's targets and area recovery);
+  global routing of both levels stays within a few tracks of the limit that
+  starts detailed routing, and small changes upstream moved it by more
+  (`runs/g125.rst`).
+- The lane budget check holds for `desc_ready` only because the top's ECO
+  round takes that budget as a repair target; the top's constraints do not
+  carry the lane budgets.
+- The spine's `fill_*` relays and the `ERR_CPL` and `MOVES_ISSUED` counters
+  are fenced; the fences are written into the top's DEF as regions.
 
 **Release 1.3** adds a move hold to the top by a metal-only ECO on the
 spared top of release 1.2: `CONTROL` at 0x01C with bit `HOLD`, which stops
@@ -149,7 +222,10 @@ Known limits, each written down where it is measured:
 - `HOLD` has no asynchronous reset, by design, so it is unknown until
   `clk_cfg` has run three edges with `rst_cfg_n` low. The `spine_move_valid`
   term of `HOLDING` cannot be seen at the ports; a hand-made mutant that
-  drops it survives the bench.
+  drops it passes every bench run at the ports, and fails the workload run
+  once the `HOLDING` check (`bench/gc_holding_check.sv`) is bound into the
+  top, which the project's own bench runs do (`make bench-hold-mutant`) and
+  sign-off's bench cannot.
 - The spares left reach up to 319.4 um from logic (AOI21), over the 200 um
   that release 1.2 placed them for; the integration notes list the reach of
   each function.
@@ -222,16 +298,27 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the lock, design and bench checks of the release 1.1
 configuration on the patched copy, the lock and design checks of both
 release 1.2 configurations, the lock, design and bench checks of the
-release 1.3 configuration on its patched copy, the layout flow of both levels through
-placement, the equivalence proof of the placed lane netlist, the early
-constraint checks and the floorplan and scan target check, and ends with a
-count of passed and failed steps. It took 9 minutes 34 seconds (12 passed,
-0 failed) on commit d0af954, with an empty HOME in a fresh clone, beside the
-release run.
+release 1.3 configuration and of both levels of the release 1.4 grade on
+their patched copies, the layout flow of both levels through placement (of
+release 1.0 and of the grade), the equivalence proof of the placed lane
+netlist, the early constraint checks of both releases and the floorplan and
+scan target check, and ends with a count of passed and failed steps. It took
+17 minutes 14 seconds (17 passed, 0 failed) on commit 294f105 in a fresh
+clone, on a 15-core machine with a sign-off run of the command (`-j 8`) beside
+it for most of that time.
 
-Other targets: `make signoff` (release 1.3: every level through its
-releases, the sign-off command on the spared lane and the release 1.3 top,
-then `make hold-checks`; `SIGNOFF_ARGS=--record` records the figures),
+Other targets: `make signoff` (release 1.4: every level through its
+releases and the grade, the sign-off command on the spared lane, the
+release 1.3 top and both grade levels one at a time with `-j $(SIGNOFF_JOBS)`
+(8), then `make hold-checks` and `make g125-checks`; `SIGNOFF_ARGS=--record`
+records the figures), `make signoff-g125` and `make signoff-hold` (the grade,
+or release 1.3, alone), `make g125-top` (the grade's synthesis, layout,
+spares and views of both levels), `make g125-checks` (the project's own
+checks on the grade, the drop-in check, the reset trees, the lockstep
+comparison and its faults, the bench runs with the bound `HOLDING` check),
+`make g125-handoff` (the grade's hand-off views in `build/handoff_g125`),
+`make g125-first-run` (the first placed run at 8.00 ns), `make lockstep`,
+`make check-dropin`, `make bench-hold13`, `make bench-hold-mutant`,
 `make signoff-lane`, `make signoff-top`, `make signoff-eco` and `make
 signoff-spares` (the sign-offs of releases 1.0, 1.1 and 1.2), `make
 final-lane final-top gds-top` (both levels of release 1.0 to GDS), `make
