@@ -282,3 +282,14 @@ figures below with the flow's extraction for release 1.3.
      - 187
      - 43, 6, +5.927 / +0.174 ns
      - 27, 2, +5.492 / +0.381 ns
+
+Hand-off
+--------
+
+``make g125-handoff`` on the released layouts built the grade's views in
+``build/handoff_g125`` (both levels' GDS, LEF, Liberty and SPEF at three
+corners, netlists, constraints by mode, the flat clock report and the lane
+budget table) and the hand-off check opened them at every corner and mode.
+The flat clock report of the hand-off views gives ``clk`` 2.468 ns of
+insertion and 0.421 ns of skew at the slow corner, and the lane budgets hold
+in all four placements, both with the flow's extraction.

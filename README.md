@@ -265,6 +265,11 @@ check-handoff`). `make density-report` runs the kit's density deck on the
 hand-off GDS of both levels and reports each layer's global density, for the
 chip's fill. The integration notes describe them.
 
+`make g125-handoff` builds the same views of the release 1.4 grade into
+`build/handoff_g125`, beside release 1.3's, with the grade's constraints by
+mode, and opens them by the same hand-off check, which passed on the released
+layouts (flat clock report and lane budget table included).
+
 ## Documents
 
 - `doc/plan.rst`: the implementation plan, with floorplan, clocking, power and
