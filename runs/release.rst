@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 1.4 (grade lane run g125-lane-s2, grade top run g125-top-s3)
+--------------------------------------------------------------------
+
+Release 1.4 is the 125 MHz grade of release 1.3 (``runs/g125.rst``), built
+from commit 7410a58. Commit 7410a58 was cloned into ``/work`` with ``build/``
+linked to an empty directory, and ``make signoff SIGNOFF_ARGS=--release``
+ran there from 01:38 UTC on a 15-core machine, with 4 threads for the flows
+and ``-j 8`` for the sign-off command. It built the lane and top of release
+1.0, the release 1.1 ECO, the spares of release 1.2, the release 1.3 ECO and
+the grade's synthesis, layout, spares and views of both levels in 14
+minutes, then ran ``signoff run --release`` on the four levels one after the
+other in 51 minutes, then ``make hold-checks`` and ``make g125-checks``. The
+layouts of releases 1.0 to 1.3 (the lane, its spares, the 1.0 top, the 1.1
+ECO, the 1.2 spares and the 1.3 top) came out byte for byte those of the
+release 1.3 build. The grade's spared layouts are byte for byte those of the
+clean clone of 294f105 in which run g125-top-s3 recorded the top's figures
+(commit 7410a58 adds only those figures and a make dependency).
+``signoff/pending`` is empty.
+
+Verdicts (``gc_lane/g125_signoff_excerpt.txt`` and
+``sequim_gc/g125_signoff_excerpt.txt`` list each group of checks of the
+grade)::
+
+  SIGNOFF PASS gc_lane_spares: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS sequim_gc_hold: 33 passed; not applicable: rebuilt
+  SIGNOFF PASS gc_lane_g125: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS sequim_gc_g125: 32 passed; not applicable: frozen, rebuilt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (8.70 ns)
+     - Release 1.4 grade (8.00 ns)
+   * - setup, func, slow (lane, top)
+     - +0.624, +0.409 ns
+     - +0.247, +0.235 ns
+   * - hold, fast (lane, top)
+     - +0.110, +0.111 ns
+     - +0.101, +0.113 ns
+   * - flat setup, func, slow / flat hold, fast
+     - +0.123 / +0.082 ns
+     - +0.065 / +0.093 ns
+   * - flat ``clk`` insertion and skew, slow
+     - 2.065, 0.366 ns
+     - 2.449, 0.406 ns
+   * - top reset tree of ``clk``: buffers, depth, recovery (slow), removal (fast)
+     - 295, 24 (flow's extraction)
+     - 200, 3, +4.474 ns, +0.540 ns
+   * - utilization (lane, top), spares included
+     - 56.9%, 57.1%
+     - 57.2%, 57.6%
+   * - top power (workload)
+     - 82.86 mW at 8.70 ns
+     - 90.44 mW at 8.00 ns
+
+Own checks of the grade with sign-off's parasitics: flat timing, the flat
+clock report, the lane budgets in all four placements, hold area, the
+floorplan and scan target check, scan shift through every chain, the
+drop-in check, the reset tree report and the lockstep comparison and its
+four faults passed. The spare check passed on the lane and failed on the
+top, where four functions reach 203.5 to 217.6 um from the nearest logic
+cell against 200 um (``runs/g125.rst``). It stays a listed miss. The bench
+runs with the bound ``HOLDING`` check (``make bench-g125``,
+``make bench-hold-mutant``) ran last; their result is given below.
+
+Not run for release 1.4: ``make drc-extra-top``, the strict antenna deck,
+the density report, ``make check-selftest`` as a whole, and the sign-offs of
+releases 1.0 to 1.2 beyond the spared lane.
+
 Release 1.3 (spared lane run spares-lane-s2, release 1.3 top run hold-top-s1)
 -----------------------------------------------------------------------------
 

@@ -28,34 +28,35 @@ constraints and laid out by the release 1.0 flow with the grade's settings
 budgets, SRAM leads, reset trees and headroom is in the plan (section Release
 1.4), and the integration notes (section Release 1.4) list what differs.
 
-Both grade levels pass the sign-off command at 8.00 ns: the lane in run
-g125-lane-s2 (**SIGNOFF PASS**) and the top in run g125-top-s3, which ran in
-a clean clone of commit 294f105 and recorded the figures below after the
-grade lane had passed its whole run there. The release run of the grade
-(`make signoff SIGNOFF_ARGS=--release` in a clean clone of commit 7410a58,
-which builds every level through its releases and signs off the spared
-lane, the release 1.3 top and both grade levels) was started at 01:38 UTC on
-a 15-core machine with 4 threads for the flows and `-j 8` for the sign-off
-command; its record goes into `runs/release.rst`. Until that record is
-there, release 1.4 is not made. The figures of the project's own checks
-below are those of the flow's extraction on the released layouts, marked so;
-the release run repeats them with the sign-off parasitics. One own check
-misses: the top's spare reach (below).
+From a clean clone of commit 7410a58 (empty `build/`), `make signoff
+SIGNOFF_ARGS=--release` built every level through its releases (releases
+1.0 to 1.3, whose layouts came out byte for byte those of the release 1.3
+build) and the grade of both levels, and gave **SIGNOFF PASS** with
+`--release` at all four signed levels: the spared lane (release 1.2), the
+release 1.3 top, and the grade's lane and top (`signoff/gc_lane_g125.toml`,
+`signoff/sequim_gc_g125.toml`), each with its recorded figures reproduced.
+The four sign-offs took 51 minutes on a 15-core machine, with 4 threads for
+the flows and `-j 8` for the sign-off command, one at a time (the release
+record, `runs/release.rst`, gives each step's time). The project's own
+checks then ran on both releases: every check of release 1.3 passed, and
+every check of the grade but one, the top's spare reach (listed below).
+The figures of the grade below are those of that run, with the sign-off
+parasitics for the project's own checks.
 
 | Target | Limit | Release 1.3 (runs spares-lane-s2, hold-top-s1) | Release 1.4 grade | Run |
 |---|---|---|---|---|
-| `clk` period, func | 8.70 ns, then 8.00 ns | setup +0.624 ns (lane), +0.409 ns (top) at 8.70 ns | setup +0.247 ns (lane), +0.235 ns (top) at 8.00 ns, slow corner | g125-lane-s2, g125-top-s3 |
+| `clk` period, func | 8.70 ns, then 8.00 ns | setup +0.624 ns (lane), +0.409 ns (top) at 8.70 ns | setup +0.247 ns (lane), +0.235 ns (top) at 8.00 ns, slow corner | g125-lane-s2, g125-top-s3, release run |
 | `clk_cfg` period, func | 17.40 ns, then 16.00 ns | met | met within the top's setup figure | g125-top-s3 |
 | scan shift, shift | 40.0 ns | setup +20.424 ns (lane), +17.163 ns (top) | setup +20.447 ns (lane), +16.844 ns (top) | g125-lane-s2, g125-top-s3 |
 | hold, every mode and corner | 0 | +0.110 ns (lane), +0.111 ns (top) | +0.101 ns (lane), +0.113 ns (top), fast corner | g125-lane-s2, g125-top-s3 |
 | port budgets of the top | loads, moves 4.3 / 4.00 ns, completions 3.9 / 3.60 ns, map cache 3.5 / 3.25 ns, AXI4-Lite 7.0 / 6.45 ns | held | held in the top's own timing | g125-top-s3 `sdc`, `slack` |
-| flat timing across both levels, func and shift, slow, typical and fast | 0 | setup +0.123 ns, hold +0.082 ns | setup +0.061 ns (func, slow), hold +0.096 ns (fast), flow extraction | `make check-flat-timing` on the released layouts |
-| flat insertion, `clk` | at most 5.1 ns | 2.065 ns (slow) | 2.468 ns (slow), flow extraction | `make check-clock-report` |
-| skew per clock across both levels, SRAM pins included | at most 0.6 ns | `clk` 0.366 ns (slow) | `clk` 0.421 ns (slow), 0.280 (typical), 0.214 (fast); `clk_cfg` 0.028 ns (slow); flow extraction | `make check-clock-report` |
+| flat timing across both levels, func and shift, slow, typical and fast | 0 | setup +0.123 ns, hold +0.082 ns | setup +0.065 ns (func, slow), hold +0.093 ns (fast) | `make g125-checks`, release run |
+| flat insertion, `clk` | at most 5.1 ns | 2.065 ns (slow) | 2.449 ns (slow), 1.591 (typical), 1.107 (fast) | `make g125-checks`, release run |
+| skew per clock across both levels, SRAM pins included | at most 0.6 ns | `clk` 0.366 ns (slow) | `clk` 0.406 ns (slow), 0.272 (typical), 0.208 (fast) | `make g125-checks`, release run |
 | SRAM clock leads | derived again, at most about 0.45 ns | 0.15 to 0.25 ns | 0.30 ns (staging SRAMs), 0.15 ns (lane SRAMs) as planned | plan, section Release 1.4 |
-| lane port budgets | one set for all four placements | held | held in all four, setup and hold (fill_* output 6.0 ns and scan_* in func 6.2 ns, others as release 1.3); flow extraction | `make check-lane-budgets` |
-| hold buffers | under 10% of cell area | lane 1.58%, top 1.14% | lane 1.80%, top 1.51% | `make check-hold-area` |
-| utilization | 56% +/- 2 at both levels | lane 56.9%, top 57.1% | lane 57.2%, top 57.6% (spares included) | `make check-floorplan` |
+| lane port budgets | one set for all four placements | held | held in all four, setup and hold (`fill_*` output 6.0 ns and `scan_*` in func 6.2 ns, others as release 1.3) | `make g125-checks`, release run |
+| hold buffers | under 10% of cell area | lane 1.58%, top 1.14% | lane 1.80%, top 1.51% | `make g125-checks`, release run |
+| utilization | 56% +/- 2 at both levels | lane 56.9%, top 57.1% | lane 57.2%, top 57.6% (spares included) | `make g125-checks`, release run |
 | static IR drop | lane 1.2%, top 1.8% | lane 0.078%, top 0.057% | lane 0.063%, top 0.064% (ideal supplies at the strap pins) | g125-lane-s2, g125-top-s3 `ir` |
 | throughput at a quarter live | at least 450 per 1,000 cycles | 500 | 500 in every run that prints it | g125-top-s3 `bench` |
 | completion to `swap_req_valid` | within 6 cycles without contention | met | met (the release 1.3 bench, unchanged, at 8.00 ns) | g125-top-s3 `bench` |
@@ -64,8 +65,8 @@ misses: the top's spare reach (below).
 | spare cells | 200 um reach, all unused | met | lane met (21 clusters); top misses at four functions, 203.5 to 217.6 um (30 clusters) | spare check |
 | drop-in | LEF and placements of release 1.2 | | equal | `make check-dropin` |
 | coverage, mutants | 90%; 85% and 70% | top lines 99.75%, branches 99.72%; mutants 100% and 95.0% | lane 100%, 100%; 100% and 100%. Top lines 99.75%, branches 99.72%; mutants 100% and 95.0% | g125-lane-s2, g125-top-s3 |
-| DRC, LVS, antennas | clean | clean | clean at both levels | g125-lane-s2, g125-top-s3 |
-| sign-off | SIGNOFF PASS at every level | PASS, PASS | lane SIGNOFF PASS; top passed every check in g125-top-s3 but `levels` and `lvs`, which wanted the lane signed off in the same clone, and `power`, all three passed on the partial run after the lane | g125-lane-s2, g125-top-s3 |
+| DRC, LVS, antennas | clean | clean | clean at both levels | release run of 7410a58 |
+| sign-off | SIGNOFF PASS at every level | PASS, PASS | SIGNOFF PASS at every level with `--release` | release run of 7410a58 |
 
 Known limits of the grade, each written down where it is measured:
 
