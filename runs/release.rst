@@ -10,9 +10,9 @@ linked to an empty directory, and ``make signoff SIGNOFF_ARGS=--release``
 ran there from 01:38 UTC on a 15-core machine, with 4 threads for the flows
 and ``-j 8`` for the sign-off command. It built the lane and top of release
 1.0, the release 1.1 ECO, the spares of release 1.2, the release 1.3 ECO and
-the grade's synthesis, layout, spares and views of both levels in 14
+the grade's synthesis, layout, spares and views of both levels in 10
 minutes, then ran ``signoff run --release`` on the four levels one after the
-other in 51 minutes, then ``make hold-checks`` and ``make g125-checks``. The
+other in about 40 minutes, then ``make hold-checks`` and ``make g125-checks``. The
 layouts of releases 1.0 to 1.3 (the lane, its spares, the 1.0 top, the 1.1
 ECO, the 1.2 spares and the 1.3 top) came out byte for byte those of the
 release 1.3 build. The grade's spared layouts are byte for byte those of the

@@ -35,7 +35,7 @@ build) and the grade of both levels, and gave **SIGNOFF PASS** with
 `--release` at all four signed levels: the spared lane (release 1.2), the
 release 1.3 top, and the grade's lane and top (`signoff/gc_lane_g125.toml`,
 `signoff/sequim_gc_g125.toml`), each with its recorded figures reproduced.
-The four sign-offs took 51 minutes on a 15-core machine, with 4 threads for
+The build took 10 minutes and the four sign-offs about 40 on a 15-core machine, with 4 threads for
 the flows and `-j 8` for the sign-off command, one at a time (the release
 record, `runs/release.rst`, gives each step's time). The project's own
 checks then ran on both releases: every check of release 1.3 passed, and
