@@ -63,9 +63,13 @@ floorplan and scan target check, scan shift through every chain, the
 drop-in check, the reset tree report and the lockstep comparison and its
 four faults passed. The spare check passed on the lane and failed on the
 top, where four functions reach 203.5 to 217.6 um from the nearest logic
-cell against 200 um (``runs/g125.rst``). It stays a listed miss. The bench
-runs with the bound ``HOLDING`` check (``make bench-g125``,
-``make bench-hold-mutant``) ran last; their result is given below.
+cell against 200 um (``runs/g125.rst``). It stays a listed miss, and because of it ``make signoff`` ended with
+exit 2 after 3,872 s (64 minutes 32 seconds) in all. The bench runs with the
+bound ``HOLDING`` check ran last: ``make bench-g125`` passed all twelve runs
+at 8.00 ns, and ``make bench-hold-mutant`` failed the workload run on the
+mutant with the check's message, as it must::
+
+  BENCH FAIL test=workload seed=1 at 25486.7 ns: sequim_gc_tb.dut.u_holding_check: HOLDING 1 with a formed move command left (spine_move_valid 1, move_valid 0)
 
 Not run for release 1.4: ``make drc-extra-top``, the strict antenna deck,
 the density report, ``make check-selftest`` as a whole, and the sign-offs of

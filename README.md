@@ -39,7 +39,9 @@ The build took 10 minutes and the four sign-offs about 40 on a 15-core machine, 
 the flows and `-j 8` for the sign-off command, one at a time (the release
 record, `runs/release.rst`, gives each step's time). The project's own
 checks then ran on both releases: every check of release 1.3 passed, and
-every check of the grade but one, the top's spare reach (listed below).
+every check of the grade but one, the top's spare reach (listed below),
+for which `make signoff` ends with exit 2 after 64 minutes 32 seconds in
+all.
 The figures of the grade below are those of that run, with the sign-off
 parasitics for the project's own checks.
 
