@@ -510,8 +510,8 @@ budgets.
    * - map cache
      - 3.5 ns
      - The map cache answers each request once, with its slot and
-       ``swap_rsp_applied``, within 12 cycles of its transfer, and takes a
-       request every two cycles. It sits against the west edge beside the
+       ``swap_rsp_applied``, within 12 cycles of its transfer, and takes at
+       most one request every two cycles. It sits against the west edge beside the
        pins and resets with ``rst_n``.
    * - registers
      - 7.0 ns of 17.40 ns, on ``clk_cfg``
@@ -737,15 +737,16 @@ and summarized here.
        and no move or swap request is valid.
    * - ``rst_n`` released
      - ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` rise once the
-       lanes have left reset too, at most 8 cycles after the release reaches
-       the block.
+       lanes have left reset too, at most 8 cycles after ``rst_n`` rises at
+       the port.
    * - ``rst_cfg_n`` asserted alone
      - ``DST_BASE``, ``DST_COUNT``, ``COMMIT_PENDING`` and ``RANGE_WRITTEN``
        return to 0, and no AXI4-Lite channel accepts a transfer. Traffic goes
        on with the committed range. A commit is applied whole or not at all.
    * - ``rst_cfg_n`` released
-     - The AXI4-Lite channels accept transfers from the next ``clk_cfg``
-       edge on.
+     - The AXI4-Lite channels accept transfers from the ``clk_cfg`` edge
+       after the one at which the release takes effect (the third after
+       ``rst_cfg_n`` rises).
 
 No port accepts a transfer while the logic behind it is in reset. The load,
 completion and swap response ports are not ready while the ``clk`` domain or

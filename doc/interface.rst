@@ -264,9 +264,10 @@ Each accepted completion turns into one swap request. The block holds eight
 swap slots. A request takes the lowest-numbered free slot and carries the
 unit's LBA, its source address as the expected map entry and its destination
 as the new entry. The map cache answers each request once, with its slot and
-``swap_rsp_applied``, within 12 cycles of the request's transfer. It can take
-one request every two cycles. A response frees its slot at the edge where it is
-taken.
+``swap_rsp_applied``, within 12 cycles of the request's transfer. The map
+cache takes at most one request every two cycles, which bounds the throughput
+at 0.5. ``swap_req_ready`` may follow any pattern. A response frees its slot at
+the edge where it is taken.
 
 Completions are processed in order of acceptance. A completion whose LBA
 matches the LBA of any busy slot waits until that slot's response has been
@@ -334,6 +335,10 @@ response taken. Only then may software erase the victim. Each lane's
 superblocks complete in the order of their headers, and ``SB_DONE_k`` counts
 the completed superblocks of lane ``k``. A superblock with no live unit, or
 with none received, completes once its last beat has passed through the lane.
+``SB_DONE_k`` counts a superblock within 300 cycles once it and every older
+superblock of its lane have had their last beat and their last swap response.
+Cycles in which a unit waits for ``HOLD``, a destination, a free tag or
+``move_ready`` are not counted.
 
 Registers
 ---------
@@ -382,7 +387,7 @@ the clock domain that holds the register.
      - see below
      - bit 0 ``COMMIT_PENDING``, bit 1 ``RANGE_WRITTEN``, bit 2
        ``RANGE_EMPTY``, bit 3 ``CLK_IN_RESET``, bit 4 ``HOLDING``
-       (release 1.3)
+       (release 1.3); bits 31:5 read 0
    * - 0x014
      - ``DST_NEXT``
      - RO
@@ -509,8 +514,8 @@ The edge at which each counter counts:
 Software clears flags by writing 1 to their bits with ``axil_wstrb[0]`` set.
 A write accepted at the ``clk_cfg`` edge at time *t* (which is also a ``clk``
 edge) clears at exactly one edge, the ``clk`` edge at *t* + 1 cycle, and at no
-other. The write response is valid from *t* and can be taken at the
-``clk_cfg`` edge at *t* + 2 cycles at the earliest, so the clear has acted
+other. The write response can be taken at the ``clk_cfg`` edge at *t* + 2
+cycles at the earliest, so the clear has acted
 before the response is seen. A read taken at that edge or any later one
 returns 0 in each cleared bit unless a new event has set it again. A read
 taken at the same ``clk_cfg`` edge as the write returns the flags from before
@@ -653,6 +658,8 @@ Access rules
      - SLVERR, no effect
    * - write of 0 to ``COMMIT`` bit 0
      - OKAY, no effect
+   * - write to ``COMMIT`` with ``axil_wstrb[0]`` at 0
+     - OKAY, no effect
    * - read or write at an offset outside the map
      - SLVERR, no effect, read data 0
 
@@ -661,7 +668,9 @@ the ``clk`` edge one ``clk`` period before, as a read of a counter does.
 
 The slave takes one write (address and data together) and one read at a time.
 A write and a read that are taken at the same ``clk_cfg`` edge are independent,
-and the read returns the value from before the write. ``axil_awready`` and
+and the read returns the value from before the write. The response to every
+write is valid from the ``clk_cfg`` edge that takes the second of its address
+and data. ``axil_awready`` and
 ``axil_wready`` are high together when no write response is waiting, and
 ``axil_arready`` is high when no read response is waiting. No AXI4-Lite
 channel accepts a transfer while ``clk_cfg`` is in reset.
@@ -686,11 +695,14 @@ the second edge of its own clock after the port changes.
        whose ``clk`` edge falls while the ``clk`` domain is in reset is lost,
        and none acts after the reset. ``load_tready``, ``cpl_ready`` and
        ``swap_rsp_ready`` are 0, and no move or swap request is valid.
-       ``HOLD`` keeps its value.
+       ``HOLD`` keeps its value. A commit that the ``clk`` side has not
+       applied when ``rst_n`` takes effect stays pending (``COMMIT_PENDING``
+       1) through the reset and is applied after the release, with the values
+       written before the commit.
    * - ``rst_n`` released
      - ``load_tready``, ``cpl_ready`` and ``swap_rsp_ready`` rise only once
-       the lanes have also left reset, at most 8 cycles after the release
-       reaches the block. A transfer offered in the first cycle after that
+       the lanes have also left reset, at most 8 cycles after ``rst_n``
+       rises at the port. A transfer offered in the first cycle after that
        is taken normally.
    * - ``rst_cfg_n`` asserted alone
      - ``DST_BASE``, ``DST_COUNT``, ``COMMIT_PENDING`` and ``RANGE_WRITTEN``
@@ -710,8 +722,9 @@ the second edge of its own clock after the port changes.
        the edge at which the reset takes effect gets no response, and its
        value holds until ``HOLD`` is cleared.
    * - ``rst_cfg_n`` released
-     - the AXI4-Lite channels accept transfers from the next ``clk_cfg``
-       edge on.
+     - the AXI4-Lite channels accept transfers from the ``clk_cfg`` edge
+       after the one at which the release takes effect (the third after
+       ``rst_cfg_n`` rises).
 
 The flash back end and the map cache share ``rst_n`` with the block and drop
 their own work in flight with it, because the block cannot tell a completion or
@@ -735,5 +748,5 @@ With a quarter of units live and the map cache answering at 12 cycles, the
 block retires at least 0.45 units a cycle (450 per thousand cycles), whether
 the source interleaves the lanes or sends one superblock at a time, and
 whether the live units are spread evenly or gathered in one part of the
-superblock. The map cache's rate of one swap every two cycles bounds the
-figure at 0.5.
+superblock. The bound of 0.5 is set by the map cache's rate
+(`Compare-and-swap`_).
