@@ -10,6 +10,7 @@ include flow/spares.mk
 include flow/hold.mk
 include flow/g125.mk
 include flow/lp.mk
+include flow/strobe.mk
 -include tests/lockstep/lockstep.mk
 -include bench/bench.mk
 -include scripts/dropin.mk

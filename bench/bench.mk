@@ -9,7 +9,7 @@ BENCH_MESSAGE := u_holding_check: HOLDING 1 with a formed move command left
 # copy folder, output folder, clk period in ns
 bench_run = VFLAGS="$(BENCH_CHECKS)" OUT=$(CURDIR)/$(BENCH_OUT)/$(2) PERIOD_NS=$(3) $(1)/tb/run_bench.sh
 
-.PHONY: bench-hold13 bench-g125 bench-lp bench-hold-mutant
+.PHONY: bench-hold13 bench-g125 bench-lp bench-strobe13 bench-g125-strobe bench-lp-strobe bench-hold-mutant
 
 bench-hold13: hold-copy
 	mkdir -p $(BENCH_OUT)
@@ -22,6 +22,18 @@ bench-g125: g125-copy
 bench-lp: lp-copy
 	mkdir -p $(BENCH_OUT)
 	$(call bench_run,$(LP_COPY),lp,8.70) | tee $(BENCH_OUT)/lp.txt; exit $${PIPESTATUS[0]}
+
+bench-strobe13: strobe-copy
+	mkdir -p $(BENCH_OUT)
+	$(call bench_run,$(STROBE_COPY),strobe13,8.70) | tee $(BENCH_OUT)/strobe13.txt; exit $${PIPESTATUS[0]}
+
+bench-g125-strobe: strobe-copy
+	mkdir -p $(BENCH_OUT)
+	$(call bench_run,$(G125_STROBE_COPY),g125_strobe,8.00) | tee $(BENCH_OUT)/g125_strobe.txt; exit $${PIPESTATUS[0]}
+
+bench-lp-strobe: strobe-copy
+	mkdir -p $(BENCH_OUT)
+	$(call bench_run,$(LP_STROBE_COPY),lp_strobe,8.70) | tee $(BENCH_OUT)/lp_strobe.txt; exit $${PIPESTATUS[0]}
 
 # The bench must fail on the mutant, and on the bound check's message, since
 # the mutant passes every run at the ports.

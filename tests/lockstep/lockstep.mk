@@ -28,7 +28,9 @@ lockstep_defines = $(if $(filter 0,$(LOCKSTEP_VIEW)),+define+LOCKSTEP_NO_VIEW) \
 # the copies named by the two folders; the grade's and release 1.3's always
 lockstep_copies = g125-copy hold-copy \
   $(if $(findstring $(ECO_COPY)/,$(LOCKSTEP_DUT_RTL) $(LOCKSTEP_REF_RTL)),eco-copy) \
-  $(if $(findstring $(LP_COPY)/,$(LOCKSTEP_DUT_RTL) $(LOCKSTEP_REF_RTL)),lp-copy)
+  $(if $(findstring $(LP_COPY)/,$(LOCKSTEP_DUT_RTL) $(LOCKSTEP_REF_RTL)),lp-copy) \
+  $(if $(strip $(foreach copy,$(STROBE_COPY) $(G125_STROBE_COPY) $(LP_STROBE_COPY),\
+    $(findstring $(copy)/,$(LOCKSTEP_DUT_RTL) $(LOCKSTEP_REF_RTL)))),strobe-copy)
 
 lockstep_env = SIM='$(SIM)' SEEDS='$(LOCKSTEP_SEEDS)' CYCLES='$(LOCKSTEP_CYCLES)' JOBS='$(LOCKSTEP_JOBS)' \
   DEFINES='$(strip $(lockstep_defines))'
