@@ -55,24 +55,25 @@ $(LANE_BUILD)/placed.v: flow/lane/placed_netlist.tcl $(LANE_BUILD)/7_detail_plac
 # The test command of CI; every step runs, and the count of failed steps
 # decides. Steps of earlier releases that their own sign-off covers are left
 # out to keep CI within 20 minutes: the coverage and mutant runs of release
-# 1.0, its lane's separate global placement, and the grade's placed levels
-# and early checks.
+# 1.0, its lane's separate global placement, the grade's placed levels and
+# early checks, and the function of the tops of releases 1.3 to 1.5, which
+# releases 1.3.1 to 1.5.1 replace.
 CI_STEPS := \
   "lane function:signoff run signoff/gc_lane.toml --only lock,design,bench -j 8 --out build/signoff/ci_gc_lane" \
   "top function:signoff run signoff/sequim_gc.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc" \
   "release 1.1 top function:$(MAKE) --no-print-directory eco-copy && signoff run signoff/sequim_gc_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_eco" \
   "release 1.2 lane configuration:signoff run signoff/gc_lane_spares.toml --only lock,design --out build/signoff/ci_gc_lane_spares" \
   "release 1.2 top configuration:$(MAKE) --no-print-directory eco-copy && signoff run signoff/sequim_gc_spares.toml --only lock,design --out build/signoff/ci_sequim_gc_spares" \
-  "release 1.3 top function:$(MAKE) --no-print-directory hold-copy && signoff run signoff/sequim_gc_hold.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_hold" \
+  "release 1.3.1 top function:$(MAKE) --no-print-directory strobe-copy && signoff run signoff/sequim_gc_strobe.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_strobe" \
   "lane and top placed:$(MAKE) --no-print-directory place-lane abstract-lane place-top" \
   "placed lane equivalence:$(MAKE) --no-print-directory eq-lane-placed" \
   "lane early checks:signoff run signoff/gc_lane.toml --early build/gc_lane/placed.def --out build/signoff/ci_gc_lane_early" \
   "top early checks:signoff run signoff/sequim_gc.toml --early build/sequim_gc/placed.def --out build/signoff/ci_sequim_gc_early" \
   "floorplan and scan targets:$(MAKE) --no-print-directory check-floorplan CHECK_DATA=placed" \
   "release 1.4 lane function:$(MAKE) --no-print-directory g125-copy && signoff run signoff/gc_lane_g125.toml --only lock,design,bench -j 8 --out build/signoff/ci_gc_lane_g125" \
-  "release 1.4 top function:$(MAKE) --no-print-directory g125-copy && signoff run signoff/sequim_gc_g125.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_g125" \
+  "release 1.4.1 top function:$(MAKE) --no-print-directory strobe-copy && signoff run signoff/sequim_gc_g125_strobe.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_g125_strobe" \
   "release 1.5 lane function:$(MAKE) --no-print-directory lp-copy && signoff run signoff/gc_lane_lp.toml --only lock,design,bench -j 8 --out build/signoff/ci_gc_lane_lp" \
-  "release 1.5 top function:$(MAKE) --no-print-directory lp-copy && signoff run signoff/sequim_gc_lp.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_lp" \
+  "release 1.5.1 top function:$(MAKE) --no-print-directory strobe-copy && signoff run signoff/sequim_gc_lp_strobe.toml --only lock,design,bench -j 8 --out build/signoff/ci_sequim_gc_lp_strobe" \
   "release 1.5 lane and top placed:$(MAKE) --no-print-directory lp-lane && $(MAKE) --no-print-directory lp-top-place" \
   "release 1.5 lane early checks:signoff run signoff/gc_lane_lp.toml --early build/gc_lane_lp/placed.def --out build/signoff/ci_gc_lane_lp_early" \
   "release 1.5 top early checks:signoff run signoff/sequim_gc_lp.toml --early build/sequim_gc_lp/placed.def --out build/signoff/ci_sequim_gc_lp_early"
@@ -167,14 +168,15 @@ SIGNOFF_ARGS ?=
 signoff-lane: final-lane
 	signoff run signoff/gc_lane.toml -j 8 $(SIGNOFF_ARGS)
 
-# Release 1.5: every level is built through its releases (the lane of 1.0
-# and its spares, the top of 1.0, its 1.1 ECO, its spares and the 1.3 ECO),
-# the 125 MHz grade and the low-power implementation of both levels; the
-# spared lane, the release 1.3 top, both grade levels and both low-power
-# levels are signed off, one at a time, and the project's own checks run on
-# them. Releases 1.0 to 1.2 keep their own sign-offs (make
-# signoff-lane, signoff-top, signoff-eco, signoff-spares) and release 1.3
-# its own (make signoff-hold).
+# Releases 1.3.1, 1.4.1 and 1.5.1: every level is built through its
+# releases (the lane of 1.0 and its spares, the top of 1.0, its 1.1 ECO, its
+# spares and the 1.3 ECO), the 125 MHz grade and the low-power
+# implementation of both levels, and the range strobe ECO on the tops of
+# releases 1.3, 1.4 and 1.5; the spared lane, both grade levels and both
+# low-power levels, with the three mended tops, are signed off, one at a
+# time, and the project's own checks run on them. Earlier releases keep
+# their own sign-offs (make signoff-lane, signoff-top, signoff-eco,
+# signoff-spares, signoff-hold, signoff-g125, signoff-lp).
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff-eco signoff-spares signoff-hold signoff-g125
 signoff: final-lane
@@ -185,14 +187,16 @@ signoff: final-lane
 	$(MAKE) --no-print-directory hold-top
 	$(MAKE) --no-print-directory g125-top
 	$(MAKE) --no-print-directory lp-top
+	$(MAKE) --no-print-directory strobe-synth
+	$(MAKE) --no-print-directory strobe-tops
 	signoff run signoff/gc_lane_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	signoff run signoff/sequim_gc_hold.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_strobe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	signoff run signoff/gc_lane_g125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	signoff run signoff/sequim_gc_g125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_g125_strobe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	signoff run signoff/gc_lane_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	signoff run signoff/sequim_gc_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/sequim_gc_lp_strobe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	@# every release's own checks run, whichever fails; the status counts them all
-	status=0; for checks in hold-checks g125-checks lp-checks; do \
+	status=0; for checks in strobe13-checks strobe-g125-checks strobe-lp-checks; do \
 	  $(MAKE) --no-print-directory -k $$checks || status=1; done; exit $$status
 
 # the low-power implementation alone, on builds of its releases already made

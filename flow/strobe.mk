@@ -159,3 +159,46 @@ strobe-top: $(STROBE_TOP)/eco
 strobe-g125-top: $(G125_STROBE_TOP)/eco
 strobe-lp-top: $(LP_STROBE_TOP)/eco
 strobe-tops: strobe-top strobe-g125-top strobe-lp-top
+
+# The project's own checks on each mended top, with sign-off's parasitics:
+# the line's own set with the mended top, copy and used spares, the mask
+# check against the released top, and the bench on the mended copy.
+strobe13_checks := $(hold_checks) CHECK_OUT=build/checks/strobe13 \
+  CHECK_TOP_ODB=$(STROBE_TOP)/final.odb CHECK_TOP_DEF=$(STROBE_TOP)/final.def CHECK_TOP_NETLIST=$(STROBE_TOP)/final.v \
+  CHECK_TOP_SPEF='build/signoff/sequim_gc_strobe/parasitics/{corner}.spef' CHECK_RTL_DIR=$(STROBE_COPY)/rtl \
+  CHECK_ANTENNA_GDS=$(STROBE_TOP)/final.gds CHECK_TOP_SPARES_DEF=$(STROBE_TOP)/final.def \
+  CHECK_TOP_SPARES_USED=$(STROBE_TOP)/spares_used.csv \
+  CHECK_MASKS_NEW=$(STROBE_TOP)/final.gds CHECK_MASKS_OLD=$(HOLD_BUILD)/final.gds
+
+strobe_g125_checks := $(g125_checks) CHECK_OUT=build/checks/g125_strobe CHECK_TOP_BUILD=$(G125_STROBE_TOP) \
+  CHECK_TOP_SPEF='build/signoff/sequim_gc_g125_strobe/parasitics/{corner}.spef' CHECK_RTL_DIR=$(G125_STROBE_COPY)/rtl \
+  CHECK_ANTENNA_GDS=$(G125_STROBE_TOP)/final.gds CHECK_TOP_SPARES_DEF=$(G125_STROBE_TOP)/final.def \
+  CHECK_TOP_SPARES_USED=$(G125_STROBE_TOP)/spares_used.csv \
+  DROPIN_NEW_TOP_LEF=$(G125_STROBE_TOP)/sequim_gc.lef DROPIN_NEW_TOP_DEF=$(G125_STROBE_TOP)/final.def \
+  CHECK_MASKS_NEW=$(G125_STROBE_TOP)/final.gds CHECK_MASKS_OLD=$(G125_TOP_SPARES)/final.gds \
+  LOCKSTEP_DUT_RTL=$(G125_STROBE_COPY)/rtl LOCKSTEP_REF_RTL=$(STROBE_COPY)/rtl LOCKSTEP_OUT=build/lockstep/g125_strobe
+
+strobe_lp_checks := $(lp_checks) CHECK_OUT=build/checks/lp_strobe CHECK_TOP_BUILD=$(LP_STROBE_TOP) \
+  CHECK_TOP_SPEF='build/signoff/sequim_gc_lp_strobe/parasitics/{corner}.spef' CHECK_RTL_DIR=$(LP_STROBE_COPY)/rtl \
+  CHECK_ANTENNA_GDS=$(LP_STROBE_TOP)/final.gds CHECK_TOP_SPARES_DEF=$(LP_STROBE_TOP)/final.def \
+  CHECK_TOP_SPARES_USED=$(LP_STROBE_TOP)/spares_used.csv \
+  DROPIN_NEW_TOP_LEF=$(LP_STROBE_TOP)/sequim_gc.lef DROPIN_NEW_TOP_DEF=$(LP_STROBE_TOP)/final.def \
+  CHECK_MASKS_NEW=$(LP_STROBE_TOP)/final.gds CHECK_MASKS_OLD=$(LP_TOP_SPARES)/final.gds \
+  LOCKSTEP_DUT_RTL=$(LP_STROBE_COPY)/rtl LOCKSTEP_REF_RTL=$(STROBE_COPY)/rtl LOCKSTEP_OUT=build/lockstep/lp_strobe
+
+.PHONY: strobe13-checks strobe-g125-checks strobe-lp-checks strobe-checks
+strobe13-checks: $(STROBE_TOP)/eco $(SPARE_LANE)/reports/compare.rpt $(SPARE_LANE)/reports/views.rpt \
+  $(SPARE_LANE)/reports/route_check.rpt
+	$(MAKE) --no-print-directory -k checks check-spares check-masks bench-strobe13 $(strobe13_checks)
+
+strobe-g125-checks: $(G125_STROBE_TOP)/eco $(G125_LANE_SPARES)/reports/compare.rpt \
+  $(G125_LANE_SPARES)/reports/route_check.rpt $(SPARE_TOP)/sequim_gc.lef
+	$(MAKE) --no-print-directory -k checks check-spares check-dropin check-masks lockstep bench-g125-strobe \
+	  $(strobe_g125_checks)
+
+strobe-lp-checks: $(LP_STROBE_TOP)/eco $(LP_LANE_SPARES)/reports/compare.rpt \
+  $(LP_LANE_SPARES)/reports/route_check.rpt $(SPARE_TOP)/sequim_gc.lef
+	$(MAKE) --no-print-directory -k checks check-spares check-dropin check-masks lockstep bench-lp-strobe \
+	  $(strobe_lp_checks)
+
+strobe-checks: strobe13-checks strobe-g125-checks strobe-lp-checks

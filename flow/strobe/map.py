@@ -310,6 +310,8 @@ def main():
     # spares whose pins the router found shut in by the start's wiring
     free -= set(os.environ.get("STROBE_SPARES_AVOID", "").split())
 
+    losing_pins = {netlist.cells[cell][1][pin] for cell, pin, _ in moved_pins}
+    added = {}
     used = {}
     gate_net = {}
     source_at = {}
@@ -341,8 +343,14 @@ def main():
                 net = gate_net[operand]
                 reach.append(hold_map.distance(spare_at, source_at[net]))
             else:
-                net = min(operand, key=lambda net: min(hold_map.distance(design.location(cell), spare_at)
-                                                       for cell in design.net_cells(net)))
+                # a net that only gains a pin must stay within the fanout limit
+                within = [net for net in operand if net in losing_pins
+                          or len(netlist.loads.get(net, [])) + added.get(net, 0) < hold_map.FANOUT_LIMIT]
+                if not within:
+                    raise SystemExit(f"{name}: every net for pin {pin} has {hold_map.FANOUT_LIMIT} loads already")
+                net = min(within, key=lambda net: min(hold_map.distance(design.location(cell), spare_at)
+                                                      for cell in design.net_cells(net)))
+                added[net] = added.get(net, 0) + 1
                 reach.append(min(hold_map.distance(design.location(cell), spare_at) for cell in design.net_cells(net)))
             connections.append((spare, pin, net))
         connections.append((spare, SPARE_PINS[kind][-1], gate_net[name]))
