@@ -121,6 +121,20 @@ sequim_gc_lp,setup_slack_ns,0.326063
 sequim_gc_lp,synth_cells,17875
 sequim_gc_lp,timed_endpoints,23482
 sequim_gc_lp,wire_length_um,2.02816e+06
+sequim_gc_lp_strobe,bench_retired_per_kcycle,500
+sequim_gc_lp_strobe,cell_area_um2,514684
+sequim_gc_lp_strobe,core_area_um2,4.93518e+06
+sequim_gc_lp_strobe,die_area_um2,4.93518e+06
+sequim_gc_lp_strobe,excepted_endpoints,4
+sequim_gc_lp_strobe,exceptions,8
+sequim_gc_lp_strobe,hold_slack_ns,0.099597
+sequim_gc_lp_strobe,max_delays_ns,26.1
+sequim_gc_lp_strobe,period_ns,8.7
+sequim_gc_lp_strobe,power_mw,45.3072
+sequim_gc_lp_strobe,setup_slack_ns,0.325899
+sequim_gc_lp_strobe,synth_cells,17890
+sequim_gc_lp_strobe,timed_endpoints,23482
+sequim_gc_lp_strobe,wire_length_um,2.02925e+06
 sequim_gc_spares,bench_retired_per_kcycle,500
 sequim_gc_spares,cell_area_um2,524980
 sequim_gc_spares,core_area_um2,4.93518e+06

@@ -131,14 +131,14 @@ build = "patch -s -d build/lp_strobe -p1 < lp/faults/counter_clear_missed.patch"
 command = "make lockstep LOCKSTEP_DUT_RTL=build/lp_strobe/rtl LOCKSTEP_REF_RTL=build/eco_range_strobe/rtl"
 says = "register ERR_BEAT (0x02c)"
 
-# The spare check must fail when one cluster is taken out of the layout:
-# cluster c20, in the spine beside the channel between the west lanes,
-# leaves its neighbourhood over 200 um from a spare flop.
+# The spare check must fail when one cluster is taken out of the layout
+# (c20, in the spine beside the channel between the west lanes). With spares
+# in use the check judges the clusters against the plan, not the reach.
 [[fault]]
 name = "spare_cluster_removed"
 build = "python3 tests/cases/spares/spare_faults.py build/sequim_gc_lp_strobe/final.def build/sequim_gc_lp_strobe/final.def --remove-cluster c20"
 command = "make check-spares-top CHECK_TOP_SPARES_DEF=build/sequim_gc_lp_strobe/final.def CHECK_SPARES_LANE_LEF=build/gc_lane_lp_spares/gc_lane.lef CHECK_TOP_SPARES_PLAN=flow/spares/sequim_gc_lp.plan.csv CHECK_TOP_SPARES_USED=build/sequim_gc_lp_strobe/spares_used.csv"
-says = "FAIL  distance to dff"
+says = "FAIL  cluster c20 is missing"
 needs = ["build/sequim_gc_lp_strobe/final.def", "build/gc_lane_lp_spares/gc_lane.lef", "build/sequim_gc_lp_strobe/spares_used.csv"]
 
 # The drop-in check must fail on a top pin moved by one track.
