@@ -91,9 +91,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # hand-off views of both levels: the spared lane of release 1.2 and the top
-# of release 1.3
+# of release 1.3.1
 HANDOFF := build/handoff
-HANDOFF_TOP_BUILD ?= $(HOLD_BUILD)
+HANDOFF_TOP_BUILD ?= $(STROBE_TOP)
 HANDOFF_LANE_BUILD ?= $(SPARE_LANE)
 handoff_corners := slow typ fast
 handoff_corner_slow := slow_1p08V_125C

@@ -237,8 +237,6 @@ What differs for integration:
 
 - Every view is new: GDS, netlists, parasitics at three corners, LEF (equal
   to release 1.2's at the pins) and Liberty at three corners of both levels.
-  ``make g125-handoff`` writes them to ``build/handoff_g125``, beside release
-  1.3's in ``build/handoff``.
 - The top's budgets follow the period: loads, move commands and the scan
   data ports in ``func`` 4.00 ns, completions 3.60 ns, map cache 3.25 ns,
   AXI4-Lite 6.45 ns of 16.00 ns. The hand-off constraints of the grade name
@@ -269,8 +267,7 @@ levels are release 1.3's. Software sees no change, and ``ID`` still reads
 
 What differs for integration:
 
-- Every view is new, as for the grade. ``make lp-handoff`` writes them to
-  ``build/handoff_lp``, beside release 1.3's in ``build/handoff``.
+- Every view is new, as for the grade.
 - The power views change most. Each lane draws about a third of release
   1.3's power in the workload run, and the block about half (the run record,
   ``runs/lp.rst``, gives the figures by part). A chip power budget that took
@@ -288,6 +285,28 @@ What differs for integration:
 - The lane carries 20 spare clusters and the top 39, by release 1.2's
   derivation with the fences as obstacles and a footprint margin of 40 um
   (release 1.2: 20 and 30). None is used.
+
+Releases 1.3.1, 1.4.1 and 1.5.1
+-------------------------------
+
+Releases 1.3.1, 1.4.1 and 1.5.1 replace releases 1.3, 1.4 and 1.5. In each,
+``RANGE_WRITTEN`` is set only by a write to ``DST_BASE`` or ``DST_COUNT``
+that selects at least one byte, so a commit after strobe-less range writes
+is answered SLVERR. The change is a metal-only ECO on spare cells of each
+released top: every cell keeps its master and place, and only Metal1 to
+Metal4 and Via1 to Via3 differ from the release it mends. The lanes are
+unchanged.
+
+What differs for integration:
+
+- The top's netlist, GDS, parasitics and timing views are new. Its abstract
+  is unchanged, and ``make check-dropin`` compares it with release 1.2's as
+  before. ``make handoff`` writes release 1.3.1's views, ``make
+  g125-handoff`` release 1.4.1's and ``make lp-handoff`` release 1.5.1's.
+- ``ID`` still reads 0x5347_4303, so software cannot tell a mended block
+  from release 1.3, 1.4 or 1.5 by its registers.
+- The tops use 5, 6 and 4 more spare cells (release 1.3.1 27 in all, with
+  the move hold's). The scan chains are those of the release mended.
 
 Hand-off views
 --------------

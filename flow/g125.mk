@@ -223,11 +223,11 @@ g125-checks: $(G125_LANE_SPARES)/reports/compare.rpt $(G125_LANE_SPARES)/reports
 	$(MAKE) --no-print-directory -k checks check-spares check-dropin g125-reset-report lockstep lockstep-faults bench-g125 \
 	  bench-hold-mutant $(g125_checks)
 
-# hand-off views of the grade, beside release 1.3's in build/handoff
+# hand-off views of the grade (release 1.4.1), beside release 1.3.1's in build/handoff
 .PHONY: g125-handoff
 g125-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_g125 \
-	  HANDOFF_TOP_BUILD=$(G125_TOP_SPARES) HANDOFF_LANE_BUILD=$(G125_LANE_SPARES) $(g125_checks) CHECK_OUT=build/checks/g125_handoff
+	  HANDOFF_TOP_BUILD=$(G125_STROBE_TOP) HANDOFF_LANE_BUILD=$(G125_LANE_SPARES) $(g125_checks) CHECK_OUT=build/checks/g125_handoff
 
 # The first placed run at 8.00 ns, with release 1.3's settings, and the
 # endpoints it leaves below 0.3 ns.

@@ -222,11 +222,11 @@ lp-checks: $(LP_LANE_SPARES)/reports/compare.rpt $(LP_LANE_SPARES)/reports/route
 	$(MAKE) --no-print-directory -k checks check-spares check-dropin lp-reset-report lockstep lockstep-faults-lp bench-lp \
 	  $(lp_checks) LOCKSTEP_DUT_RTL=$(LP_COPY)/rtl LOCKSTEP_OUT=build/lockstep/lp
 
-# hand-off views of the low-power implementation, beside release 1.3's in build/handoff
+# hand-off views of the low-power implementation (release 1.5.1), beside release 1.3.1's in build/handoff
 .PHONY: lp-handoff
 lp-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_lp \
-	  HANDOFF_TOP_BUILD=$(LP_TOP_SPARES) HANDOFF_LANE_BUILD=$(LP_LANE_SPARES) $(lp_checks) CHECK_OUT=build/checks/lp_handoff
+	  HANDOFF_TOP_BUILD=$(LP_STROBE_TOP) HANDOFF_LANE_BUILD=$(LP_LANE_SPARES) $(lp_checks) CHECK_OUT=build/checks/lp_handoff
 
 # the reset trees of both low-power levels with sign-off's parasitics, and
 # release 1.3's with the flow's own for comparison

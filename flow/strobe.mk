@@ -142,6 +142,12 @@ $(1)/final.png: flow/top/picture.tcl $(1)/final.def
 $(1)/spares_used.csv: $(7) $(1)/eco_spares.csv
 	{ head -n 1 $(1)/eco_spares.csv; for list in $$^; do tail -n +2 $$$$list; done; } > $$@
 
+# the top with the used spares, the new nets and the changed start nets
+# highlighted, and a detail around the spares
+$(1)/strobe.png: flow/strobe/picture.tcl $(1)/final.def $(1)/eco_spares.csv
+	QT_QPA_PLATFORM=offscreen HOLD_BUILD=$(1) HOLD_MACROS="$$(spare_top_macros)" HOLD_BLOCK_LEFS=$(3)/gc_lane.lef \
+	  $$(LAYOUT_VIEWER) -no_init $$< > $(1)/logs/picture.log 2>&1 || { tail -n 40 $(1)/logs/picture.log; exit 1; }
+
 $(1)/eco: $(1)/spares_used.csv $(1)/final.gds $(1)/sequim_gc.lef $(1)/reports/compare.rpt $(1)/reports/route_check.rpt \
   $(1)/reports/final_timing_func.rpt $(1)/reports/final_timing_shift.rpt \
   $$(foreach corner,typ fast,$(1)/sequim_gc_$$(corner).lib)
@@ -154,7 +160,7 @@ $(eval $(call strobe_eco,$(STROBE_TOP),$(HOLD_BUILD),$(SPARE_LANE),,,spare_c26_a
 $(eval $(call strobe_eco,$(G125_STROBE_TOP),$(G125_TOP_SPARES),$(G125_LANE_SPARES),TOP_SDC=constraints/sequim_gc_g125.func.sdc,TOP_SETTINGS=flow/g125/top.tcl))
 $(eval $(call strobe_eco,$(LP_STROBE_TOP),$(LP_TOP_SPARES),$(LP_LANE_SPARES),TOP_SDC=constraints/sequim_gc_lp.flow.sdc,TOP_SETTINGS=flow/lp/top.tcl))
 
-.PHONY: strobe-top strobe-g125-top strobe-lp-top strobe-tops
+.PHONY: strobe-top strobe-g125-top strobe-lp-top strobe-tops strobe-picture
 strobe-top: $(STROBE_TOP)/eco
 strobe-g125-top: $(G125_STROBE_TOP)/eco
 strobe-lp-top: $(LP_STROBE_TOP)/eco
@@ -202,3 +208,9 @@ strobe-lp-checks: $(LP_STROBE_TOP)/eco $(LP_LANE_SPARES)/reports/compare.rpt \
 	  $(strobe_lp_checks)
 
 strobe-checks: strobe13-checks strobe-g125-checks strobe-lp-checks
+
+# pictures of the low-power top's ECO, for the documents
+strobe-picture: $(LP_STROBE_TOP)/strobe.png
+	mkdir -p doc/images
+	convert $(LP_STROBE_TOP)/strobe.png -resize 900x -colors 64 doc/images/sequim_gc_lp_strobe.png
+	convert $(LP_STROBE_TOP)/strobe_detail.png -resize 900x -colors 64 doc/images/sequim_gc_lp_strobe_detail.png

@@ -36,7 +36,7 @@ CHECK_RTL_DIR ?= rtl
 CHECK_HANDOFF ?= build/handoff
 # the ECO's list of used spares in the build of the top handed off, which
 # names the spare flops that are clocked
-CHECK_HANDOFF_USED ?= $(wildcard $(HANDOFF_TOP_BUILD)/eco_spares.csv)
+CHECK_HANDOFF_USED ?= $(firstword $(wildcard $(HANDOFF_TOP_BUILD)/spares_used.csv $(HANDOFF_TOP_BUILD)/eco_spares.csv))
 CHECK_ANTENNA_GDS ?= build/sequim_gc_spares/final.gds
 CHECK_ANTENNA_TOP ?= sequim_gc
 
