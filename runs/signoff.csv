@@ -149,3 +149,17 @@ sequim_gc_spares,setup_slack_ns,0.433714
 sequim_gc_spares,synth_cells,22038
 sequim_gc_spares,timed_endpoints,23302
 sequim_gc_spares,wire_length_um,1.85897e+06
+sequim_gc_strobe,bench_retired_per_kcycle,500
+sequim_gc_strobe,cell_area_um2,524980
+sequim_gc_strobe,core_area_um2,4.93518e+06
+sequim_gc_strobe,die_area_um2,4.93518e+06
+sequim_gc_strobe,excepted_endpoints,4
+sequim_gc_strobe,exceptions,8
+sequim_gc_strobe,hold_slack_ns,0.110974
+sequim_gc_strobe,max_delays_ns,26.1
+sequim_gc_strobe,period_ns,8.7
+sequim_gc_strobe,power_mw,82.8654
+sequim_gc_strobe,setup_slack_ns,0.408207
+sequim_gc_strobe,synth_cells,22082
+sequim_gc_strobe,timed_endpoints,23306
+sequim_gc_strobe,wire_length_um,1.86795e+06

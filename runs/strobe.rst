@@ -157,8 +157,8 @@ Bench and lockstep
 Not done
 --------
 
-``make handoff`` and ``make lp-handoff`` still write the views of releases
-1.3 and 1.5, and the hand-off check has not been run on the mended tops,
-whose abstracts and timing views are in their build folders. The reset
-reports of the grade and the low-power line were not run again, since the
-ECOs touch no reset net.
+The reset reports of the grade and the low-power line were not run again,
+since the ECOs touch no reset net. The grade's and the low-power line's
+lockstep fault runs (``make lockstep-faults``, ``make lockstep-faults-lp``)
+were not run on the mended copies; the sign-off's faults plant the same
+faults against the mended 1.3 RTL.
