@@ -38,8 +38,16 @@ places:
   top, where the set terms of ``DST_BASE`` and ``DST_COUNT`` reach the next
   state apart).
 
-Two strobes of the grade are carried only by nets with Metal5 wiring, so
-they are formed again from the port and the held copy by spare multiplexers.
+Two strobes of the grade are carried in every vector only by nets with
+Metal5 wiring. The term acts only at range writes, so a net that carries the
+strobe at every range write stands in for it. Before the mapping is written,
+the mapped gates are evaluated on the chosen nets, and the next state they
+give must equal the mended one in every vector (a NAND2 mapped as an AND2 in
+a scratch copy of the script was caught). A strobe found neither way would
+be formed again from the port and the held copy by a spare multiplexer; the
+first grade trial did that, and its sign-off failed the port buffer rule,
+because the multiplexers read two ports ahead of their input buffers. Nets
+without a driving cell are now passed over.
 The router found no access point on the output of ``spare_c26_and2_0`` in
 release 1.3's top, which is therefore passed over. The edit, the route on
 Metal2 to Metal4 with every other net held, the splice and the assembly are
@@ -60,9 +68,9 @@ follow with each line's constraints, settings and lane views.
      - 5, 5, 5
      - register D
    * - 1.4.1
-     - 2 MUX2, 2 AND2, 1 NOR2, 1 OR2 (c22 to c25)
-     - 533.4
-     - 6, 6, 7
+     - 2 AND2, 1 NOR2, 1 OR2 (c22, c23, c25)
+     - 454.1
+     - 4, 5, 4
      - input of the buffer ahead of the set term
    * - 1.5.1
      - 2 NOR2, 1 NAND2, 1 AND2 (c15, c17, c25)
@@ -99,7 +107,7 @@ them. This is not a proof; the sign-off's equivalence check is.
      - +0.284 ns
    * - 1.4 to 1.4.1
      - +0.444 ns
-     - +0.445 ns
+     - +0.444 ns
      - +0.328 ns
      - +0.328 ns
    * - 1.5 to 1.5.1
@@ -130,7 +138,7 @@ used spares):
   in); AOI21 319.4 um, buffer 303.1 um, OR2 270.1 um, NOR2, NAND2 and MUX2
   242 to 253 um. A later ECO beside the register file has few AND2 cells
   left.
-- 1.4.1: MUX2 317.5 um, AND2 324.0 um, OR2 312.7 um. The grade's placement
+- 1.4.1: AND2 324.0 um, OR2 312.7 um. The grade's placement
   already left DFF at 209.0 um and XOR2 at 203.5 um before any spare was
   used (the listed miss of release 1.4 in ``signoff/pending``).
 - 1.5.1: every function within 200 um but AND2 (211.6 um).

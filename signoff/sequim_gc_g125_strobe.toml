@@ -95,13 +95,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO connects 6 new nets, routes again 6 start nets that lose a pin (five
+# The ECO connects 4 new nets, routes again 5 start nets that lose a pin (four
 # tie nets of the used spares and the input of the buffer ahead of
-# range_written's set term) and adds a branch to 7 tapped nets, which keep
-# every start wire: 19 in the trial.
+# range_written's set term) and adds a branch to 4 tapped nets, which keep
+# every start wire: 13 in the trial.
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 13
 
 # The mended bench must fail on release 1.4's RTL and on a grade whose
 # ERR_CPL counts a completion one cycle late.

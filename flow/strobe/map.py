@@ -97,7 +97,8 @@ def find_operands(design, flop):
         by_value.setdefault(target, []).append(key)
     found = {key: [] for key in targets}
     for net in sorted(set(netlist.driver) | set(netlist.loads)):
-        if net in logic.CONSTANTS or not design.net_cells(net):
+        # a port meets its input buffer first, so only driven nets are taken
+        if net in logic.CONSTANTS or not design.net_cells(net) or net not in netlist.driver:
             continue
         try:
             signature = value(net)
@@ -105,6 +106,13 @@ def find_operands(design, flop):
             continue
         for key in by_value.get(signature, []):
             found[key].append(net)
+
+        # a net that carries a strobe at every range write will do where the
+        # term only acts at range writes, which the final evaluation shows
+        for bit in range(4):
+            for polarity in (1, 0):
+                if (signature ^ targets[(bit, polarity)]) & range_write == 0:
+                    found.setdefault(("range", bit, polarity), []).append(net)
 
         # A net N stands for range_written when it equals it at every range
         # write and the start's next state implies N or a strobe outside
@@ -186,7 +194,7 @@ def pin_edits(design, evaluator, any_strobe, mended, flop, usable, depth=4):
             for mode, edited in (("and_any", start & any_strobe), ("or_none", start | (mask ^ any_strobe))):
                 if evaluate(cell, pin, edited) == mended:
                     edits.append((level, cell, pin, net, mode))
-    return edits
+    return edits, evaluate
 
 
 def main():
@@ -219,6 +227,10 @@ def main():
             operands.append((bit, 1, ("nets", carried((bit, 1)))))
         elif carried((bit, 0)):
             operands.append((bit, 0, ("nets", carried((bit, 0)))))
+        elif carried(("range", bit, 1)):
+            operands.append((bit, 1, ("nets", carried(("range", bit, 1)))))
+        elif carried(("range", bit, 0)):
+            operands.append((bit, 0, ("nets", carried(("range", bit, 0)))))
         elif carried(("port", bit, 1)) and carried(("held", bit, 1)) and (carried(("w_held", 1)) or carried(("w_held", 0))):
             chosen = ("nets", carried(("w_held", 1)) or carried(("w_held", 0)))
             port, held = ("nets", carried(("port", bit, 1))), ("nets", carried(("held", bit, 1)))
@@ -248,7 +260,7 @@ def main():
     # The term goes in at one pin of the next state's cone where that is
     # enough (the set term alone), else at the register's D with a net that
     # stands for its value.
-    edits = pin_edits(design, evaluator, any_strobe, mended, flop, usable)
+    edits, evaluate = pin_edits(design, evaluator, any_strobe, mended, flop, usable)
     written = None
     for polarity in (1, 0):
         if carried(("written", polarity)):
@@ -357,6 +369,24 @@ def main():
         if name in ("next", "join"):
             reach.append(hold_map.distance(spare_at, target_at))
         record.append((spare, design.placed[spare][0], name, RTL_SIGNAL[name], max(reach) / 1000.0))
+
+    # the mapped gates on the chosen nets must give the mended next state
+    mask = evaluator.mask
+    functions = {"nor2": lambda v: ~(v["A"] | v["B"]), "and2": lambda v: v["A"] & v["B"],
+                 "nand2": lambda v: ~(v["A"] & v["B"]), "or2": lambda v: v["A"] | v["B"],
+                 "inv": lambda v: ~v["A"], "mux2": lambda v: (v["A1"] & v["S"]) | (v["A0"] & ~v["S"]),
+                 "oai21": lambda v: ~((v["A1"] | v["A2"]) & v["B1"])}
+    mapped = {}
+    for name, kind, _ in gates:
+        spare = next(cell for cell, gate in used.items() if gate == name)
+        inputs = {pin: mapped[net] if net.startswith(PREFIX) else evaluator.value(net)
+                  for cell, pin, net in connections if cell == spare and pin != SPARE_PINS[kind][-1]}
+        mapped[gate_net[name]] = functions[kind](inputs) & mask
+    cell, pin, net = moved_pins[0]
+    result = mapped[net] if cell == flop else evaluate(cell, pin, mapped[net])
+    if result != mended:
+        raise SystemExit("the mapped term does not give the mended next state")
+    print("strobe map: the mapped term gives the mended next state on every vector")
 
     # nets that lose a pin are routed again; nets that only gain one keep
     # their wiring and get a branch
