@@ -93,6 +93,20 @@ sequim_gc_g125,setup_slack_ns,0.235286
 sequim_gc_g125,synth_cells,22145
 sequim_gc_g125,timed_endpoints,23306
 sequim_gc_g125,wire_length_um,2.11013e+06
+sequim_gc_g125_strobe,bench_retired_per_kcycle,500
+sequim_gc_g125_strobe,cell_area_um2,529337
+sequim_gc_g125_strobe,core_area_um2,4.93518e+06
+sequim_gc_g125_strobe,die_area_um2,4.93518e+06
+sequim_gc_g125_strobe,excepted_endpoints,4
+sequim_gc_g125_strobe,exceptions,8
+sequim_gc_g125_strobe,hold_slack_ns,0.112574
+sequim_gc_g125_strobe,max_delays_ns,24
+sequim_gc_g125_strobe,period_ns,8
+sequim_gc_g125_strobe,power_mw,90.4415
+sequim_gc_g125_strobe,setup_slack_ns,0.235744
+sequim_gc_g125_strobe,synth_cells,22090
+sequim_gc_g125_strobe,timed_endpoints,23306
+sequim_gc_g125_strobe,wire_length_um,2.11222e+06
 sequim_gc_hold,bench_retired_per_kcycle,500
 sequim_gc_hold,cell_area_um2,524980
 sequim_gc_hold,core_area_um2,4.93518e+06
