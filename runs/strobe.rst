@@ -162,6 +162,66 @@ Bench and lockstep
    * - lockstep, low-power mended copy against release 1.3's RTL
      - fails in 16 of 16 seeds (the stimulus writes ranges with no strobe)
 
+Sign-off and own checks
+-----------------------
+
+The three tops were signed off in the trial build with ``--record``, each
+after its lane's own sign-off in the same build (lane runs of this session:
+gc_lane_lp 31 passed, gc_lane_spares 32, gc_lane_g125 31, all SIGNOFF PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold (ns)
+     - Block power (mW)
+     - Frozen figures
+   * - strobe13-s1 (``sequim_gc_strobe``)
+     - SIGNOFF PASS, 32 checks
+     - +0.408, +0.111
+     - 82.87 (release 1.3: 82.86)
+     - 0 cells changed, 15 nets
+   * - strobe-g125-s1 (``sequim_gc_g125_strobe``)
+     - SIGNOFF PASS, 32 checks
+     - +0.236, +0.113
+     - 90.44 (release 1.4: 90.44)
+     - 0 cells changed, 13 nets
+   * - strobe-lp-s1 (``sequim_gc_lp_strobe``)
+     - SIGNOFF FAIL: faults, 4 of 5 (31 checks passed)
+     - +0.326, +0.100
+     - 45.31 (release 1.5: 45.31)
+     - 0 cells changed, 13 nets
+   * - strobe-lp-f1 (``--only faults``, the spare fault mended)
+     - 5 of 5 faults
+     -
+     -
+     -
+
+The low-power top's spare fault expected the reach failure of release 1.5,
+which the spare check no longer judges once spares are in use. It now
+expects the missing cluster, which the check reports. The whole sign-offs
+with ``--release`` are those of the release run below.
+
+The own checks (``make strobe13-checks``, ``strobe-g125-checks``,
+``strobe-lp-checks``) passed in full on the trial build with these runs'
+parasitics: floorplan and scan targets, flat timing, the flat clock report,
+the lane budgets, hold area, scan shift, X after reset, spares, drop-in (the
+grade and the low-power line), masks against the released top (base layers
+equal, 6 of 40 layers differ), the bench and the lockstep comparisons. Flat
+setup and hold: +0.122 / +0.082 ns (1.3.1), +0.088 / +0.093 ns (1.4.1),
++0.155 / +0.076 ns (1.5.1). The grade's flat setup is 0.023 ns above the
++0.065 ns of release 1.4's release run; the cause was not traced. The
+hand-off checks of ``make handoff``, ``make g125-handoff`` and ``make
+lp-handoff`` passed on the mended tops.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit
+44d880c was started at the end of the session; its result was not in when
+this record was written.
+
 Not done
 --------
 
