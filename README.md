@@ -152,7 +152,10 @@ the release 1.3.1 top, both grade levels (the top of 1.4.1) and both
 low-power levels (the top of 1.5.1), one at a time with `-j 8`, and runs
 `make strobe13-checks`, `make strobe-g125-checks` and `make
 strobe-lp-checks`. The earlier releases keep their own targets (`make
-signoff-hold`, `signoff-g125`, `signoff-lp` and their checks).
+signoff-hold`, `signoff-g125`, `signoff-lp` and their checks), which are
+no longer part of `make signoff` or CI; the tops of releases 1.3, 1.4 and 1.5
+were last signed off in the release run of commit bf63e9e
+(`runs/release.rst`), and the mended tops are built from those layouts.
 
 ## Documents
 
