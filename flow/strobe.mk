@@ -41,7 +41,8 @@ $(eval $(call strobe_copy,$(LP_STROBE_COPY),$(line_patches) $(sort $(wildcard $(
 strobe-copy: $(STROBE_COPY)/design.json $(G125_STROBE_COPY)/design.json $(LP_STROBE_COPY)/design.json
 
 # the mended tops by the same synthesis script, each with its line's
-# constraints: the equivalence references
+# constraints: the equivalence references. The recipe lists the sources when
+# it runs, because the copy may not exist when make reads this file.
 STROBE_TOP := build/sequim_gc_strobe
 G125_STROBE_TOP := build/sequim_gc_g125_strobe
 LP_STROBE_TOP := build/sequim_gc_lp_strobe
@@ -51,7 +52,7 @@ $(call eco_rtl,$(2)/rtl): | $(2)/design.json
 $(1)/synth.v: $(call eco_rtl,$(2)/rtl) $(3) tools/synth.tcl
 	mkdir -p $$(@D)
 	rm -rf $$(@D)/synth_stages
-	$$(SYNTH) tools/synth.tcl sequim_gc $$(@D) $(3) gc_lane $$(THREADS) $(call eco_rtl,$(2)/rtl) \
+	$$(SYNTH) tools/synth.tcl sequim_gc $$(@D) $(3) gc_lane $$(THREADS) $$(call eco_rtl,$(2)/rtl) \
 	  > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; false; }
 	grep -E '^(Warning|ERROR)|FLOW-04[0-2]' $$(@D)/synth.log || true
 	cat $$(@D)/synth_counts.txt
