@@ -218,9 +218,13 @@ lp-handoff`` passed on the mended tops.
 Release run
 -----------
 
-``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit
-44d880c was started at the end of the session; its result was not in when
-this record was written.
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit 44d880c,
+continued at c2d3323 after a fix to the mended tops' synthesis rule, gave
+SIGNOFF PASS with ``--release`` at all six signed levels, the three mended
+tops among them (runs strobe13-r1, strobe-g125-r1, strobe-lp-r1: 33 checks
+each, frozen 10 of 10, every recorded figure reproduced). Every layout came
+out byte for byte as in the session build, and the own checks passed again
+with the same flat figures. ``runs/release.rst`` gives the run.
 
 Not done
 --------

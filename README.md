@@ -31,13 +31,13 @@ cells of each released top: only Metal1 to Metal4 and their vias change, no
 cell is added, moved or resized, and the lanes are those of releases 1.2,
 1.4 and 1.5. The bench patch of the mend goes with it in each line.
 
-In the build of this session, the tops of 1.3.1 and 1.4.1 passed their whole
-sign-off (runs strobe13-s1, strobe-g125-s1), and that of 1.5.1 passed every
-check but one fault, whose expectation was then mended and passed alone
-(strobe-lp-s1, strobe-lp-f1); each line's own checks passed in full. The
-release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of
-commit 44d880c, was running when this was written; `runs/strobe.rst` gives
-its result.
+From a clean clone of commit 44d880c, continued at c2d3323 after a fix to
+the mended tops' synthesis rule, `make signoff SIGNOFF_ARGS=--release` gave
+SIGNOFF PASS with `--release` at all six signed levels (the spared lane, both
+grade levels and both low-power levels, with the tops of 1.3.1, 1.4.1 and
+1.5.1), reproduced every recorded figure and every layout of the session
+build byte for byte, ran the three sets of own checks and ended with exit 0
+(`runs/release.rst`). CI on a clean clone of 7492d28 passed 18 of 18.
 
 Release 1.5 is release 1.3 made again for lower power: the same function,
 cycle for cycle, with clock gates added in the RTL by the patches of
@@ -78,7 +78,8 @@ Releases 1.3.1, 1.4.1 and 1.5.1 keep every row above but those below, where
 their tops differ by the ECO. Their figures come from the recorded sign-off
 runs strobe13-s1, strobe-g125-s1 and strobe-lp-s1 and, for the flat figures,
 from `make strobe13-checks`, `strobe-g125-checks` and `strobe-lp-checks` on
-the same build (`runs/strobe.rst`).
+the same build, and the release run of c2d3323 reproduced them
+(`runs/strobe.rst`).
 
 | Target | Limit | Release 1.3.1 | Release 1.4.1 (8.00 ns) | Release 1.5.1 |
 |---|---|---|---|---|
@@ -90,7 +91,7 @@ the same build (`runs/strobe.rst`).
 | nets touched by the ECO | the trial's | 15 | 13 | 13 |
 | spares used by the ECO | | 5 | 4 | 4 |
 | bench with the mend's patch, lockstep against mended 1.3 | pass, no mismatch | 12 of 12 | 12 of 12; 16 x 1M | 12 of 12; 16 x 1M |
-| sign-off | SIGNOFF PASS | PASS (strobe13-s1) | PASS (strobe-g125-s1) | all but one fault (strobe-lp-s1); faults 5 of 5 (strobe-lp-f1) |
+| sign-off | SIGNOFF PASS | PASS `--release` (strobe13-r1) | PASS `--release` (strobe-g125-r1) | PASS `--release` (strobe-lp-r1) |
 
 ## Open
 
@@ -134,8 +135,8 @@ outputs.
     make handoff                         # release 1.3.1 hand-off views in build/handoff
     make g125-handoff lp-handoff         # releases 1.4.1 and 1.5.1 in build/handoff_g125, build/handoff_lp
 
-`make ci` (18 steps, 15 minutes 41 seconds on a clean clone of 3f305d3 with
-a sign-off beside it, empty HOME) runs the lock, design and bench checks of
+`make ci` (18 steps, 14 minutes 40 seconds on a clean clone of 7492d28 with
+the release run beside it, empty HOME) runs the lock, design and bench checks of
 the configurations of releases 1.0 to 1.2, of the lanes of 1.4 and 1.5 and
 of the tops of 1.3.1, 1.4.1 and 1.5.1, the release 1.0 and 1.5 flows through
 placement with their early checks, the placed lane's equivalence proof and
