@@ -305,7 +305,7 @@ What differs for integration:
   g125-handoff`` release 1.4.1's and ``make lp-handoff`` release 1.5.1's.
 - ``ID`` still reads 0x5347_4303, so software cannot tell a mended block
   from release 1.3, 1.4 or 1.5 by its registers.
-- The tops use 5, 6 and 4 more spare cells (release 1.3.1 27 in all, with
+- The tops use 5, 4 and 4 more spare cells (release 1.3.1 27 in all, with
   the move hold's). The scan chains are those of the release mended.
 
 Hand-off views

@@ -166,8 +166,12 @@ were last signed off in the release run of commit bf63e9e
   clocking of each release, the low-power derivation among them.
 - `doc/integration.rst`: integration notes and the hand-off views.
 - `doc/design_review.rst`: review findings and the tests that cover them.
-- `tb/README.rst`, `tests/lockstep/README.rst`, `bench/README.rst`: the
-  testbench, the lockstep comparison and the bench runs with bound checks.
+- `tb/README.rst`: the testbench of the frozen RTL, which is release 1.0's.
+  Each delivered line's notes are those of its copy, as the line's bench
+  patches leave them: `make strobe-copy` writes `build/eco_range_strobe`
+  (1.3.1), `build/g125_strobe` (1.4.1) and `build/lp_strobe` (1.5.1).
+- `tests/lockstep/README.rst`, `bench/README.rst`: the lockstep comparison
+  and the bench runs with bound checks.
 - `scripts/README.rst` and the `flow/*/README.rst` files: the project's own
   checks and the layout flow.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
