@@ -37,8 +37,8 @@ SIGNOFF PASS with `--release` at all six signed levels (the spared lane, both
 grade levels and both low-power levels, with the tops of 1.3.1, 1.4.1 and
 1.5.1), reproduced every recorded figure and every layout of the session
 build byte for byte, ran the three sets of own checks and ended with exit 0
-(`runs/release.rst`). CI on a clean clone of 3a35368, with an empty HOME, passed
-18 of 18 in 14 minutes 53 seconds.
+(`runs/release.rst`). CI on a clean clone of bfb3060, with an empty HOME, passed
+18 of 18 in 14 minutes 15 seconds.
 
 Release 1.5 is release 1.3 made again for lower power: the same function,
 cycle for cycle, with clock gates added in the RTL by the patches of
@@ -136,7 +136,7 @@ outputs.
     make handoff                         # release 1.3.1 hand-off views in build/handoff
     make g125-handoff lp-handoff         # releases 1.4.1 and 1.5.1 in build/handoff_g125, build/handoff_lp
 
-`make ci` (18 steps, 14 minutes 53 seconds on a clean clone of 3a35368,
+`make ci` (18 steps, 14 minutes 15 seconds on a clean clone of bfb3060,
 empty HOME) runs the lock, design and bench checks of
 the configurations of releases 1.0 to 1.2, of the lanes of 1.4 and 1.5 and
 of the tops of 1.3.1, 1.4.1 and 1.5.1, the release 1.0 and 1.5 flows through
